@@ -1,0 +1,485 @@
+Pasni-DET specification
+=======================
+
+Pasni-DET is one of the six M-algorithm detectors of the two-reader (TDMR) read channel.
+Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly over a trellis, and gives a tentative decision 6 core cycles after the sample and a final decision with a 4-bit reliability 196 bit times later.
+The final decisions also adapt two response tables, one per reader, from which the expected samples are interpolated.
+The block is built flat in ASAP7 as one level, ``pasni_det``, and signed off at SS, 0.63 V, 100 C.
+
+This document is the specification that the RTL, the reference model and the testbench are written from.
+What is seen at the ports and registers, and the outcome where requests meet, is in ``doc/interface.rst``.
+
+Clocks and phases
+-----------------
+
+The core clock ``clk`` runs at 850 MHz (1176 ps).
+The channel top divides it by two for its AXI fabric and gives us the phase of that division on ``axi_clk_en``.
+``axi_clk_en`` is high in the core cycle that ends at the fabric clock's rising edge, and low in the next, and keeps alternating through both resets.
+An integrated clock gate on ``clk``, enabled by ``axi_clk_en`` and with its test enable on ``scan_en``, gives ``axi_clk``.
+The gate latches its enable while ``clk`` is low, so ``axi_clk`` rises at the end of each core cycle in which ``axi_clk_en`` is high, which is the fabric clock's edge.
+
+::
+
+   clk          _|~|_|~|_|~|_|~|_|~|_|~|_
+   axi_clk_en   ___|~~~|___|~~~|___|~~~|_
+   axi_clk      _______|~|_____|~|_____|~
+   fabric clock _______|~~~~~~~|_______|~
+
+In the SDC ``axi_clk`` is a clock generated on the gate's output with edges 1, 2 and 5 of ``clk``.
+It is a gated branch of the one clock tree, so every crossing between the domains is an ordinary synchronous path.
+In this document an AXI-domain register "updates at an AXI edge", which is the end of a core cycle in which ``axi_clk_en`` is 1.
+The testbench asserts that ``axi_clk_en`` alternates.
+
+In ``shift`` mode a 10 ns scan clock enters on ``clk``, ``scan_en`` is high, and every clock gate is open, so every register shifts on ``clk``.
+
+Numbers and formats
+-------------------
+
+All signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - sample (``fe_sample_a``, ``fe_sample_b``)
+     - 8
+     - signed integer
+   * - expected sample
+     - 12
+     - signed, 4 fraction bits (the sample's unit is 16)
+   * - table word
+     - 46
+     - signed fixed-point value V; the expected sample is V[45:34], the 34 bits below it accumulate the LMS updates
+   * - difference magnitude
+     - 6
+     - unsigned, 2 fraction bits, saturated at 63
+   * - branch metric
+     - 12
+     - unsigned, saturated at 4095
+   * - path metric
+     - 14
+     - unsigned, saturated at 16383
+   * - offset level
+     - 3
+     - 0 to 7
+   * - reliability
+     - 4
+     - unsigned, 0 to 15
+
+Trellis
+-------
+
+A survivor holds a state and a path metric.
+The state is the last two data bits (``older`` and ``newer``) and the offset level.
+There are M survivor slots (M = 4, the top's parameter; the design works for 4 to 8), and slot 0 always holds the best survivor.
+A slot can be invalid.
+
+For each sample the detector expands every valid survivor into six candidates, one per new bit ``b`` (0 or 1) and offset step ``d`` (-1, 0 or +1).
+Candidate ``k = 6*i + 3*b + (d + 1)`` comes from survivor ``i``.
+Its level is the survivor's level plus ``d``, and it is invalid if that leaves 0 to 7 or if the survivor is invalid.
+Its context is the 3-bit number ``{older, newer, b}`` of the survivor, with ``older`` as the most significant bit.
+Its metric is ``min(pm[i] - pm[0] + bm[context][level], 16383)``, so the best survivor's metric is subtracted as the paths are extended.
+Its new state is ``{newer, b, level}``.
+
+Candidate ``j`` beats candidate ``k`` when ``j`` is valid and either ``k`` is invalid, or ``m[j] < m[k]``, or ``m[j] == m[k]`` and ``j < k``.
+This orders the valid candidates by metric, and ties by index.
+A valid candidate is killed when a candidate of the same new state beats it, which merges paths that meet in one state.
+The surviving candidates are ranked by how many surviving candidates beat them, and the one of rank ``r`` goes to slot ``r`` for ``r < M``.
+Slots without a candidate become invalid.
+The new survivor takes the candidate's state and metric, and the history row records its parent ``i``, its new bit and its level.
+
+Branch metrics
+^^^^^^^^^^^^^^
+
+For each reader, context ``c`` (8) and level ``l`` (8), the working set holds an expected sample ``w[reader][c][l]``.
+The difference is ``e = 16 * sample - w`` (13 bits, signed).
+Its magnitude is ``min(|e| >> 2, 63)`` (6 bits, 2 fraction bits).
+The branch metric is ``bm[c][l] = min(mag_a^2 + mag_b^2, 4095)``.
+
+Reliability
+^^^^^^^^^^^
+
+With the candidates of one sample, ``min0`` is the lowest metric of a valid candidate with new bit 0, and ``min1`` the lowest with new bit 1.
+The new slot 0 has new bit ``b0``, and its metric is ``min_b0``.
+The gap is ``min_(1-b0) - min_b0``, and the reliability is ``min(gap >> REL_SHIFT, 15)``.
+When no valid candidate has the opposite bit, the reliability is 15.
+
+Sector start
+^^^^^^^^^^^^
+
+A sample with ``fe_sector_start`` starts a sector.
+It is expanded from the start state rather than from the survivors.
+The start state has slot 0 valid with ``older = newer = 0``, level ``INIT_OFFSET`` (a field of CTRL) and metric 0, and every other slot invalid.
+The start state enters through a multiplexer at the candidate network's input, so the survivor register still takes the previous sample's select.
+That sample's tentative decision and history row are therefore whole.
+Because every candidate of a start sample has parent 0, the traceback passes from a sector's first bit to slot 0 of the row before it, which is the previous sector's best path.
+Final decisions therefore flow without a gap between sectors.
+
+Padding
+^^^^^^^
+
+A slot without a sample is a padding slot.
+It leaves the survivor register unchanged and writes a history row flagged as padding, in which every slot's parent is its own index.
+The traceback keeps its slot index across padding rows, and gives no decision for them.
+A gap inside a sector therefore neither moves the best path nor shifts a false bit into the states.
+
+Bit slots
+---------
+
+The detector is idle after reset.
+It leaves idle on the first ``fe_valid`` with ``fe_sector_start``.
+From then on a slot starts every second core cycle, counted from the last slot start.
+Cycle 0 of a slot is the cycle in which its sample is on the west pins, and cycle 1, its *go* cycle, is when the slot is confirmed.
+A slot whose cycle 0 carries ``fe_valid`` holds a sample, and otherwise it is a padding slot.
+
+In a cycle one after a slot start (off phase), a sample is handled as follows:
+
+* A sample with ``fe_sector_start`` after a padding slot cancels that padding slot and starts a new slot at once.
+  The slot before the cancelled one has then lasted 3 cycles.
+  This happens when a sector starts an odd number of cycles, at least 3, after the last accepted sample.
+* A sample with ``fe_sector_start`` one cycle after an accepted sample, and any sample without ``fe_sector_start``, is dropped.
+
+A dropped sample counts one framing error (FRAMING_COUNT and STATUS.FRAMING).
+While idle, a sample without ``fe_sector_start`` is dropped the same way.
+A sample with ``fe_sector_start`` in cycle 0 of a slot starts the new sector in that slot, whatever the previous sector was doing.
+
+After 256 padding slots in a row, counted at their go cycles, no further slot starts and the detector is idle again.
+By then every final decision has left the history (196 slots), and the clock gates of the slot pipeline close.
+Slot indices count confirmed slots from 0 after a core reset, modulo 1024, and stop while idle.
+
+Pipeline
+--------
+
+Cycles are counted from cycle 0 of a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - capture
+     - samples, ``fe_valid`` and ``fe_sector_start`` are registered at the west edge, every cycle
+   * - 1
+     - slot control, branch metrics
+     - slot confirmed (go); difference and magnitude for 8 contexts x 8 levels x 2 readers from the working set
+   * - 2
+     - branch metrics
+     - squares of both readers and their sum in one carry-save tree, saturated: 64 branch metrics
+   * - 3
+     - candidate network
+     - 6M candidate metrics with normalization, their new states, pairwise beat and equal-state flags into the loop register
+   * - 4
+     - select
+     - merge, rank, the new survivors; ``min0`` and ``min1``
+   * - 5
+     - history, west output
+     - reliability; history row written; slot 0's new bit and level into the west output registers
+   * - 6
+     -
+     - ``fe_tent_valid``, ``fe_tent_bit``, ``fe_tent_offset`` on the pins
+
+The tentative latency is 6 cycles, against a bound of 7.
+The survivor loop closes over cycles 3 and 4, and the next slot's cycle 3 comes at least two cycles later, so the loop has 2352 ps and needs no multicycle path.
+The register between its halves holds the candidates with their pairwise flags.
+
+Flush length
+^^^^^^^^^^^^
+
+From cycle 6 of a start sample, the west outputs depend only on the new sector, ``INIT_OFFSET`` and the working set.
+This flush length of 6 cycles is part of this specification.
+Synthesis does not retime, and any later retiming or ECO must keep it.
+"The Initialization of Synchronous Hardware Systems" (J.-H. Jiang, section "Initializing retimed circuits") shows why.
+Moving registers forward across logic lengthens the sequence that brings a circuit into a known state, by as many registers as were moved.
+The testbench checks the flush from a random start state.
+
+History and traceback
+---------------------
+
+Four history banks (``fakeregfile_64x64``, one write and one read port) hold one 64-bit row per slot.
+Slot ``t`` writes row ``t mod 64`` of bank ``(t div 64) mod 4`` in its cycle 5.
+
+.. list-table:: History row
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``7i+6 : 7i+4``
+     - slot ``i``: parent index
+   * - ``7i+3``
+     - slot ``i``: new bit
+   * - ``7i+2 : 7i``
+     - slot ``i``: level
+   * - ``7M+3 : 7M``
+     - reliability of slot 0
+   * - ``7M+4``
+     - first bit of a sector
+   * - ``7M+5``
+     - padding
+   * - above
+     - zero
+
+In a padding row each slot's fields are its parent ``i`` and its survivor's current bit and level.
+Invalid slots are written as zero.
+
+The traceback runs once per block of 64 slots.
+At the go cycle of slot ``t`` with ``t mod 64 = 2``, it starts at slot 0 of row 63 of the bank written before the current one, and takes one step per core cycle.
+The first 64 steps converge through that bank, and the next 64 go through the bank before it and write its 64 decisions in reverse into one of two reversal buffers (``fakeram7_64x28``, buffer ``bank mod 2``, at the row's own index).
+A step reads the row, takes the current slot's fields, and moves to the slot named by its parent.
+The traceback runs to its end once started, also through idle.
+
+A decision holds the slot's new bit and level, the row's first and padding flags, and a reliability.
+The reliability is the row's, or 0 where the decision's bit differs from slot 0's new bit in that row (the tentative decision).
+
+After a core reset each history bank and each reversal buffer has a flag that it has not been written.
+A row read from a bank or buffer whose flag is still clear is taken as a padding row, with each slot's parent its own index.
+The first sector after a core reset starts at slot 0, which is row 0 of bank 0.
+
+Final decisions
+^^^^^^^^^^^^^^^
+
+At the go cycle of slot ``s``, the reversal buffer is read for slot ``s - 196``, and in the next cycle the decision enters the record register beside the tables, with that slot's samples from the delay buffer.
+Every slot therefore gives one record, and the final decision of slot ``t`` is recorded in slot ``t + 196``.
+A record from a padding row gives no decision.
+
+The delay buffer (two ``fakeram7_256x32``, one per reader) keeps the samples of 1024 slots, four consecutive samples a word, at word ``(t div 4) mod 256``.
+It is written and read once every four slots.
+
+Output stream
+-------------
+
+The output stage packs four decisions with their reliabilities into each 20-bit word.
+Decision ``n`` of a word (0 is the oldest) stands in ``dec_data[5n+4 : 5n]`` as ``{reliability, bit}``.
+A word is pushed into the output FIFO in the cycle after its last decision was recorded, in three cases:
+
+* it holds four decisions;
+* a padding record follows a decision, which sends a partial word;
+* a decision with the first flag arrives while the word holds decisions, which sends the partial word before the new decision starts the next word.
+
+``dec_first`` marks a word whose oldest decision is a sector's first.
+``dec_count`` gives the number of decisions, with 0 meaning four.
+The FIFO holds 8 words and the detector never stalls.
+A word is accepted when the FIFO holds fewer than 8 words at the start of the push cycle.
+Otherwise it is dropped and counted (DROP_COUNT, STATUS.OVERFLOW).
+The next accepted word then carries ``dec_lost``, and also ``dec_first`` if any dropped word had it, so the receiver still finds the sector boundary.
+
+Adaptation
+----------
+
+The adaptation runs one slot behind the record register.
+For a record that is not padding, the context is the last three final bits ``{b2, b1, bit}``, where ``b2`` and ``b1`` are the two previous non-padding final bits of the same sector, and 0 before a sector's first bit.
+The coarse point is ``level >> 1`` (levels 0, 2, 4 and 6 stand for points 0 to 3, and odd levels round down).
+The table address is ``context * 4 + point``.
+
+In the go cycle of the next slot each table is read, and in the cycle after that it is written with
+
+* ``e = 16 * sample - V[45:34]``, 13 bits signed;
+* ``V' = sat46(V + ((e << 34) >>> STEP))``, computed in 48 bits and saturated to the 46-bit range.
+
+A table is adapted only when its CTRL.ADAPT bit is set.
+When an AXI table access has taken that table's port in this slot, the adaptation of that table is skipped and counted in SKIP_COUNT.
+A non-padding record with reliability 0 counts in LOWREL_COUNT.
+
+Interpolation
+^^^^^^^^^^^^^
+
+Every table write, from the adaptation or from AXI, refreshes the working set of that reader and context at the end of the write cycle.
+For a write of point ``p`` with new expected sample ``x``:
+
+* ``w[2p] = x``;
+* ``w[2p-1] = (w[2p-2] + x) >>> 1`` for ``p > 0``;
+* ``w[2p+1] = (x + w[2p+2]) >>> 1`` for ``p < 3``;
+* for ``p`` of 2 or 3, ``w[7] = sat12((3 * w[6] - w[4]) >>> 1)`` with the new values of ``w[4]`` and ``w[6]``.
+
+The working set therefore always equals the interpolation of the tables, once each table word has been written after power-up.
+A sample whose cycle 1 comes after the write cycle sees the new values.
+
+Table port
+^^^^^^^^^^
+
+Each table has one port, used in go cycles by the adaptation.
+An AXI table request waits for the first cycle in which the detector is idle or in a go cycle, reads in that cycle and writes in the next.
+While idle the detector has no slots, so the request takes the port in the next core cycle.
+
+Control and status registers
+----------------------------
+
+The registers, the counters and the table port live in the core domain, reset by ``rst_n``, and are reached from the AXI domain over a request and acknowledge handshake.
+The register map and its behaviour are in ``doc/interface.rst``.
+
+Resets
+------
+
+Both resets are synchronous and active low.
+``rst_n`` acts at ``clk`` edges and resets the core domain.
+``axi_rst_n`` acts at AXI edges and resets the AXI domain.
+Datapath, survivor, working-set, delay-buffer and history flops carry no reset.
+Every control output depends on reset flops only, and the data outputs are zero while their valid is low, so no output is unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 4 core cycles
+     - slot control (idle, slot index 0), the pipeline's valid tags, the traceback, the written flags, the record and context, the output FIFO and packer, CTRL, STATUS and counters, the core's side of the handshake
+   * - ``axi_rst_n``
+     - 2 AXI cycles (4 core cycles)
+     - the AXI handshakes, the read data and response registers, the half-word staging and the read snapshot, the request to the core
+   * - both
+     - 4 core cycles
+     - all of the above
+
+A core reset alone ends any sector and leaves the detector idle.
+The AXI domain sees it on ``core_up``, a core register that is 0 from the first reset edge until the first edge after ``rst_n`` returns high.
+An AXI access that needs the core while ``core_up`` is 0 ends with SLVERR at once, and one that was waiting for the core ends with SLVERR too.
+The length of 4 core cycles follows from this.
+The AXI domain must see ``core_up`` low at an AXI edge and withdraw its request before the core leaves reset, which takes 3 core cycles in the worst phase.
+
+An AXI reset alone withdraws any request to the core.
+The core drops a table request that has not yet taken its port, and drops the acknowledge of one that has.
+The detector keeps running on its configuration, because CTRL lives in the core domain.
+One AXI cycle would do, and the minimum of two AXI cycles leaves the core one more cycle to drop its acknowledge before a new request can arrive.
+
+No port accepts a transfer while the logic behind it is in reset: in a core reset the west inputs and ``dec_ready`` are ignored and ``dec_valid`` and ``fe_tent_valid`` are low.
+In an AXI reset every AXI ready and valid is low.
+
+Test
+----
+
+Every clock gate, the AXI clock gate included, is the ASAP7 integrated clock gate behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``.
+Flops are swapped to scan flops after the floorplan and stitched by location after global placement into 5 chains (``scan_in[4:0]``, ``scan_out[4:0]``), of at most about 1,200 flops each.
+No chain ends on a synchronizer stage (the design has none).
+The RTL ties ``scan_out`` low.
+
+RTL structure
+-------------
+
+One module per file under ``rtl/``.
+The units and the signals between them are below, with the cycle in which each is valid, counted in the slot whose go cycle is ``G`` (``G`` = cycle 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``pasni_det``
+     - top: AXI clock gate, units, ``scan_out`` tied low
+   * - ``clock_gate``
+     - wrapper of the ASAP7 integrated clock gate (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+   * - ``slot_control``
+     - slots, go cycles, padding, sector starts, framing errors, idle, slot index
+   * - ``detector_front``
+     - west capture and outputs, branch metrics, working set and interpolator, candidate network, select, reliability, history row
+   * - ``detector_back``
+     - history banks, traceback, reversal buffers, delay buffer, record register, adaptation and tables with their port, output packer and FIFO
+   * - ``axi_slave``
+     - AXI4-Lite handshakes, address decode, staging and snapshot, request to the core (on ``axi_clk``)
+   * - ``core_registers``
+     - CTRL, STATUS, counters, the core side of the handshake, table requests
+   * - memory wrappers
+     - one per macro type, the only place where a macro is instantiated
+
+.. list-table:: Signals between the units
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``capture_valid``, ``capture_start``
+     - front
+     - slot control
+     - registered ``fe_valid`` and ``fe_sector_start`` (reset flops), in cycle 1
+   * - ``capture_sample_a[7:0]``, ``capture_sample_b[7:0]``
+     - front
+     - back
+     - registered samples, valid in ``G``
+   * - ``slot_go``
+     - slot control
+     - front, back, registers
+     - ``G`` of a confirmed slot
+   * - ``slot_sample``, ``slot_first``
+     - slot control
+     - front
+     - with ``slot_go``: the slot holds a sample; the sample starts a sector
+   * - ``slot_index[9:0]``
+     - slot control
+     - front, back
+     - with ``slot_go``: the slot's index
+   * - ``idle``
+     - slot control
+     - back, registers
+     - the detector is idle
+   * - ``framing_error``
+     - slot control
+     - registers
+     - one cycle for each dropped sample
+   * - ``history_write``, ``history_index[9:0]``, ``history_row[63:0]``
+     - front
+     - back
+     - in ``G + 4``: write the row of slot ``history_index``
+   * - ``refresh_a``, ``refresh_address_a[4:0]``, ``refresh_value_a[11:0]`` (and ``_b``)
+     - back
+     - front
+     - in a table write cycle: word ``address`` of that reader's table now has expected sample ``value``
+   * - ``table_request``, ``table_write``, ``table_select``, ``table_word[4:0]``, ``table_write_data[45:0]``
+     - registers
+     - back
+     - a pending AXI table access (``table_select`` 1 for table B)
+   * - ``table_done``, ``table_read_data[45:0]``
+     - back
+     - registers
+     - one cycle, in the cycle after the port was taken
+   * - ``low_reliability``, ``adaptation_skipped``, ``word_dropped``
+     - back
+     - registers
+     - one cycle per event
+   * - ``init_offset[2:0]``, ``rel_shift[3:0]``, ``step[3:0]``, ``adapt_a``, ``adapt_b``
+     - registers
+     - front, back
+     - CTRL fields
+   * - ``request``, ``request_write``, ``request_address[11:2]``, ``request_data[45:0]``
+     - AXI slave
+     - registers
+     - the request to the core, a level held until acknowledged or withdrawn
+   * - ``acknowledge``, ``acknowledge_error``, ``acknowledge_data[45:0]``, ``core_up``
+     - registers
+     - AXI slave
+     - the core's answer, held until the request is withdrawn
+
+Memories
+--------
+
+All memories are the kit's fake SRAM views, with typical-only Liberty.
+Their timing carries a 10% derate, and every figure that rests on them is an estimate.
+The kit ships no working model for ``fakeram7_64x28`` and a model with the wrong ports for ``fakeregfile_64x64``, and its other models OR a write into the old word, so the project has its own models of all four in ``models/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - macro
+     - count
+     - word
+   * - delay buffer
+     - ``fakeram7_256x32``
+     - 2
+     - four samples
+   * - response table
+     - ``fakeram_32x46``
+     - 2
+     - one 46-bit table word
+   * - path history
+     - ``fakeregfile_64x64``
+     - 4
+     - one history row, 7M + 6 bits used
+   * - reversal buffer
+     - ``fakeram7_64x28``
+     - 2
+     - one decision, 10 bits used: ``{padding, first, level[2:0], reliability[3:0], bit}``
