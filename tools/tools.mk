@@ -1,0 +1,47 @@
+# Tools and their options; the Makefile includes this file and names no tool itself.
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+LEC_TOOL ?= eqcheck
+VIEW_TOOL ?= openroad
+
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(PNR_TOOL) -version 2>/dev/null | head -1)
+
+# Synthesis
+# The script takes its inputs from the environment. The signoff helper that
+# the SDC sources lies outside the project, so synthesis may read there too.
+SYNTH_SDC_DIR ?= /opt/signoff
+
+# $(call synthesize,OUT_DIR,LOG)
+define synthesize
+env SYNTH_OUT='$(1)' SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(SOURCES)' SYNTH_INCLUDES='$(INCLUDES)' \
+    SYNTH_DEFINES='$(DEFINES)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+    SYNTH_LEFS='$(TECH_LEF) $(SYNTH_LEFS) $(MACRO_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+    SYNTH_WIRE_RC='$(WIRE_RC)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' THREADS='$(THREADS)' \
+    $(SYNTH_TOOL) tools/synth.tcl > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# Layout
+# One layout step is one session that runs a stage script and exits. A Tcl
+# error anywhere in the script ends the session with a non-zero status.
+PNR_OPTIONS ?= -exit -no_init -no_splash -threads $(THREADS)
+
+# $(call layout,SCRIPT,LOG)
+define layout
+$(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# The same, leaving the status to the caller.
+# $(call layout_status,SCRIPT,LOG)
+define layout_status
+$(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(2) 2>&1
+endef
+
+# Pictures
+# The layout tool draws none, so the viewer reads the stage's DEF.
+# $(call picture,SCRIPT,LOG)
+define picture
+env QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+    || { tail -20 $(2); exit 1; }
+endef
