@@ -279,7 +279,7 @@ Requests that meet
    * - sector start one cycle after an accepted sample
      - dropped, counted as a framing error; the running sector goes on
    * - sector start one cycle after a padding slot
-     - the padding slot is cancelled and the new sector starts
+     - the padding slot is replaced and the new sector starts
    * - sample without sector start off phase, or while idle
      - dropped, counted as a framing error
    * - east FIFO full when a word is pushed

@@ -73,7 +73,7 @@ Trellis
 
 A survivor holds a state and a path metric.
 The state is the last two data bits (``older`` and ``newer``) and the offset level.
-There are M survivor slots (M = 4, the top's parameter; the design works for 4 to 8), and slot 0 always holds the best survivor.
+There are M survivor slots (M = 5, the top's parameter, set by the first synthesis; the design works for 4 to 8), and slot 0 always holds the best survivor.
 A slot can be invalid.
 
 For each sample the detector expands every valid survivor into six candidates, one per new bit ``b`` (0 or 1) and offset step ``d`` (-1, 0 or +1).
@@ -136,14 +136,20 @@ A slot whose cycle 0 carries ``fe_valid`` holds a sample, and otherwise it is a 
 
 In a cycle one after a slot start (off phase), a sample is handled as follows:
 
-* A sample with ``fe_sector_start`` after a padding slot cancels that padding slot and starts a new slot at once.
-  The slot before the cancelled one has then lasted 3 cycles.
+* A sample with ``fe_sector_start`` after a padding slot replaces that padding slot and starts a new slot at once.
+  The slot before the replaced one has then lasted 3 cycles.
   This happens when a sector starts an odd number of cycles, at least 3, after the last accepted sample.
 * A sample with ``fe_sector_start`` one cycle after an accepted sample, and any sample without ``fe_sector_start``, is dropped.
 
 A dropped sample counts one framing error (FRAMING_COUNT and STATUS.FRAMING).
 While idle, a sample without ``fe_sector_start`` is dropped the same way.
 A sample with ``fe_sector_start`` in cycle 0 of a slot starts the new sector in that slot, whatever the previous sector was doing.
+
+Slot control decides from the registered pins, so the padding slot's go cycle has already come when the start sample is seen.
+The new slot then has its go cycle one cycle later, with the same slot index.
+Every unit drops what the padding slot's go scheduled, and the new slot's history row, record and table port replace the padding slot's.
+At the ports the padding slot leaves no trace, and a waiting AXI table request takes the port at the new slot's go cycle.
+This is the only case in which two go cycles follow each other.
 
 After 256 padding slots in a row, counted at their go cycles, no further slot starts and the detector is idle again.
 By then every final decision has left the history (196 slots), and the clock gates of the slot pipeline close.
@@ -286,7 +292,8 @@ A non-padding record with reliability 0 counts in LOWREL_COUNT.
 Interpolation
 ^^^^^^^^^^^^^
 
-Every table write, from the adaptation or from AXI, refreshes the working set of that reader and context at the end of the write cycle.
+Every table write, from the adaptation or from AXI, refreshes the working set of that reader and context at the end of the cycle after the write cycle.
+The refresh is registered once, so that the table's read time, the LMS step and the interpolator do not fall into one cycle.
 For a write of point ``p`` with new expected sample ``x``:
 
 * ``w[2p] = x``;
@@ -295,7 +302,7 @@ For a write of point ``p`` with new expected sample ``x``:
 * for ``p`` of 2 or 3, ``w[7] = sat12((3 * w[6] - w[4]) >>> 1)`` with the new values of ``w[4]`` and ``w[6]``.
 
 The working set therefore always equals the interpolation of the tables, once each table word has been written after power-up.
-A sample whose cycle 1 comes after the write cycle sees the new values.
+A sample whose cycle 1 comes two or more cycles after the write cycle sees the new values.
 
 Table port
 ^^^^^^^^^^
@@ -427,7 +434,7 @@ The units and the signals between them are below, with the cycle in which each i
    * - ``refresh_a``, ``refresh_address_a[4:0]``, ``refresh_value_a[11:0]`` (and ``_b``)
      - back
      - front
-     - in a table write cycle: word ``address`` of that reader's table now has expected sample ``value``
+     - in the cycle after a table write: word ``address`` of that reader's table now has expected sample ``value``
    * - ``table_request``, ``table_write``, ``table_select``, ``table_word[4:0]``, ``table_write_data[45:0]``
      - registers
      - back

@@ -1,0 +1,77 @@
+# Pasni-DET sign-off configuration, base revision
+include = "signoff/pasni_det.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pasni_det.v"
+def = "build/flow/final/pasni_det.def"
+gds = "build/flow/final/pasni_det.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload,seed=1"
+
+# Drivers and loads at the ports, and the budgets of the ports that the
+# specification leaves to the block: the south controls take half a core cycle
+# from the channel top's clock controller, axi_rst_n comes from an AXI-domain
+# register one AXI cycle away, and in shift every port has half the scan period.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "axi_clk_en"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1764]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+output_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
