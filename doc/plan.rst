@@ -73,7 +73,7 @@ Trellis
 
 A survivor holds a state and a path metric.
 The state is the last two data bits (``older`` and ``newer``) and the offset level.
-There are M survivor slots (M = 5, the top's parameter, set by the first synthesis; the design works for 4 to 8), and slot 0 always holds the best survivor.
+There are M survivor slots (M = 6, the top's parameter, set by the first synthesis; the design works for 4 to 8), and slot 0 always holds the best survivor.
 A slot can be invalid.
 
 For each sample the detector expands every valid survivor into six candidates, one per new bit ``b`` (0 or 1) and offset step ``d`` (-1, 0 or +1).

@@ -1,6 +1,6 @@
 // Pasni-DET, M-algorithm joint offset-and-data detector of the two-reader read channel
 module pasni_det #(
-  parameter int M = 5,
+  parameter int M = 6,
   parameter int SCAN_CHAINS = 5
 ) (
   input  logic                   clk,
