@@ -60,12 +60,12 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=boot +seed=2",
+      "+test=idle +seed=2",
       "+test=sectors +seed=3",
       "+test=sectors +seed=12",
       "+test=east +seed=4",
-      "+test=resets +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
       "+test=random +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",

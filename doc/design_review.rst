@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements alone, twice, by working concrete cases through it.
 Each row is a case that broke the plan, with the fix that the specification now carries and the test or run that covers it.
-Bench runs are named by their plusargs (``test=...``) in ``design.json``.
+Bench runs are named by their plusargs (``test=...``) in ``design.json``; the project's own checks by their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Bench runs are named by their plusargs (``test=...``) in ``design.json``.
      - Padding slots after a sector's last sample let the survivors expand on meaningless samples, so the traceback can reach the sector's last row in the wrong slot and change its last bits. A gap inside a sector shifts a false bit into the states and contexts.
      - serious
      - A padding slot holds the survivors and writes a row whose parents are the slots' own indices, the traceback keeps its slot index across padding, and the adaptation context skips padding.
-     - ``test=sectors`` (a noise-free sector followed by padding must decode every sent bit)
+     - ``test=sectors`` (noise-free sectors ending at several rows of a bank, followed by padding until idle, and a sector with gaps of padding inside it, must decode every sent bit)
    * - 13
      - The phase of ``axi_clk_en`` was undefined, and the divider's natural output puts ``axi_clk`` one core cycle late, leaving 201 ps for AXI inputs.
      - serious

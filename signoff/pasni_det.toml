@@ -75,3 +75,23 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, and every write writes the whole word, so the byte strobes are ignored (doc/interface.rst)"
+
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["end else if (to_core) begin"]
+reason = "EXECUTE waits only for an acknowledge left high by an earlier request, but the core drops its acknowledge one core cycle after the request falls, and the slave needs at least its response, idle and accept edges, or the two AXI cycles of its reset, before the next EXECUTE"
+
+[[coverage.exclude]]
+module = "lms_update"
+text = ["assign updated = overflow ?"]
+reason = "an LMS step moves the word from its old value toward 16 times the sample, which lies inside the 12-bit range of the expected sample, so the 48-bit sum stays in the 46-bit range for any STEP and the saturation never acts"
