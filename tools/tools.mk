@@ -45,3 +45,38 @@ define picture
 env QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
     || { tail -20 $(2); exit 1; }
 endef
+
+# Equivalence
+# The reference is the RTL as the synthesis tool writes it for the checker,
+# without the scan outputs, which the netlist copy turns into inner wires.
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in a real folder with the inputs in in/. Exit 0 alone passes.
+EQUIVALENCE_WALL_S ?= 1800
+
+# $(call prove_equivalence,NETLIST,FOLDER)
+define prove_equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(PNR_LIBS),--lib $(lib)) --remove-port scan_out \
+    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(SOURCES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+python3 tools/drop_port.py $(1) scan_out $(2)/in/net.v
+cp -r $(BUILD)/synth/stages $(2)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PNR_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "hints: ['in/stages']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: 'report.json'"; } > $(2)/job.yaml
+cd $(2) && $(LEC_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.log; echo "equivalence: FAIL"; exit 1; }
+@grep -o "Verdict: .*" $(2)/check.log
+endef
+comma := ,
