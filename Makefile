@@ -34,6 +34,7 @@ slow_libs = $(foreach vt,$(1),\
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+fast_libs = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
 cell_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 MACROS := fakeram7_256x32 fakeram_32x46 fakeregfile_64x64 fakeram7_64x28
@@ -48,6 +49,7 @@ PNR_VT := LVT SLVT
 SYNTH_LIBS := $(call slow_libs,$(SYNTH_VT))
 SYNTH_LEFS := $(call cell_lefs,$(SYNTH_VT))
 PNR_LIBS := $(call slow_libs,$(PNR_VT)) $(MACRO_LIBS)
+PNR_FAST_LIBS := $(call fast_libs,$(PNR_VT)) $(MACRO_LIBS)
 PNR_LEFS := $(TECH_LEF) $(call cell_lefs,$(PNR_VT)) $(MACRO_LEFS)
 
 # Cells kept out
@@ -64,6 +66,7 @@ SDC_FILES := constraints/common.sdc $(FUNC_SDC) $(SHIFT_SDC)
 export FLOW_TOP := $(TOP)
 export FLOW_CONFIG
 export FLOW_LIBS := $(PNR_LIBS)
+export FLOW_FAST_LIBS := $(PNR_FAST_LIBS)
 export FLOW_LEFS := $(PNR_LEFS)
 export FLOW_DONT_USE := $(DONT_USE)
 FLOW_SDC ?= $(FUNC_SDC)
@@ -72,10 +75,12 @@ export FLOW_WIRE_RC := $(WIRE_RC)
 export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_BUILD := $(BUILD)
 
-STAGES := synth floorplan pdn scan place stitch repair congestion
+STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route finish
 
-.PHONY: all $(STAGES) ci check_floorplan check_floorplan_bad picture early clean FORCE
-all: congestion picture
+.DEFAULT_GOAL := all
+.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence ci \
+    targets signoff_run signoff clean FORCE
+all: gds picture
 
 # Content stamps
 # A stage is redone when the sha256 of its inputs changes, not their dates.
@@ -101,14 +106,15 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 
 # Layout stages
 # Each stage reads the database of the one before and saves its own, with a
-# DEF beside it for the viewer and the sign-off's early run.
-# $(call layout_stage,STAGE,PREVIOUS_DB,SCRIPTS)
+# DEF beside it for the viewer and the sign-off's early run. From the clock
+# tree on, stages time the fast corner too, with the SDC read behind the tree.
+# $(call layout_stage,STAGE,PREVIOUS_DB,SCRIPTS[,CORNERS,CLOCK_TREE])
 define layout_stage
-$(eval $(call stamp_rule,$(1),$(2) $(3) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,$(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(1),$(2) $(3) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,$(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS) $(4) $(5)))
 $(1): $(BUILD)/$(1)/$(1).odb
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
-	env FLOW_STAGE=$(1) FLOW_INPUT='$(2)' FLOW_SCRIPTS='$(3)' \
+	env FLOW_STAGE=$(1) FLOW_INPUT='$(2)' FLOW_SCRIPTS='$(3)' FLOW_CORNERS='$(4)' FLOW_CLOCK_TREE='$(5)' \
 	    $$(call layout,flow/run_stage.tcl,$(BUILD)/$(1)/$(1).log)
 	@test -s $$@
 endef
@@ -122,6 +128,84 @@ $(eval $(call layout_stage,repair,$(BUILD)/stitch/stitch.odb,flow/repair.tcl))
 
 # Congestion of the placed design, by a global route that later stages redo
 $(eval $(call layout_stage,congestion,$(BUILD)/repair/repair.odb,flow/congestion.tcl))
+
+# Clock tree, routing and fill
+$(eval $(call layout_stage,cts,$(BUILD)/repair/repair.odb,flow/cts.tcl,slow fast,0))
+$(eval $(call layout_stage,cts_repair,$(BUILD)/cts/cts.odb,flow/cts_repair.tcl,slow fast,1))
+$(eval $(call layout_stage,groute,$(BUILD)/cts_repair/cts_repair.odb,flow/groute.tcl,slow fast,1))
+$(eval $(call layout_stage,route,$(BUILD)/groute/groute.odb,flow/route.tcl,slow fast,1))
+$(eval $(call layout_stage,finish,$(BUILD)/route/route.odb,flow/finish.tcl,slow fast,1))
+
+# Final GDS
+# The memories are fakeram views without a layout, so their cells stay
+# empty in the GDS.
+FINAL := $(BUILD)/flow/final
+FINAL_DB := $(FINAL)/$(TOP).odb
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_GDS := $(FINAL)/$(TOP).gds
+FINAL_SPEF := $(FINAL)/$(TOP).spef
+CELL_GDS := $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fake.*
+LAYOUT_VIEWER ?= klayout
+
+$(FINAL_DB) $(FINAL_DEF): $(BUILD)/finish/finish.odb
+	@test -s $@
+
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(LAYOUT_VIEWER) -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd lef_files='$(PNR_LEFS)' \
+	    -rd cell_files='$(CELL_GDS)' -rd tech_file=$(GDS_TECH) -rd top_cell=$(TOP) \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd gds_file=$@ > $(BUILD)/flow/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/flow/gds.log; exit 1; }
+	@tail -1 $(BUILD)/flow/gds.log
+
+# Parasitics and timing of the final layout
+extract: $(FINAL_SPEF)
+$(FINAL_SPEF): $(FINAL_DB) flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$@ FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 \
+	    $(call layout,flow/extract.tcl,$(BUILD)/flow/extract.log)
+	@grep "^timing" $(BUILD)/flow/extract.log
+
+# Pictures
+picture: $(BUILD)/flow/placed.png $(BUILD)/flow/routed.png
+$(BUILD)/flow/placed.png: $(BUILD)/repair/repair.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	env FLOW_DEF=$(BUILD)/repair/repair.def FLOW_IMAGE=$@ $(call picture,flow/picture.tcl,$(BUILD)/flow/picture.log)
+$(BUILD)/flow/routed.png: $(FINAL_DEF) flow/picture.tcl
+	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 \
+	    $(call picture,flow/picture.tcl,$(BUILD)/flow/picture_routed.log)
+
+# Hand-off views
+# Each corner's Liberty view comes from a session of its own, since with
+# both corners loaded the fast view would take the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib \
+    $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+VIEW_INPUTS := $(FINAL_DB) $(FINAL_SPEF) $(FLOW_COMMON) $(SDC_FILES)
+
+handoff: $(HANDOFF_VIEWS)
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(TOP).v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(TOP).v $@
+$(HANDOFF)/$(TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS) flow/views.tcl
+	@mkdir -p $(@D)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_CORNERS=slow FLOW_VIEW_CORNER=ss \
+	    FLOW_CLOCK_TREE=1 $(call layout,flow/views.tcl,$(HANDOFF)/views_ss.log)
+$(HANDOFF)/$(TOP)_ff.lib: $(VIEW_INPUTS) flow/views.tcl
+	@mkdir -p $(@D)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_CORNERS=fast FLOW_VIEW_CORNER=ff \
+	    FLOW_CLOCK_TREE=1 $(call layout,flow/views.tcl,$(HANDOFF)/views_ff.log)
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_INPUTS) flow/sdc_view.tcl
+	@mkdir -p $(@D)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_SDC=$< FLOW_MODE=$* \
+	    FLOW_CORNERS=slow FLOW_CLOCK_TREE=1 $(call layout,flow/sdc_view.tcl,$(HANDOFF)/sdc_$*.log)
 
 # Checks
 # CI runs the flow through placement, with the chains stitched, then holds
@@ -143,18 +227,36 @@ check_floorplan_bad: $(BUILD)/repair/repair.odb
 	@grep -A3 "^FAIL macro orientation" $(BUILD)/flow/check_floorplan_bad.log
 	@echo "check_floorplan fails on $(BAD_ORIENTATION), as it must"
 
-ci: check_floorplan check_floorplan_bad
-
 # Constraints and taps of the placed design, by the sign-off's early run
 SIGNOFF_CONFIG ?= signoff/pasni_det.toml
 early: $(BUILD)/repair/repair.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/repair/repair.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/repair/repair.def --out $(BUILD)/signoff/early
 
-# Picture of the placed layout
-picture: $(BUILD)/flow/placed.png
-$(BUILD)/flow/placed.png: $(BUILD)/repair/repair.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	env FLOW_DEF=$(BUILD)/repair/repair.def FLOW_IMAGE=$@ $(call picture,flow/picture.tcl,$(BUILD)/flow/picture.log)
+# Equivalence of the placed and stitched netlist with the RTL
+# The check runs in the build folder's real path, with its inputs one
+# folder below, and with scan held off and the scan outputs left out.
+EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/equivalence
+equivalence: $(BUILD)/repair/repair.odb
+	$(call prove_equivalence,$(BUILD)/repair/$(TOP).v,$(EQUIVALENCE_DIR))
+
+ci: check_floorplan check_floorplan_bad early equivalence
+
+# Targets of the final layout that the sign-off does not measure
+targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 \
+	    $(call layout,scripts/check_targets.tcl,$(BUILD)/flow/targets.log)
+	@sed -n '/^PASS\|^FAIL\|^check_targets/p' $(BUILD)/flow/targets.log
+
+# Whole sign-off
+# Every result is rebuilt from the sources first, by the stamps above.
+signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+signoff: signoff_run scan_shift fourstate targets
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES))
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) flow/final handoff equivalence)
+
+-include tools/sim.mk
+-include signoff/signoff.mk
+-include eco/eco.mk

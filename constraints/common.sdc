@@ -15,7 +15,11 @@ foreach macro {fakeram7_256x32 fakeram_32x46 fakeregfile_64x64 fakeram7_64x28} {
 # size its own repair picks for nets of this length. Its port registers sit
 # within about 40 um of our edge, so an output sees 40 um of M4 (0.19 fF/um)
 # and one flop input, about 8 fF.
+# The block's own timing views are written without the driver, because the
+# timing model would count it into every arc.
 set port_driver BUFx4_ASAP7_75t_L
 set port_load 8.0
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load $port_load [all_outputs]

@@ -52,20 +52,42 @@ proc flow_read_constraints {sdc} {
     if {$failed} { flow_fail "constraints $sdc: $message" }
 }
 
+# Corners
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# the fast corner joins it for hold, and the SDC is read with the tree built,
+# so that port budgets count from the registers' mean clock arrival.
+proc flow_corners {} {
+    if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} { return $::env(FLOW_CORNERS) }
+    return slow
+}
+
+proc flow_read_libraries {corners} {
+    foreach corner $corners {
+        set libs [expr {$corner eq "fast" ? $::env(FLOW_FAST_LIBS) : $::env(FLOW_LIBS)}]
+        foreach lib $libs {
+            if {[llength $corners] == 1} { read_liberty $lib } else { read_liberty -corner $corner $lib }
+        }
+    }
+}
+
 # Design
 proc flow_load_design {input} {
+    set corners [flow_corners]
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     if {[file extension $input] eq ".v"} {
         foreach lef $::env(FLOW_LEFS) { read_lef $lef }
-        foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+        flow_read_libraries $corners
         read_verilog $input
         link_design $::env(FLOW_TOP)
     } else {
         read_db $input
-        foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+        flow_read_libraries $corners
     }
     set_dont_use $::env(FLOW_DONT_USE)
+    if {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE) eq "1"} { set ::clock_tree_built 1 }
     flow_read_constraints $::env(FLOW_SDC)
     source $::env(FLOW_WIRE_RC)
+    set_wire_rc -clock -layer $::route_clock_rc_layer
     if {[llength [[flow_block] getTrackGrids]]} {
         set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
     }
@@ -200,5 +222,39 @@ proc flow_report_timing {dir} {
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/paths.txt
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
-    puts [format "timing: WNS %.1f ps, TNS %.1f ps" [expr {min(0, $wns) * 1e12}] [expr {$tns * 1e12}]]
+    puts [format "timing: WNS %.1f ps, TNS %.1f ps" [expr {min(0, $wns)}] $tns]
+}
+
+# Setup and hold at each corner, with the worst ends of each
+proc flow_report_corners {dir} {
+    set summary [open $dir/corners.txt w]
+    puts $summary [format "%-6s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach corner [flow_corners] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]
+        }
+        puts $summary [format "%-6s %9.1f ps %9.1f ps %9.1f ps %9.1f ps" $corner {*}$figures]
+        puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner {*}$figures]
+        report_checks -path_delay max -scenes $corner -group_path_count 20 -format end > $dir/setup_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $dir/hold_$corner.txt
+    }
+    close $summary
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/paths.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/hold_paths.txt
+}
+
+# Verdicts of the checks on a layout
+set flow_passed 0
+set flow_failed 0
+proc flow_verdict {name faults} {
+    if {[llength $faults]} {
+        incr ::flow_failed
+        puts "FAIL $name"
+        foreach fault [lrange $faults 0 19] { puts "     $fault" }
+        if {[llength $faults] > 20} { puts "     and [expr {[llength $faults] - 20}] more" }
+    } else {
+        incr ::flow_passed
+        puts "PASS $name"
+    }
 }

@@ -7,6 +7,8 @@
 # allowed for in floorplan.tcl before the outline is fixed.
 set floorplan_utilization 0.52
 set floorplan_aspect_ratio 1.5
+set utilization_tolerance 0.03
+set aspect_tolerance 0.02
 set floorplan_placement_growth 0.04
 set floorplan_site asap7sc7p5t
 set floorplan_core_margin_y 1.35
@@ -66,9 +68,12 @@ set tap_distance 25
 set pdn_rail_width 0.018
 set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
-set pdn_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
-set pdn_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+# The upper mesh is twice as dense as the lower one needs, because a
+# 21.6 um mesh left the edges of the die and the SRAMs along them 4.5% low
+# on VDD (runs/first_full_pass.rst).
+set pdn_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
+set pdn_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set pdn_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 # pdngen's default cut pitch on V6 and V8 breaks the deck's via spacing.
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
@@ -99,12 +104,54 @@ set place_density 0.62
 set place_seed 1
 
 # Routing layers
+# Clock wires are estimated as M5, where the router puts most of them.
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_top_signal_layer M7
+set route_clock_rc_layer M5
 
 # Repair at placement
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
 set repair_slvt_max_share 0.32
+
+# Clock tree
+# The SRAMs have 25 fF clock pins (50 fF for a history bank), so each gets
+# a stronger leaf buffer than the registers' clusters do.
+set clock_port clk
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_macro_buffer BUFx6f_ASAP7_75t_L
+set cts_macro_buffer_double BUFx8_ASAP7_75t_L
+set cts_macro_candidates 12
+set cts_max_skew 25
+set cts_max_slew 40
+
+# Repair behind the tree
+# Hold is padded a little past zero, because routing and extraction move
+# the early ends by a few picoseconds either way.
+set cts_setup_margin 10
+set cts_hold_margin 8
+
+# Repair on the global routes
+set groute_setup_margin 5
+set groute_hold_margin 5
+set groute_max_setup_miss 20
+
+# Detailed route
+# A route that has not closed within the hour is stopped and fails.
+set route_time_limit 3600
+
+# Finish
+# Each threshold voltage has its own fillers, since a gap takes the implant
+# of the cells beside it. The one-site filler closes the gaps that the
+# wider one leaves.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+
+# Targets of the final layout
+# The threshold ECO adds a compare in front of both table write enables,
+# which must find this much setup slack at the slow corner.
+set table_write_enable_pins {u_back.u_adaptation.u_table_*.u_ram/we_in}
+set table_write_enable_margin 250

@@ -92,3 +92,6 @@ while {[llength $pending]} {
     }
 }
 puts "scan enable tree: $tree_buffers buffers, widest net $widest pins"
+
+# Netlist for the equivalence check of the placed design
+write_verilog -remove_cells $physical_cells $env(FLOW_BUILD)/repair/$env(FLOW_TOP).v

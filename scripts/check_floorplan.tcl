@@ -3,29 +3,12 @@
 source $env(FLOW_CONFIG)
 source flow/common.tcl
 
-# Tolerances
-set utilization_tolerance 0.03
-set aspect_tolerance 0.02
 set top_signal_layer M7
 
 read_db $env(FLOW_INPUT)
 set block [flow_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-
-set passed 0
-set failed 0
-proc verdict {name faults} {
-    if {[llength $faults]} {
-        incr ::failed
-        puts "FAIL $name"
-        foreach fault [lrange $faults 0 19] { puts "     $fault" }
-        if {[llength $faults] > 20} { puts "     and [expr {[llength $faults] - 20}] more" }
-    } else {
-        incr ::passed
-        puts "PASS $name"
-    }
-}
 
 proc area {box} { return [expr {[flow_microns [$box dx]] * [flow_microns [$box dy]]}] }
 
@@ -37,7 +20,7 @@ set faults {}
 if {abs($utilization - $floorplan_utilization) > $utilization_tolerance} {
     lappend faults [format "utilization %.3f, target %.2f within %.2f" $utilization $floorplan_utilization $utilization_tolerance]
 }
-verdict [format "utilization %.3f (cells, taps and macros over the core)" $utilization] $faults
+flow_verdict [format "utilization %.3f (cells, taps and macros over the core)" $utilization] $faults
 
 # Aspect ratio
 set faults {}
@@ -47,7 +30,7 @@ foreach {name box} [list core $core die $die] {
         lappend faults [format "%s is %.3f:1, target %.2f:1" $name $ratio $floorplan_aspect_ratio]
     }
 }
-verdict [format "aspect ratio %.3f:1 (core)" [expr {double([$core dx]) / [$core dy]}]] $faults
+flow_verdict [format "aspect ratio %.3f:1 (core)" [expr {double([$core dx]) / [$core dy]}]] $faults
 
 # Macro orientation
 # Each macro must stand as the plan says, and only R0 or MY.
@@ -67,7 +50,7 @@ foreach entry $macro_plan {
 foreach inst [flow_macros] {
     if {[$inst getOrient] ni {R0 MY}} { lappend faults "[$inst getName] stands [$inst getOrient]" }
 }
-verdict "macro orientation" $faults
+flow_verdict "macro orientation" $faults
 
 # Keep-outs
 # Every macro has its halo and no cell in it; each history bank has its
@@ -106,7 +89,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict "macro halos and channels" $faults
+flow_verdict "macro halos and channels" $faults
 
 # ECO room
 # The box beside the table write enables must be thinner than the average.
@@ -135,7 +118,7 @@ set average_density [expr {$all_cells / ([area $core] - $macro_room)}]
 if {$eco_density >= $average_density} {
     lappend faults [format "density %.2f beside the tables, average %.2f" $eco_density $average_density]
 }
-verdict [format "ECO room density %.2f, average %.2f" $eco_density $average_density] $faults
+flow_verdict [format "ECO room density %.2f, average %.2f" $eco_density $average_density] $faults
 
 # Pin sides and layers
 set faults {}
@@ -167,7 +150,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-verdict "pin sides and layers" $faults
+flow_verdict "pin sides and layers" $faults
 
 # Routing layers
 # Signals keep to M1 to M7; the settings and every signal pin say so.
@@ -196,7 +179,7 @@ foreach net [$block getNets] {
         if {[$layer getRoutingLevel] > $top_level} { lappend faults "[$net getName] runs on [$layer getName]" }
     }
 }
-verdict "signal routing layers M1 to $top_signal_layer" $faults
+flow_verdict "signal routing layers M1 to $top_signal_layer" $faults
 
 # Scan chains
 # Each chain is traced from scan_in through the scan inputs to scan_out,
@@ -272,7 +255,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} { lappend faults "[$inst getName] is a $master, without scan" }
 }
-verdict "scan: $scan_chains chains of [join $lengths {, }] flops ($flops scan flops)" $faults
+flow_verdict "scan: $scan_chains chains of [join $lengths {, }] flops ($flops scan flops)" $faults
 
-puts "check_floorplan: $passed passed, $failed failed"
-if {$failed} { exit 1 }
+puts "check_floorplan: $flow_passed passed, $flow_failed failed"
+if {$flow_failed} { exit 1 }

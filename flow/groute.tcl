@@ -1,0 +1,36 @@
+# Global route, repair on the routes and antennas
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on the global routes
+# New and moved cells have their routes redone at the end of the session.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $groute_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Antennas
+set antenna_faults [check_antennas -report_file $reports/antenna.txt]
+if {$antenna_faults} {
+    repair_antennas -jumper_only
+    set antenna_faults [check_antennas -report_file $reports/antenna_repaired.txt]
+}
+puts "antennas: $antenna_faults nets over the rules"
+
+check_placement -verbose
+flow_connect_supplies
+flow_check_constraints $reports/check_setup.txt
+
+estimate_parasitics -global_routing
+flow_report_corners $reports
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+
+# Detailed routing starts only on a layout that nearly meets setup.
+set setup_slack [sta::worst_slack -max -scene slow]
+if {$setup_slack < -$groute_max_setup_miss} {
+    flow_fail [format "setup misses by %.1f ps on the global routes, more than %.0f ps" [expr {-$setup_slack}] $groute_max_setup_miss]
+}

@@ -1,0 +1,5 @@
+run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
+place_m5,c3c6ced,placement (ideal clocks),66,0,,0,,8268,43740,
+route_m5,c3c6ced,signoff slack and electrical,84.7,0,7.5,0,0,8573,,first_full_pass.rst
+route_m6,d1a3375,signoff slack electrical and clocks,55.7,0,9.0,0,0,9898,57124,first_full_pass.rst
+signoff_m6,d1a3375,whole signoff,55.7,0,9.0,0,0,9898,57124,first_full_pass.rst

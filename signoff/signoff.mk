@@ -1,0 +1,9 @@
+# Sign-off runs that CI and make signoff share
+
+SIGNOFF_CONFIG := signoff/pasni_det.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: function
+# Lock, design, bench and mutants need only the sources
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
