@@ -239,7 +239,7 @@ EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/equivalence
 equivalence: $(BUILD)/repair/repair.odb
 	$(call prove_equivalence,$(BUILD)/repair/$(TOP).v,$(EQUIVALENCE_DIR))
 
-ci: check_floorplan check_floorplan_bad early equivalence
+ci: check_floorplan check_floorplan_bad early equivalence function
 
 # Targets of the final layout that the sign-off does not measure
 targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
