@@ -460,6 +460,62 @@ The units and the signals between them are below, with the cycle in which each i
      - AXI slave
      - the core's answer, held until the request is withdrawn
 
+Floorplan
+---------
+
+Data flows west to east.
+The capture and west output registers sit in a 5 um band along the west edge, within 13 um of their pins, because only 1176 - 765 - 35 = 376 ps of each west cycle is left inside the block.
+The branch-metric array, the candidate network and the select fill the middle, where the 768-bit metric bus and the candidate buses stay short.
+The delay buffers stand against the north edge at the north-west with their pins facing east (MY), and the response tables stand on the north edge in the middle with their pins facing each other (table A in MY, table B in R0) across the adaptation and interpolator logic.
+The history banks stand in the east half, two against the north edge and two against the south edge, and the reversal buffers by the east edge, all in R0 with their pins facing west.
+The area between the tables holds the record register and the table write enables, and is kept at low density in global placement for the ECO's cells.
+
+The outline follows from the first synthesis at M = 6 and a utilization of 52% with the macros counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - cells as synthesized
+     - 6,964
+   * - placement growth (4%)
+     - 279
+   * - scan flops (5,316 swapped)
+     - 388
+   * - taps
+     - 108
+   * - macros
+     - 1,950
+   * - total
+     - 9,688
+
+The core is then 9,688 / 0.52 = 18,631 um2, which at 1.5:1 gives 167.2 x 111.5 um, rounded to whole sites and rows.
+The die adds a margin of 1.35 um north and south and 1.5 times that east and west (rounded to whole rows and sites), which keeps the die at 1.5:1, so it is 171.3 x 114.2 um (19,563 um2).
+
+Power grid
+----------
+
+M1 and M2 carry the rails, straps on M5 and M6 carry current to them and cross the macros to reach their M4 supply pins, and M7 straps feed a mesh on M8 and M9, which carries power only.
+The block's supply pins are on M9.
+The static drop limit is 3% of 0.63 V (18.9 mV) on each rail at SS, with the macros at 0.6 mW per 32x46, 1.2 mW per 64x64 and 256x32, and 0.5 mW per 64x28.
+The channel top's own grid drop adds to the block's, so the chip's budget must leave the block this share.
+
+Margins
+-------
+
+A core cycle at SS has 1176 - 35 = 1141 ps after uncertainty.
+Flop clock-to-output and setup take about 80 ps and the 5% OCV derate about 50 ps more, which leaves roughly 1000 ps of logic and wire per stage.
+The survivor loop has two such stages and no multicycle path.
+An SRAM output is derated by 10% to about 240 ps, and its inputs need about 55 ps of hold, so each macro's pin channel leaves room for hold buffers.
+The response-table write enable keeps at least 250 ps of setup slack at SS in the base revision, for the ECO's 4-bit compare.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit d1a3375 with M = 6: 52,431 cells after synthesis (52,421 in the sign-off's count), and the die outline above.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Memories
 --------
 

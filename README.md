@@ -39,6 +39,7 @@ The base revision is routed and passes timing, electrical, clock, routing, DRC, 
 It is **not signed off** yet.
 The first whole sign-off failed in the gate-level runs, power and IR drop, because the bench compared `scan_out`, which the stitched netlist drives; the bench no longer does, and the next whole run will decide the rest.
 Open items stand in `signoff/pending` with their figures.
+The RTL is frozen at commit d1a3375 (M = 6, 52,431 cells, die 171.3 x 114.2 um), as `doc/plan.rst` records.
 The reliability-threshold ECO is not built yet.
 
 ## Use
