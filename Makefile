@@ -173,7 +173,7 @@ $(BUILD)/flow/placed.png: $(BUILD)/repair/repair.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	env FLOW_DEF=$(BUILD)/repair/repair.def FLOW_IMAGE=$@ $(call picture,flow/picture.tcl,$(BUILD)/flow/picture.log)
 $(BUILD)/flow/routed.png: $(FINAL_DEF) flow/picture.tcl
-	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 \
+	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=640 \
 	    $(call picture,flow/picture.tcl,$(BUILD)/flow/picture_routed.log)
 
 # Hand-off views
@@ -249,8 +249,10 @@ targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
 
 # Whole sign-off
 # Every result is rebuilt from the sources first, by the stamps above.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
 signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 
 signoff: signoff_run scan_shift fourstate targets
 

@@ -129,14 +129,15 @@ set cts_max_skew 25
 set cts_max_slew 40
 
 # Repair behind the tree
-# Hold is padded a little past zero, because routing and extraction move
-# the early ends by a few picoseconds either way.
+# Hold is padded past zero, because routing and extraction move the early
+# ends by a few picoseconds, and the channel top's flat timing reads hold
+# inside a block some picoseconds worse than the block alone.
 set cts_setup_margin 10
-set cts_hold_margin 8
+set cts_hold_margin 15
 
 # Repair on the global routes
 set groute_setup_margin 5
-set groute_hold_margin 5
+set groute_hold_margin 15
 set groute_max_setup_miss 20
 
 # Detailed route

@@ -1,14 +1,15 @@
 name,figure,value
 pasni_det,bench_cycles_per_bit,2
 pasni_det,bench_tentative_latency,6
-pasni_det,cell_area_um2,7866.07
+pasni_det,cell_area_um2,7908.31
 pasni_det,core_area_um2,18642.7
 pasni_det,die_area_um2,19562.8
 pasni_det,excepted_endpoints,0
 pasni_det,exceptions,1
-pasni_det,hold_slack_ns,0.009018
+pasni_det,hold_slack_ns,0.013657
 pasni_det,period_ns,1.1764
-pasni_det,setup_slack_ns,0.055707
+pasni_det,power_mw,55.3021
+pasni_det,setup_slack_ns,0.052426
 pasni_det,synth_cells,52421
 pasni_det,timed_endpoints,28120
-pasni_det,wire_length_um,431217
+pasni_det,wire_length_um,429376
