@@ -6,41 +6,40 @@ It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed block at commit d1a3375, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west, response tables in the north middle, history banks and reversal buffers in the east.
+The routed block that commit 246b71d builds, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west, response tables in the north middle, history banks and reversal buffers in the east.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes for the channel top in [doc/integration.rst](doc/integration.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from the whole sign-off run recorded in `runs/signoff.csv` (layout of commit d1a3375, M = 6), unless the last column names another run.
+Figures come from the whole sign-off run recorded in `runs/signoff.csv`, on the layout that commit 246b71d builds (M = 6), unless the last column names another run.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 35 ps uncertainty, 5% OCV | +55.7 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +9.0 ps | sign-off, `func` |
+| core clock, setup at SS | 1176 ps (850 MHz), 35 ps uncertainty, 5% OCV | +52.4 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +13.7 ps | sign-off, `func` |
 | AXI clock | 2352 ps, generated from `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | setup +4.47 ns, hold +9.0 ps | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps | met (inside the setup and hold figures) | sign-off |
+| scan shift | 10 ns | met | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps | met (inside the setup and hold figures), port skew 18 ps | sign-off |
 | sample to tentative decision | at most 7 core cycles | 6 | bench, every run |
 | throughput | one bit every two core cycles | 2.000 cycles per bit | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization | core 167.2 x 111.5 um (1.499:1), 53.1% | sign-off placement |
+| outline | rectangle 1.5:1, 52% utilization | core 167.2 x 111.5 um (1.499:1), 53.3% | sign-off placement |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | sign-off routing |
-| SLVT share | at most 32% of cells | 1.7% | `make targets` |
-| static IR drop | at most 3% per rail | not yet measured (see below) | |
-| size | about 50,000 cells | 52,421 synthesized, 57,124 placed | sign-off size and placement |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 624 ps | `make targets` |
+| SLVT share | at most 32% of cells | 1.8% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW | sign-off ir |
+| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | sign-off size and placement |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | `make targets` |
 | DRC, LVS, router | no marker beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off function run of commit e9f71c8 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off function run of commit e9f71c8 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off |
+
+The SRAM timing rests on the kit's typical-only views with a 10% derate, so every figure that includes an SRAM is an estimate.
 
 ## Status
 
-The base revision is routed and passes timing, electrical, clock, routing, DRC, LVS, equivalence and the function checks.
-It is **not signed off** yet.
-The first whole sign-off failed in the gate-level runs, power and IR drop, because the bench compared `scan_out`, which the stitched netlist drives; the bench no longer does, and the next whole run will decide the rest.
-Open items stand in `signoff/pending` with their figures.
+The base revision gives SIGNOFF PASS in the whole sign-off run above, and the project's own checks pass on it: scan shift through all five chains (`make scan_shift`), the four-state run (`make fourstate`) and the targets that the sign-off does not measure (`make targets`).
 The RTL is frozen at commit d1a3375 (M = 6, 52,431 cells, die 171.3 x 114.2 um), as `doc/plan.rst` records.
-The reliability-threshold ECO is not built yet.
+The reliability-threshold ECO is still being built and is not signed off.
 
 ## Use
 
