@@ -170,3 +170,24 @@ Not checked: the drop is static, with the SRAMs at the specification's
 powers and the activity of one workload, and the DRC deck ran on 44 of the
 die's 216 windows.
 The ECO is not started.
+
+From a clean checkout
+---------------------
+
+``make signoff`` then ran in a fresh clone of commit 246b71d, with an empty
+build folder, from synthesis through the GDS, the whole sign-off and the
+project's own checks.
+It gave the same figures as the run above (setup +52.4 ps at SS, hold
++13.7 ps at FF, 2.49% drop, 57,411 placed cells) and ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS SLVT share 1.8% of 57042 cells (limit 32%)
+   PASS utilization 0.533 (target 0.52)
+   PASS aspect ratio 1.499:1 (target 1.50:1)
+   PASS table write enable setup slack at SS 668, 664 ps (margin 250 ps)
+   scan_shift: every chain shifts its pattern through
+
+The SLVT share counts the standard cells without taps, fill and tie cells,
+so its total differs from the sign-off's placed-cell count.

@@ -37,7 +37,7 @@ The SRAM timing rests on the kit's typical-only views with a 10% derate, so ever
 
 ## Status
 
-The base revision gives SIGNOFF PASS in the whole sign-off run above, and the project's own checks pass on it: scan shift through all five chains (`make scan_shift`), the four-state run (`make fourstate`) and the targets that the sign-off does not measure (`make targets`).
+The base revision gives SIGNOFF PASS in the whole sign-off run above, and `make signoff` from a clean checkout of commit 246b71d repeated it with the same figures (`runs/first_full_pass.rst`), and the project's own checks pass on it: scan shift through all five chains (`make scan_shift`), the four-state run (`make fourstate`) and the targets that the sign-off does not measure (`make targets`).
 The RTL is frozen at commit d1a3375 (M = 6, 52,431 cells, die 171.3 x 114.2 um), as `doc/plan.rst` records.
 The reliability-threshold ECO is still being built and is not signed off.
 
