@@ -189,5 +189,5 @@ It gave the same figures as the run above (setup +52.4 ps at SS, hold
    PASS table write enable setup slack at SS 668, 664 ps (margin 250 ps)
    scan_shift: every chain shifts its pattern through
 
-The SLVT share counts the standard cells without taps, fill and tie cells,
+The SLVT share counts the standard cells of LEF class CORE, without the taps,
 so its total differs from the sign-off's placed-cell count.
