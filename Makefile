@@ -254,7 +254,7 @@ SIGNOFF_OPTIONS ?=
 signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 
-signoff: signoff_run scan_shift fourstate targets
+signoff: signoff_run scan_shift fourstate targets signoff_eco
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) flow/final handoff equivalence)

@@ -1,0 +1,95 @@
+# Threshold ECO on the routed base database; the Makefile includes this file.
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/threshold.patch eco/bench.patch eco/doc.patch
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
+ECO_BENCH := $(ECO_SRC)/tb/pasni_det_model.sv $(ECO_SRC)/tb/pasni_det_tb.sv
+ECO_DOCS := $(ECO_SRC)/doc/plan.rst $(ECO_SRC)/doc/interface.rst
+ECO_SYNTH := $(ECO)/synth/$(TOP).v
+ECO_PATCH := $(ECO)/patch/patch.tcl
+ECO_FINAL := $(ECO)/final
+ECO_DB := $(ECO_FINAL)/$(TOP).odb
+ECO_DEF := $(ECO_FINAL)/$(TOP).def
+ECO_NETLIST := $(ECO_FINAL)/$(TOP).v
+ECO_GDS := $(ECO_FINAL)/$(TOP).gds
+ECO_SIGNOFF_CONFIG := signoff/pasni_det_eco.toml
+
+.PHONY: eco_rtl eco_synth eco_patch eco eco_gds eco_equivalence eco_fourstate eco_scan_shift signoff_eco_run signoff_eco
+
+# Patched copies
+# The frozen sources stay as they are, so that make still rebuilds the base
+# database; the ECO's RTL, bench and documents are patched copies.
+$(eval $(call stamp_rule,eco/src,$(SOURCES) tb/pasni_det_model.sv tb/pasni_det_tb.sv doc/plan.rst doc/interface.rst \
+    $(ECO_PATCHES),))
+eco_rtl: $(ECO_SOURCES) $(ECO_BENCH) $(ECO_DOCS)
+$(ECO_SOURCES) $(ECO_BENCH) $(ECO_DOCS) &: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/doc
+	cp -r rtl tb doc $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward -s < $$patch; done
+
+# Synthesis of the patched RTL
+# Only its changed cones go into the layout, but its netlist is the reference
+# for the sign-off's equivalence check and its stages guide the proof.
+$(eval $(call stamp_rule,eco/synth,$(ECO_SOURCES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
+    $(TOP) $(SYNTH_VT) $(DEFINES) $(DONT_USE) $(TOOL_VERSIONS)))
+eco_synth: $(ECO_SYNTH)
+$(ECO_SYNTH): private SOURCES := $(ECO_SOURCES)
+$(ECO_SYNTH): $(ECO)/synth/inputs.sha256
+	$(call synthesize,$(ECO)/synth,$(ECO)/synth/synth.log)
+
+# Changed cones
+# Each register, macro pin and output whose function differs from the base
+# takes its cone from the patched netlist, cut at the nets that the base
+# already drives with the same function.
+$(eval $(call stamp_rule,eco/patch,$(FINAL_DEF) $(ECO_SYNTH) eco/cone_patch.py $(PNR_LIBS),))
+eco_patch: $(ECO_PATCH)
+$(ECO_PATCH): $(ECO)/patch/inputs.sha256
+	python3 eco/cone_patch.py --base $(FINAL_DEF) --revised $(ECO_SYNTH) --liberty $(PNR_LIBS) \
+	    --exclude-port scan_out --out $@ --report $(ECO)/patch/cones.txt > $(ECO)/patch/patch.log 2>&1 \
+	    || { tail -20 $(ECO)/patch/patch.log; exit 1; }
+	@grep "^eco:" $(ECO)/patch/patch.log
+
+# ECO layout
+# The routed base takes the patch, places only the new cells, reroutes the
+# nets that it touched and writes the final views.
+$(eval $(call stamp_rule,eco/layout,$(FINAL_DB) $(ECO_PATCH) flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
+    $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS)))
+eco: $(ECO_DB) $(ECO_GDS)
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_FINAL)/$(TOP).spef $(ECO_FINAL)/frozen.toml &: $(ECO)/layout/inputs.sha256
+	@rm -f $(ECO_DB)
+	@mkdir -p $(ECO_FINAL)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_ECO_PATCH=$(ECO_PATCH) FLOW_ECO_FINAL=$(ECO_FINAL) FLOW_ECO_REPORTS=$(ECO)/layout/reports \
+	    FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 $(call layout,flow/eco.tcl,$(ECO)/layout/eco.log)
+	@grep "^eco:" $(ECO)/layout/eco.log
+	@test -s $(ECO_DB)
+
+eco_gds: $(ECO_GDS)
+$(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
+	$(LAYOUT_VIEWER) -zz -r flow/merge_gds.py -rd def_file=$(ECO_DEF) -rd lef_files='$(PNR_LEFS)' \
+	    -rd cell_files='$(CELL_GDS)' -rd tech_file=$(GDS_TECH) -rd top_cell=$(TOP) \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd gds_file=$@ > $(ECO)/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/gds.log; exit 1; }
+	@tail -1 $(ECO)/gds.log
+
+# Equivalence of the ECO netlist with the patched RTL, as for the base
+ECO_EQUIVALENCE_DIR := $(shell realpath -m $(ECO))/equivalence
+eco_equivalence: private SOURCES := $(ECO_SOURCES)
+eco_equivalence: private BUILD := $(ECO)
+eco_equivalence: $(ECO_NETLIST) $(ECO_SYNTH) $(ECO_SOURCES)
+	$(call prove_equivalence,$(ECO_NETLIST),$(ECO_EQUIVALENCE_DIR))
+
+# The project's own simulations on the ECO: the four-state run of the patched
+# RTL and bench, and the shift through every chain of the ECO layout, which
+# has four more flops in one chain.
+eco_fourstate: $(ECO_SOURCES) $(ECO_BENCH)
+	$(MAKE) --no-print-directory fourstate SOURCES='$(ECO_SOURCES)' BENCH_FILES='$(ECO_BENCH)' SIM_DIR=$(ECO)/verif
+
+eco_scan_shift: $(ECO_DEF)
+	$(MAKE) --no-print-directory scan_shift SCAN_LAYOUT=$(ECO_DEF) SCAN_DEF=$(ECO_DEF) SCAN_DIR=$(ECO)/verif/scan
+
+# Sign-off of the ECO revision
+signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco
+
+signoff_eco: signoff_eco_run eco_equivalence eco_fourstate eco_scan_shift
