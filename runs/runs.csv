@@ -6,3 +6,4 @@ signoff_m6,d1a3375,whole signoff,55.7,0,9.0,0,0,9898,57124,first_full_pass.rst
 grid_m6,fe853c0,signoff slack electrical clocks routing; power and ir on a copy,59.4,0,5.7,0,0,9899,,first_full_pass.rst
 signoff_m6_hold,71c7221,whole signoff PASS,52.4,0,13.7,0,0,9940,57411,first_full_pass.rst
 clean_make_signoff,246b71d,make signoff from a clean checkout: SIGNOFF PASS and own checks pass,52.4,0,13.7,0,0,9940,57411,first_full_pass.rst
+eco_threshold,b5e3fb1,ECO on the routed base: whole signoff PASS (29 added 10 removed 0 moved),52.4,0,13.7,0,0,9943,57430,eco.rst

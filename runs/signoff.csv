@@ -13,3 +13,18 @@ pasni_det,setup_slack_ns,0.052426
 pasni_det,synth_cells,52421
 pasni_det,timed_endpoints,28120
 pasni_det,wire_length_um,429376
+pasni_det-eco,bench_cycles_per_bit,2
+pasni_det-eco,bench_tentative_latency,6
+pasni_det-eco,cell_area_um2,7911.24
+pasni_det-eco,core_area_um2,18642.7
+pasni_det-eco,die_area_um2,19562.8
+pasni_det-eco,eco_cells,29
+pasni_det-eco,excepted_endpoints,0
+pasni_det-eco,exceptions,1
+pasni_det-eco,hold_slack_ns,0.013726
+pasni_det-eco,period_ns,1.1764
+pasni_det-eco,power_mw,55.3133
+pasni_det-eco,setup_slack_ns,0.052414
+pasni_det-eco,synth_cells,52525
+pasni_det-eco,timed_endpoints,28140
+pasni_det-eco,wire_length_um,430515

@@ -39,7 +39,19 @@ The SRAM timing rests on the kit's typical-only views with a 10% derate, so ever
 
 The base revision gives SIGNOFF PASS in the whole sign-off run above, and `make signoff` from a clean checkout of commit 246b71d repeated it with the same figures (`runs/first_full_pass.rst`), and the project's own checks pass on it: scan shift through all five chains (`make scan_shift`), the four-state run (`make fourstate`) and the targets that the sign-off does not measure (`make targets`).
 The RTL is frozen at commit d1a3375 (M = 6, 52,431 cells, die 171.3 x 114.2 um), as `doc/plan.rst` records.
-The reliability-threshold ECO is still being built and is not signed off.
+The reliability-threshold ECO (CTRL.THRESHOLD suppresses the table writes of a decision whose reliability is below it) is a script on the routed base database, with its RTL, bench and document changes as patches in `eco/` that make applies to copies (`runs/eco.rst`).
+Its own sign-off (`signoff/pasni_det_eco.toml`, with the same limits and a frozen table against the base) also gives SIGNOFF PASS, recorded in `runs/signoff.csv` as `pasni_det-eco`:
+
+| ECO figure | limit | measured |
+| --- | --- | --- |
+| cells added and moved | at most 150 | 29 added, 0 moved (10 dead cells of the old cones removed) |
+| frozen ports, pins, outline, placement, clock tree | unchanged | unchanged, apart from the listed new and removed cells |
+| setup at SS, hold at FF | not negative | +52.4 ps, +13.7 ps |
+| table write-enable setup slack at SS | | 595 ps |
+| IR drop | at most 3% | 2.49% |
+| equivalence of the routed ECO netlist with the patched RTL | proved | proved (`make eco_equivalence`) |
+
+`make signoff` rebuilds and signs off both revisions.
 
 ## Use
 
