@@ -513,6 +513,7 @@ The response-table write enable keeps at least 250 ps of setup slack at SS in th
 RTL freeze
 ----------
 
+M was set by the first full synthesis, which gave 33,917 cells at M = 4, 42,054 at M = 5 and 52,431 at M = 6 (``runs/first_synthesis.rst``), so M = 6 comes nearest the estimate of 50,000.
 The RTL was frozen at commit d1a3375 with M = 6: 52,431 cells after synthesis (52,421 in the sign-off's count), and the die outline above.
 Later RTL changes need a reason from a report, a review or a failing test.
 
