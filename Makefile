@@ -78,7 +78,7 @@ export FLOW_BUILD := $(BUILD)
 STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route finish
 
 .DEFAULT_GOAL := all
-.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence ci \
+.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence ci ci_layout \
     targets signoff_run signoff clean FORCE
 all: gds picture
 
@@ -239,7 +239,13 @@ EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/equivalence
 equivalence: $(BUILD)/repair/repair.odb
 	$(call prove_equivalence,$(BUILD)/repair/$(TOP).v,$(EQUIVALENCE_DIR))
 
-ci: check_floorplan check_floorplan_bad early equivalence function
+# The function checks need only the sources and take most of the time, so
+# they run beside the layout checks, which run one after another.
+CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad early equivalence
+ci_layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT_CHECKS)
+ci:
+	$(MAKE) --no-print-directory -j2 ci_layout function
 
 # Targets of the final layout that the sign-off does not measure
 targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)

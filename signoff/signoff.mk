@@ -1,7 +1,9 @@
 # Sign-off runs that CI and make signoff share
 
 SIGNOFF_CONFIG := signoff/pasni_det.toml
-SIGNOFF_CORES ?= 4
+# The bench, coverage and mutant models compile in parallel; at 4 cores the
+# function checks took 524 s, at 8 they took 317 s.
+SIGNOFF_CORES ?= 8
 
 .PHONY: function
 # Lock, design, bench, coverage and mutants need only the sources

@@ -1,0 +1,74 @@
+CI time
+=======
+
+``make ci`` runs the flow through placement with its floorplan and scan
+checks, the sign-off's early run on the placed layout, the equivalence proof
+of the placed netlist, and the sign-off's function checks (lock, design,
+bench, coverage, mutants).
+On the landing machine it took 745 s, and about 25 minutes when the machine
+was loaded, against an aim of 20 minutes.
+
+Where the time goes
+-------------------
+
+Each step was timed alone from a clean clone of commit 63ca85a with an empty
+build folder and an empty HOME, on this machine (15 cores, load about 5 from
+other runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - synthesis
+     - 12
+   * - floorplan, grid, scan, placement, stitching, repair
+     - 21
+   * - floorplan checks, good and bad settings
+     - 2
+   * - early sign-off run on the placed layout
+     - 81
+   * - equivalence proof of the placed netlist
+     - 22
+   * - function checks at 4 cores
+     - 524
+   * - total, one after another
+     - 662
+
+The function checks are almost all compilation.
+Each simulation run of the bench takes under a second, but the bench, the
+coverage build and the mutant builds each compile the full design into C++
+first, and these compilations share the cores given to the sign-off.
+At 4 cores the bench took 354 s, coverage 360 s and the mutants 522 s, side by
+side.
+
+Fix
+---
+
+The function checks now get 8 cores (``SIGNOFF_CORES`` in
+``signoff/signoff.mk``), and they run beside the layout checks, which keep
+their order and the flow's 8 threads (``ci`` and ``ci_layout`` in the
+Makefile).
+Nothing was dropped: the same checks run on the same inputs, and the layout
+still runs at 8 threads, as the release flow does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - function checks (s)
+     - ``.ci/run`` (s)
+   * - before: one after another, 4 cores for the sign-off
+     - 524
+     - 662
+   * - after: side by side, 8 cores for the sign-off
+     - 317 alone, 330 beside the layout
+     - 337
+
+The after run was ``.ci/run`` from a clean clone with the change applied,
+with an empty build folder and an empty HOME, and it printed
+``1 passed, 0 failed``.
+At peak the two halves ask for 16 threads on 15 cores, for the two minutes
+that the layout checks take.
+On a loaded machine the compilation still dominates, so the margin to 20
+minutes there is about three times the unloaded run, not measured.
