@@ -168,13 +168,18 @@ $(FINAL_SPEF): $(FINAL_DB) flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@grep "^timing" $(BUILD)/flow/extract.log
 
 # Pictures
-picture: $(BUILD)/flow/placed.png $(BUILD)/flow/routed.png
+picture: $(BUILD)/flow/placed.png $(BUILD)/flow/routed.png $(BUILD)/flow/floorplan.png
 $(BUILD)/flow/placed.png: $(BUILD)/repair/repair.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	env FLOW_DEF=$(BUILD)/repair/repair.def FLOW_IMAGE=$@ $(call picture,flow/picture.tcl,$(BUILD)/flow/picture.log)
 $(BUILD)/flow/routed.png: $(FINAL_DEF) flow/picture.tcl
 	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=640 \
 	    $(call picture,flow/picture.tcl,$(BUILD)/flow/picture_routed.log)
+
+# The routed cells before fill, without wires: macros, channels and density
+$(BUILD)/flow/floorplan.png: $(BUILD)/route/route.odb flow/picture.tcl
+	env FLOW_DEF=$(BUILD)/route/route.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1200 FLOW_IMAGE_WIRES=0 \
+	    $(call picture,flow/picture.tcl,$(BUILD)/flow/picture_floorplan.log)
 
 # Hand-off views
 # Each corner's Liberty view comes from a session of its own, since with

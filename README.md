@@ -4,9 +4,10 @@ Pasni-DET is one of the six M-algorithm joint offset-and-data detectors of a two
 Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly with M = 6 survivors, gives a tentative decision 6 core cycles after the sample, and streams final decisions with a 4-bit reliability 196 bit times later while it adapts its two response tables.
 It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63 V, 100 C.
 
-![Routed layout](doc/figures/routed.png)
+<img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
-The routed block that commit 246b71d builds, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west, response tables in the north middle, history banks and reversal buffers in the east.
+The routed block that commit 246b71d builds, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
+The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes for the channel top in [doc/integration.rst](doc/integration.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
