@@ -181,36 +181,11 @@ $(BUILD)/flow/floorplan.png: $(BUILD)/route/route.odb flow/picture.tcl
 	env FLOW_DEF=$(BUILD)/route/route.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1200 FLOW_IMAGE_WIRES=0 \
 	    $(call picture,flow/picture.tcl,$(BUILD)/flow/picture_floorplan.log)
 
-# Hand-off views
-# Each corner's Liberty view comes from a session of its own, since with
-# both corners loaded the fast view would take the slow clock-to-output.
+# Hand-off
+# flow/handoff.mk writes the views of both revisions. The sign-off reads back
+# the abstract and both timing views, so they are built before it runs.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib \
-    $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
-VIEW_INPUTS := $(FINAL_DB) $(FINAL_SPEF) $(FLOW_COMMON) $(SDC_FILES)
-
-handoff: $(HANDOFF_VIEWS)
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/$(TOP).v: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(FINAL)/$(TOP).v $@
-$(HANDOFF)/$(TOP).spef: $(FINAL_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS) flow/views.tcl
-	@mkdir -p $(@D)
-	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_CORNERS=slow FLOW_VIEW_CORNER=ss \
-	    FLOW_CLOCK_TREE=1 $(call layout,flow/views.tcl,$(HANDOFF)/views_ss.log)
-$(HANDOFF)/$(TOP)_ff.lib: $(VIEW_INPUTS) flow/views.tcl
-	@mkdir -p $(@D)
-	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_CORNERS=fast FLOW_VIEW_CORNER=ff \
-	    FLOW_CLOCK_TREE=1 $(call layout,flow/views.tcl,$(HANDOFF)/views_ff.log)
-$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_INPUTS) flow/sdc_view.tcl
-	@mkdir -p $(@D)
-	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_HANDOFF=$(HANDOFF) FLOW_SDC=$< FLOW_MODE=$* \
-	    FLOW_CORNERS=slow FLOW_CLOCK_TREE=1 $(call layout,flow/sdc_view.tcl,$(HANDOFF)/sdc_$*.log)
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
 
 # Checks
 # CI runs the flow through placement, with the chains stitched, then holds
@@ -262,7 +237,7 @@ targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
 # Every result is rebuilt from the sources first, by the stamps above.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
-signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/base/,$(COMMITTED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 
 signoff: signoff_run scan_shift fourstate targets signoff_eco
@@ -273,3 +248,4 @@ clean:
 -include tools/sim.mk
 -include signoff/signoff.mk
 -include eco/eco.mk
+-include flow/handoff.mk

@@ -89,7 +89,8 @@ eco_scan_shift: $(ECO_DEF)
 	$(MAKE) --no-print-directory scan_shift SCAN_LAYOUT=$(ECO_DEF) SCAN_DEF=$(ECO_DEF) SCAN_DIR=$(ECO)/verif/scan
 
 # Sign-off of the ECO revision
-signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH)
+signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH) \
+    $(addprefix $(HANDOFF)/eco/,$(COMMITTED_VIEWS))
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco
 
 signoff_eco: signoff_eco_run eco_equivalence eco_fourstate eco_scan_shift

@@ -99,3 +99,13 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored, and every
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 150
+
+# The committed hand-off views must equal the ones that make handoff builds
+# from the routed database.
+[[rebuilt]]
+committed = "views/eco/pasni_det.lef"
+built = "build/handoff/eco/pasni_det.lef"
+
+[[rebuilt]]
+committed = "views/eco/pasni_det_*.lib"
+built = "build/handoff/eco/pasni_det_*.lib"
