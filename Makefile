@@ -240,7 +240,10 @@ SIGNOFF_OPTIONS ?=
 signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/base/,$(COMMITTED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 
+# The clock-tree figures and the path classes read the sign-off's
+# parasitics, so they run once both sign-offs have finished.
 signoff: signoff_run scan_shift fourstate targets signoff_eco
+	$(MAKE) --no-print-directory closure
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) flow/final handoff equivalence)
@@ -248,4 +251,5 @@ clean:
 -include tools/sim.mk
 -include signoff/signoff.mk
 -include eco/eco.mk
+-include scripts/closure.mk
 -include flow/handoff.mk
