@@ -79,7 +79,7 @@ STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair
 
 .DEFAULT_GOAL := all
 .PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence ci ci_layout \
-    targets signoff_run signoff clean FORCE
+    targets targets_bad signoff_run signoff clean FORCE
 all: gds picture
 
 # Content stamps
@@ -233,6 +233,15 @@ targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
 	    $(call layout,scripts/check_targets.tcl,$(BUILD)/flow/targets.log)
 	@sed -n '/^PASS\|^FAIL\|^check_targets/p' $(BUILD)/flow/targets.log
 
+# The same check on settings sized for 51% must fail on utilization.
+BAD_UTILIZATION := tests/cases/config_wrong_utilization.tcl
+targets_bad: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON) $(BAD_UTILIZATION)
+	@if env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 \
+	    FLOW_CONFIG=$(BAD_UTILIZATION) $(call layout_status,scripts/check_targets.tcl,$(BUILD)/flow/targets_bad.log); then \
+	    echo "check_targets passed $(BAD_UTILIZATION)"; exit 1; fi
+	@grep -A1 "^FAIL utilization" $(BUILD)/flow/targets_bad.log
+	@echo "check_targets fails on $(BAD_UTILIZATION), as it must"
+
 # Whole sign-off
 # Every result is rebuilt from the sources first, by the stamps above.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
@@ -242,7 +251,7 @@ signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/b
 
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once both sign-offs have finished.
-signoff: signoff_run scan_shift fourstate targets signoff_eco
+signoff: signoff_run scan_shift fourstate targets targets_bad signoff_eco
 	$(MAKE) --no-print-directory closure
 
 clean:

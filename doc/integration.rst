@@ -1,11 +1,223 @@
 Integration notes
 =================
 
-These notes are for the channel top that places the six detectors.
-The ports and registers are in ``doc/interface.rst``, and the behaviour in ``doc/plan.rst``.
+Pasni-DET is a hard block with one clock pin, pins on all four edges and its supply pins on M9.
+The channel top places six instances of it, each taking its samples on the west edge, giving decisions on the east edge and reached over AXI4-Lite on the north edge.
+The ports and registers are specified in ``doc/interface.rst`` and the behaviour in ``doc/plan.rst``.
+Figures below come from the signed-off layouts: the base revision in ``build/flow/final/`` with its sign-off report ``build/signoff/pasni_det/report.json`` (``runs/first_full_pass.rst``), and the threshold ECO in ``build/eco/final/`` with ``build/signoff/eco/report.json`` (``runs/eco.rst``).
+Both revisions give SIGNOFF PASS.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline (LEF ``CLASS BLOCK``)
+     - 171.288 x 114.210 um (19,562.8 um2), origin at the lower left corner
+   * - core inside it
+     - 167.184 x 111.510 um, inset 2.052 um west and east and 1.350 um north and south
+   * - orientations
+     - R0 or MX
+   * - placement halo
+     - 2.0 um on every side
+   * - routing over the block
+     - the top's M9 supply straps on the block's M9 pins, and nothing else
+
+Both orientations keep the front-end link on the west and the decision stream on the east.
+MX puts the AXI pins on the south edge and the clock, reset and scan pins on the north edge.
+MY and R180 are legal for the pins, but they mirror the supply straps so that every VDD strap lies 3.2 um west of its VSS strap instead of east of it, and such instances would need a top strap pattern of their own (see Power).
+
+The block routes signals on M1 to M7 over its whole area, and M8 and M9 carry its grid, so the top routes no signal across it on any layer and draws no M8 over it.
+The abstract lists the block's own shapes as obstructions and leaves gaps between them, so the top should put a routing blockage on M1 to M8 over the block's core area rather than rely on the obstructions.
+The core is inset from the outline, so the pins stay reachable.
+The halo keeps the top's cells out of the strip where its router turns onto the block's pins.
+The block's timing assumes that the top drives each input from a BUFx4 beside the edge and that each output sees about 40 um of M4 and one flop input (8 fF), so the top's port registers and drivers should stay within about 40 um of the pins.
+
+Pins
+----
+
+Signal pins lie on the outline: west and east pins on M4 (0.084 x 0.024 um), north and south pins on M5 (0.024 x 0.084 um).
+The table gives each group's place along its edge, measured from the lower left corner in R0, and its budget.
+The places come from ``build/flow/final/pasni_det.def`` by ``python3 scripts/pin_table.py build/flow/final/pasni_det.def --out build/docs/pins_base.txt``, and the ECO's DEF gives the same table.
+Budgets are those of ``constraints/func.sdc``, ``constraints/shift.sdc`` and the sign-off configuration, with a minimum of 0 ps everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - pins
+     - direction
+     - count
+     - place (um)
+     - clock
+     - budget in ``func`` (ps)
+   * - west, M4
+     - ``fe_sample_a[7:0]``, ``fe_sample_b[7:0]``, ``fe_valid``, ``fe_sector_start``
+     - in
+     - 18
+     - y 21.6 to 48.8
+     - ``clk``
+     - 765
+   * - west, M4
+     - ``fe_tent_valid``, ``fe_tent_bit``, ``fe_tent_offset[2:0]``
+     - out
+     - 5
+     - y 47.6 to 48.1
+     - ``clk``
+     - 765
+   * - north, M5
+     - ``s_axi_awaddr[11:0]``, ``awvalid``, ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``bready``, ``araddr[11:0]``, ``arvalid``, ``rready``
+     - in
+     - 65
+     - x 95.8 to 130.4
+     - ``axi_clk``
+     - 940
+   * - north, M5
+     - ``s_axi_awready``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``arready``, ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``
+     - out
+     - 41
+     - x 97.7 to 129.7
+     - ``axi_clk``
+     - 940
+   * - east, M4
+     - ``dec_data[19:0]``, ``dec_valid``, ``dec_first``, ``dec_lost``, ``dec_count[1:0]``
+     - out
+     - 25
+     - y 76.5 to 80.3
+     - ``clk``
+     - 530
+   * - east, M4
+     - ``dec_ready``
+     - in
+     - 1
+     - y 77.2
+     - ``clk``
+     - 530
+   * - south, M5
+     - ``clk``
+     - in
+     - 1
+     - x 64.4
+     -
+     - clock
+   * - south, M5
+     - ``axi_clk_en``, ``rst_n``
+     - in
+     - 2
+     - x 98.3, 111.1
+     - ``clk``
+     - 588
+   * - south, M5
+     - ``axi_rst_n``
+     - in
+     - 1
+     - x 98.7
+     - ``axi_clk``
+     - 1,176
+   * - south, M5
+     - ``scan_en``
+     - in
+     - 1
+     - x 48.3
+     - ``clk``
+     - 588
+   * - south, M5
+     - ``scan_in[4:0]``
+     - in
+     - 5
+     - x 0.7 to 1.1
+     - ``clk``
+     - 588
+   * - south, M5
+     - ``scan_out[4:0]``
+     - out
+     - 5
+     - x 149.8 to 150.4
+     - ``clk``
+     - 588
+
+The south budgets are the block's own choice: half a core cycle for the controls, which come from registers of the clock and reset controller, and half an AXI cycle for ``axi_rst_n``, which comes from the AXI fabric.
+In ``shift`` every port has 5,000 ps, half the scan period, on the scan clock.
+In MX the north and south rows swap edges, and a place y becomes 114.210 - y.
+
+Port budgets
+^^^^^^^^^^^^
+
+A budget is the top's share of the cycle, counted from the mean clock arrival at the block's registers, not from the ``clk`` pin.
+The block's SDC reads each port delay against the clock pin of the register that lies nearest the mean arrival of all rising-edge registers (macros and clock gates left out), so its own share is the rest of the cycle less the 35 ps setup uncertainty.
+On the west link that leaves 1176 - 765 - 35 = 376 ps inside the block.
+
+The top therefore times its side of each port from the same reference.
+For an input, the path from the top's launching clock edge through its register and wires must reach the pin within the budget after the block's mean arrival.
+For an output, the top has the budget from the pin to its capturing register, setup included, ending at the next edge of the block's mean arrival.
+When the top's port registers are clocked together with the block's registers, each side simply gets its number from the table.
+When they are not, the offset moves between the two budgets.
+For example, if the top's register that launches ``fe_sample_a`` is clocked 20 ps after the block's mean arrival, its path to the pin has 745 ps, and if the register that captures ``fe_tent_bit`` is clocked 20 ps late, that path has 785 ps.
+The minimum of 0 ps means that an input must not change before the block's mean arrival, and that an output can change from that arrival on, so the top's capturing registers must meet their own hold from it.
+Timers differ in which side of the derate they take the reference register's clock from, by up to 31 ps at SS on the output and AXI port paths (``runs/closure.rst``), which is one more reason to confirm the budgets in flat timing.
+
+Flat timing of the top with the instances' netlists and SPEF checks all of this directly.
+With the Liberty views the clock-tree delay inside the block is part of every arc, so the budgets hold as long as the top's tree places the ``clk`` pin as the next section says.
+
+Clock
+-----
+
+The clock tree inside the block starts at ``clk`` and has 403 buffers under one root.
+The table gives the mean arrival at the registers, which the budgets count from, and how far the port registers of each interface lie from it.
+The figures come from the closure record ``runs/closure.rst`` (``make clock_tree``, on each final layout with the sign-off's parasitics, and a BUFx4 driving ``clk``).
+
+.. list-table:: Clock arrival at the registers (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS, base
+     - FF, base
+     - SS, ECO
+     - FF, ECO
+   * - mean arrival, ``clk`` registers (5,173, ECO 5,177)
+     - 224.7
+     - 130.5
+     - 224.7
+     - 130.6
+   * - spread of the ``clk`` register arrivals
+     - 25.4
+     - 15.6
+     - 25.7
+     - 17.2
+   * - mean arrival, ``axi_clk`` registers (143)
+     - 223.5
+     - 126.6
+     - 223.5
+     - 126.6
+   * - west port registers, largest distance from the mean
+     - 6.4
+     - 4.8
+     - 6.4
+     - 4.8
+   * - east port registers, largest distance from the mean
+     - 4.9
+     - 3.0
+     - 5.1
+     - 3.0
+   * - north port registers, largest distance from the AXI mean
+     - 3.7
+     - 2.6
+     - 3.7
+     - 2.6
+
+The sign-off reports agree within 0.1 ps on the means (``clock_arrival_*``: 224.8 and 130.5 ps for ``clk``).
+Their port skew of 18.4 ps at SS (limit 58.8 ps) is a wider figure, taken over every register that any port reaches, ``scan_en`` and the resets included.
+In ``shift`` the scan clock uses the same tree, with a mean arrival of 224.8 ps at SS and 130.4 ps at FF in the sign-off reports.
+
+The top's tree must reach each block's ``clk`` pin earlier than its own registers that exchange data with the block, by the mean arrival above (about 225 ps at SS and 131 ps at FF).
+Then the block's registers and the top's port registers see the same edge, and every budget in the Pins table applies unchanged.
+The Liberty views describe the block's tree on ``clk`` as its minimum and maximum clock-tree path, which a tree builder that reads them can use to balance the pin.
 
 Clock and AXI phase
--------------------
+^^^^^^^^^^^^^^^^^^^
 
 Each detector takes the core clock on ``clk`` and the phase of the channel top's divide-by-two on ``axi_clk_en``.
 ``axi_clk_en`` must be high in the core cycle that ends at the AXI fabric clock's rising edge.
@@ -26,12 +238,115 @@ Inside the block the testbench only checks that ``axi_clk_en`` alternates.
 ``axi_clk_en`` keeps alternating through both resets.
 Its phase must not change while ``axi_rst_n`` is high.
 
+Hold in flat timing
+^^^^^^^^^^^^^^^^^^^
+
+The block repaired hold to a margin of 15 ps behind the tree and on the global routes, because the channel top's flat timing can read hold inside a block a few picoseconds worse than the block alone.
+The signed-off worst hold is +13.7 ps at FF in both revisions, from ``scan_in[3]`` to the scan input of ``u_front.u_branch_metric.branch_metric[310]``, and +28.2 ps at SS in the base.
+The closure record reads 12.9 ps on the same path in ``shift`` with its own timer, because that mode counts the input delay from the scan clock's mean arrival.
+The top's flat timing, with the instances' netlists and SPEF and its own tree and drivers, must confirm that hold inside every instance stays at or above 0.
+Because the worst path starts at a port, the top's ``scan_in`` drivers take part in it, and their shortest path must not reach the pin before the block's mean clock arrival.
+
+Power
+-----
+
+The block's supply pins are the straps of its own M9 mesh, running north to south over the whole core height.
+Their size and pitch are set in ``flow/config.tcl`` (``pdn_m9``: width 1.6 um, spacing 1.6 um, pitch 10.8 um, offset 2.0 um from the core's west edge at x = 2.052 um), and the DEF places them as follows.
+
+.. list-table:: Supply pins in R0 (``build/flow/final/pasni_det.def``, ``scripts/pin_table.py``)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+     - centres, x
+     - extent, y
+   * - VSS
+     - M9
+     - 16
+     - 1.6 um
+     - 10.8 um
+     - 4.052 to 166.052 um
+     - 1.341 to 112.869 um
+   * - VDD
+     - M9
+     - 15
+     - 1.6 um
+     - 10.8 um
+     - 7.252 to 158.452 um
+     - 1.341 to 112.869 um
+
+Below them the block has M8 straps of the same size and pitch running east to west, M7, M6 and M5 straps every 5.4 um and rails on M1 and M2, all inside the abstract's obstructions.
+The top's M9 mesh meets the block by running its own straps straight across it on the same centres, 1.6 um wide, with VDD 3.2 um east of VSS and 10.8 um between pairs.
+An instance is then placed so that its origin lies 4.052 um west of a top VSS strap centre, modulo 10.8 um, and MX keeps the strap positions.
+The top's straps overlap the pins over their whole length and continue beyond the north and south edges to the top's M8 mesh.
+
+.. list-table:: Power and static drop at SS, workload ``test=workload,seed=1``
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - total power
+     - 55.3 mW
+     - 55.3 mW
+   * - of which SRAMs (estimate)
+     - 42.8 mW
+     - 42.8 mW
+   * - of which clock network
+     - 1.3 mW
+     - 1.3 mW
+   * - current per rail at 0.63 V
+     - 87.8 mA
+     - 87.8 mA
+   * - static drop, VDD
+     - 2.49% (15.7 mV)
+     - 2.49% (15.7 mV)
+   * - static drop, VSS
+     - 2.17% (13.7 mV)
+     - 2.17% (13.7 mV)
+
+The figures are ``power_mw``, ``macro_power_mw``, ``clock_power_mw``, ``ir_drop_pct`` and the ``ir`` check of the two sign-off reports.
+The SRAM power is the typical-only Liberty power of the ten memories plus the specification's analysis powers (0.6 mW per 32x46, 1.2 mW per 64x64 and per 256x32, 0.5 mW per 64x28, 9.4 mW in all), so the power and the drop are estimates.
+Six instances draw about 332 mW.
+
+The drop was analysed with every M9 pin shape held at the ideal supply along its whole length.
+The block's limit is the specification's 3% (18.9 mV) per rail, and drops of the two levels add.
+So the drop of the top's grid up to the block's pins, and along the M9 straps over the block, is the top's share.
+If the chip holds each cell within the same 3%, the top has 0.51% (3.2 mV) on VDD and 0.83% (5.2 mV) on VSS at the block's pins, and a larger top drop needs a larger chip budget.
+The worst point of the block is at response table B (90.7, 107.0 um), near the north edge.
+
 Resets
 ------
 
-``rst_n`` is synchronous to ``clk`` and must stay low for at least 4 core cycles.
-``axi_rst_n`` is synchronous to the AXI fabric clock and must stay low for at least 2 AXI cycles.
-Either can be applied alone, and the other domain keeps working (see ``doc/plan.rst``, Resets).
+Both resets are synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - acts at
+     - minimum length
+   * - ``rst_n``
+     - ``clk`` edges
+     - 4 core cycles
+   * - ``axi_rst_n``
+     - AXI edges (``axi_clk``, the fabric clock's rising edges)
+     - 2 AXI cycles (4 core cycles)
+   * - both together
+     -
+     - 4 core cycles
+
+Either can be applied alone, and the other domain keeps working (``doc/plan.rst``, Resets).
+A core reset ends any sector and leaves the detector idle, and the first sector after it starts at row 0 of history bank 0.
+While ``rst_n`` is low the west inputs and ``dec_ready`` are ignored and ``fe_tent_valid`` and ``dec_valid`` are low, and while ``axi_rst_n`` is low every AXI ready and valid is low.
+
+Datapath flops carry no reset, and a sector start flushes them instead.
+From cycle 6 of a sector's start sample, which is that sample's own tentative decision, the west outputs depend only on the new sector, CTRL.INIT_OFFSET and the tables.
+This flush length of 6 core cycles is part of the specification, and both revisions keep it.
+Final decisions of a sector follow its samples by 196 slots.
 
 Boot sequence
 -------------
@@ -49,15 +364,156 @@ The detector never stalls, and the 8-word FIFO covers a stall of 64 core cycles 
 Words that do not fit are dropped, and the next word carries ``dec_lost`` and any dropped ``dec_first``.
 A word's ``dec_count`` gives its decisions, and a partial word closes a sector or a gap in it.
 
+Scan
+----
+
+Every flop is a scan flop on one of five chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement (``flow/scan_stitch.tcl``).
+All chains run on ``clk``, the AXI registers included, because ``scan_en`` opens the test enable of every clock gate.
+
+.. list-table:: Chain lengths in flops (``tb/scan_chains.tcl`` on each final DEF)
+   :header-rows: 1
+
+   * - chain
+     - base
+     - ECO
+     - ``scan_out`` inverted
+   * - 0
+     - 1,063
+     - 1,063
+     - yes
+   * - 1
+     - 1,063
+     - 1,063
+     - yes
+   * - 2
+     - 1,063
+     - 1,063
+     - yes
+   * - 3
+     - 1,063
+     - 1,067
+     - yes
+   * - 4
+     - 1,064
+     - 1,064
+     - no
+
+Each flop shifts from its scan input to its inverted output, so a chain of odd length gives the complement of what entered it.
+The tester shifts at least 1,064 cycles for the base and 1,067 for the ECO, whose four THRESHOLD flops joined chain 3.
+Each chain snakes through one of five north-south stripes of the core, and the stripes go to the ``scan_in`` pins in order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_en``
+     - clock on ``clk``
+     - timing
+   * - shift
+     - 1
+     - scan clock, at most 100 MHz (10 ns)
+     - ``constraints/shift.sdc``: every port 5,000 ps from the mean arrival
+   * - capture
+     - 0
+     - up to the core clock
+     - ``constraints/func.sdc``, which leaves ``scan_en`` free, so the scan paths are timed at the core clock too
+
+In capture the clock gates follow their functional enables, and ``axi_clk`` pulses only after a cycle with ``axi_clk_en`` high, so the tester drives ``axi_clk_en`` as in functional mode.
+``scan_en`` must settle within its budget of 588 ps after the mean clock arrival when capture runs at the core clock.
+The scan shift simulation (``make scan_shift``, and ``make eco_scan_shift`` for the ECO) flushes a pattern through every chain of the routed netlist.
+
+Revisions
+---------
+
+Two revisions are delivered.
+The base revision ships first.
+The ECO revision adds CTRL.THRESHOLD (CTRL[19:16], reset 0), which suppresses both table writes of an adaptation whose final reliability is below it, and it awaits the drive customer's qualification.
+At THRESHOLD 0 no reliability is below the threshold, so the ECO revision adapts as the base does.
+In the base, CTRL[19:16] reads 0 and ignores writes, and the ID register is the same in both, so software tells them apart by writing THRESHOLD and reading CTRL back.
+The ECO is a script on the routed base (``eco/``, ``runs/eco.rst``), and its changed RTL, testbench and documents are patches that make applies to copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - placed cells
+     - 57,411
+     - 57,430 (29 added, 10 removed, none moved)
+   * - outline, pins, supply pins, placement, clock tree
+     -
+     - as in the base (the sign-off's frozen check and the pin table)
+   * - setup at SS, hold at FF
+     - +52.4 ps, +13.7 ps
+     - +52.4 ps, +13.7 ps
+   * - scan chain 3
+     - 1,063 flops
+     - 1,067 flops
+   * - sign-off
+     - ``build/signoff/pasni_det/report.json``, PASS
+     - ``build/signoff/eco/report.json``, PASS
+
+The pin tables of the two final DEFs are identical, so one floorplan of the top serves both.
+The timing views differ slightly, and each revision must be timed with its own.
+
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
-``make handoff`` writes the GDS, LEF abstract, Liberty views at SS and FF, the netlist, SPEF and SDC of the routed block under ``build/handoff/``.
-The port budgets of the block are those of ``signoff/pasni_det.limits.toml``, counted from the mean clock arrival at the port registers.
+``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/`` and ``build/handoff/eco/``.
+The abstract and both Liberty views of each revision are committed in ``views/base/`` and ``views/eco/``.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are on M9, and the channel top's mesh must meet them.
-The block's static IR-drop limit is 3% per rail.
-The channel top's own grid drop adds to it, so the chip's budget must leave the block that share.
+   * - view
+     - file
+     - notes
+   * - routed database
+     - ``pasni_det.odb``, ``pasni_det.def``
+     - the DEF for tools that do not read the layout tool's database
+   * - GDS
+     - ``pasni_det.gds``
+     - the ten SRAMs are fake views without layout, so their cells are empty and the chip's merge must supply them
+   * - abstract
+     - ``pasni_det.lef``
+     - outline, pins, M9 supply pins, obstructions
+   * - Liberty
+     - ``pasni_det_ss.lib``, ``pasni_det_ff.lib``
+     - one corner each, written without the input driver of the block's SDC
+   * - netlist
+     - ``pasni_det.v``
+     - the routed netlist, for flat timing and simulation
+   * - parasitics
+     - ``pasni_det_ss.spef``, ``pasni_det_ff.spef``
+     - the kit has one set of RC rules, so both corners carry the same extraction
+   * - constraints
+     - ``pasni_det_func.sdc``, ``pasni_det_shift.sdc``
+     - the block's modes as its final layout reads them
+   * - sign-off summary
+     - ``results.txt``
+     - the figures of that revision's sign-off report
+
+The Liberty views hold mode ``func`` only, and they relate every arc to ``clk``, the AXI ports included.
+A top that times with them gives the AXI port paths a multicycle of 2 for setup and 1 for hold, which is what the AXI clock gate does inside the block.
+Their setup and hold arcs already carry the block's 5% on-chip variation, and their clock-to-output arcs are nominal, so the top applies its own derate to the instance as to any cell.
+The unread inputs (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wstrb``) and the constant outputs (``s_axi_bresp[0]``, ``s_axi_rresp[0]``) have no arcs.
+The views come from the flow's own extraction, which gives about 10% more wire capacitance than the sign-off's, so they are slightly pessimistic beside the sign-off figures.
+How closely they follow the routed block, port by port, is recorded in ``runs/handoff.rst``.
+
+SRAMs and estimates
+-------------------
+
+The ten SRAMs are the kit's fake views.
+Their Liberty is typical only (0.7 V, 25 C), the same file is read at SS and FF, and the block's SDC derates their delays by 10% instead of the 5% of the cells.
+Figures that rest on these views are estimates:
+
+* the setup slack of +52.4 ps at SS, whose worst path runs from table A's read data to its write data
+* the table write-enable setup slack at SS (664 and 668 ps in the base, ``make targets``)
+* hold into and out of the SRAMs at FF
+* the SRAM power, and so the total power and the static drop
+
+The port budgets, the port skew and the clock arrival at the registers do not pass through an SRAM, and the worst hold path (+13.7 ps) has none on it either.
+
+The delay buffer relies on SRAM read data holding until the next access of that macro, which the project's models in ``models/`` do (``doc/plan.rst``, Memories).
+A memory that replaces the fake views must hold its read data that way, or the block needs a holding register of 48 flops beside the delay buffers, which the specification describes.

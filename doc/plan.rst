@@ -493,6 +493,75 @@ The outline follows from the first synthesis at M = 6 and a utilization of 52% w
 The core is then 9,688 / 0.52 = 18,631 um2, which at 1.5:1 gives 167.2 x 111.5 um, rounded to whole sites and rows.
 The die adds a margin of 1.35 um north and south and 1.5 times that east and west (rounded to whole rows and sites), which keeps the die at 1.5:1, so it is 171.3 x 114.2 um (19,563 um2).
 
+Utilization of the final layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sizing above counts the cells as they leave placement repair.
+What comes after placement is not in it: the clock tree, the hold buffers that the repairs behind the tree insert for their 15 ps margin, and the resizing done with them.
+So the final layout is expected to sit above 52%, and the check of the final layout (``scripts/check_targets.tcl``) accepts 51.5% to 53.7%.
+Utilization counts cells, taps and macros over the core area of 18,642.7 um2, where one point is 186.4 um2, and leaves fill out.
+The table compares the sizing (``build/floorplan/reports/outline.txt``) with the final layout of the signed-off base (``build/flow/final/pasni_det.def``, the stage databases before it, and the sign-off's placement figures in ``build/signoff/pasni_det/report.json``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sizing (um2)
+     - final layout (um2)
+     - difference (points)
+   * - cells as synthesized (52,421)
+     - 6,963.6
+     - 6,963.6
+     -
+   * - scan flops (5,316 swapped)
+     - 387.5
+     - 387.5
+     -
+   * - placement repair
+     - 278.5 (4%)
+     - 243.0 (3.5%)
+     - -0.19
+   * - clock tree (413 cells)
+     -
+     - 85.6
+     - +0.46
+   * - hold buffers (2,271)
+     -
+     - 187.5
+     - +1.01
+   * - resizing behind the tree
+     -
+     - 41.1
+     - +0.22
+   * - taps
+     - 108.4 (estimate)
+     - 81.2 (2,783)
+     - -0.15
+   * - macros
+     - 1,950.3
+     - 1,950.3
+     -
+   * - total
+     - 9,688.3
+     - 9,939.8
+     -
+   * - utilization
+     - 51.97%
+     - 53.32%
+     - +1.35
+
+The sizing itself lands at 51.97% rather than 52%, because the core was rounded to 413 rows and 3,096 sites.
+The final layout holds 57,411 placed cells (7,908.3 um2) and 271,303 fill cells (7,658.9 um2), which would bring the core to 94.4% if fill were counted.
+
+The window follows from the table.
+Above the target, the layout may add what the sizing leaves out, 0.46 + 1.01 + 0.22 = 1.69 points, so the upper limit is 52% + 1.7 points.
+Below it, the tap estimate (0.15), placement growth that goes unused (0.19 here) and the rounding of the outline (at most half a row, 0.12) can take off at most 0.46 points, so the lower limit is 52% - 0.5 points.
+The measured 53.3% is the target plus 1.69 points of tree and hold repair, less 0.34 points of unused allowance and 0.03 points of rounding.
+For the same content, the window passes cores from 0.7% smaller to 3.5% larger than the one built.
+The former window of 52% plus or minus 3 points passed cores about 12% apart.
+A layout whose settings were sized for 51%, which gives a core 2% larger, passed that window and fails this one (``tests/cases/config_wrong_utilization.tcl``).
+The threshold ECO adds 2.9 um2 (53.33%), well inside.
+
 Power grid
 ----------
 
@@ -547,3 +616,19 @@ The kit ships no working model for ``fakeram7_64x28`` and a model with the wrong
      - ``fakeram7_64x28``
      - 2
      - one decision, 10 bits used: ``{padding, first, level[2:0], reliability[3:0], bit}``
+
+Read data must hold
+^^^^^^^^^^^^^^^^^^^
+
+The delay buffer requires of its memory that read data holds on ``rd_out`` until the next access (read or write) of that macro.
+It reads a word of four samples at the go cycle of a slot whose index is a multiple of 4, and the record register takes one byte lane of that word in the cycle after each of the next four go cycles.
+The last lane is taken 7 core cycles after the read (9 when a sector start stretches a slot), at the edge where the next access, the write of the newest word, starts.
+The project's models in ``models/`` hold read data between accesses, and the kit's fake views state no output timing beyond the clock-to-output arc, so a macro that replaces them must be checked for this.
+The other memories use their read data only in the cycle after the access.
+
+A macro whose read data does not hold needs a holding register for the three later lanes.
+It takes 24 flops per delay buffer, 48 in all, loaded at the same edge as lane 0, once every four slots, behind one clock gate enabled by that record.
+It is placed beside the delay buffers' pins at the north-west, and lanes 1 to 3 of the record multiplexer then read it in place of ``rd_out``.
+As scan flops with their gate this is about 18 um2 (0.1 point of utilization), and 48 flops more on the chains.
+The new path from ``rd_out`` to the holding register has the SRAM's clock-to-output (about 240 ps with its derate) and a few microns of wire in a 1,176 ps cycle.
+Lane 0 keeps its path from ``rd_out`` to the record register, and lanes 1 to 3 then start at a flop, so no path gets longer and the latency does not change.

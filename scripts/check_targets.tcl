@@ -32,17 +32,27 @@ flow_verdict [format "SLVT share %.1f%% of %d cells (limit %.0f%%)" [expr {100 *
 
 # Utilization
 # Cells, taps and macros over the core, as at the floorplan; fill is left out.
+# The outline is sized for the cells after placement repair, so the clock
+# tree, the hold buffers of the 15 ps margin and the resizing behind the tree
+# may lift the final layout 1.7 points above the target. The tap estimate,
+# the rounding to whole rows and sites and unused placement growth may leave
+# it at most 0.5 points below.
+set utilization_below 0.005
+set utilization_above 0.017
 set used 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} continue
     set used [expr {$used + [area [$inst getBBox]]}]
 }
 set utilization [expr {$used / [area $core]}]
+set lowest [expr {$floorplan_utilization - $utilization_below}]
+set highest [expr {$floorplan_utilization + $utilization_above}]
 set faults {}
-if {abs($utilization - $floorplan_utilization) > $utilization_tolerance} {
-    lappend faults [format "utilization %.3f, target %.2f within %.2f" $utilization $floorplan_utilization $utilization_tolerance]
+if {$utilization < $lowest || $utilization > $highest} {
+    lappend faults [format "utilization %.3f, outside %.3f to %.3f" $utilization $lowest $highest]
 }
-flow_verdict [format "utilization %.3f (target %.2f)" $utilization $floorplan_utilization] $faults
+flow_verdict [format "utilization %.3f (target %.2f, %.3f to %.3f)" $utilization $floorplan_utilization $lowest $highest] \
+    $faults
 
 # Aspect ratio
 set faults {}
