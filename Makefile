@@ -244,7 +244,8 @@ targets_bad: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON) 
 
 # Whole sign-off
 # Every result is rebuilt from the sources first, by the stamps above.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv, and --release applies the
+# release bars; both revisions take them.
 SIGNOFF_OPTIONS ?=
 signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/base/,$(COMMITTED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)

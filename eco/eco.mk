@@ -91,6 +91,6 @@ eco_scan_shift: $(ECO_DEF)
 # Sign-off of the ECO revision
 signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH) \
     $(addprefix $(HANDOFF)/eco/,$(COMMITTED_VIEWS))
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/eco
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
 
 signoff_eco: signoff_eco_run eco_equivalence eco_fourstate eco_scan_shift
