@@ -263,3 +263,4 @@ clean:
 -include eco/eco.mk
 -include scripts/closure.mk
 -include flow/handoff.mk
+-include formal/formal.mk

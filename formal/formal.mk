@@ -1,0 +1,66 @@
+# Sequential equivalence of the go_next reset mutant; the Makefile includes this file.
+# Both targets run outside CI. The short-reset target must fail.
+
+FORMAL := $(BUILD)/formal
+FORMAL_PATCH := formal/go_next_reset.patch
+FORMAL_MUTATED := $(FORMAL)/mutated/rtl/adaptation.sv
+FORMAL_INPUTS := formal/environment.sv formal/copies.tcl $(wildcard models/*.sv) $(SOURCES) $(FORMAL_MUTATED)
+FORMAL_DEPTH := 4
+FORMAL_SHORT_FRAMES := 8
+
+.PHONY: mutant_proof mutant_proof_short_reset
+
+# Mutated copy of the RTL
+$(FORMAL_MUTATED): $(SOURCES) $(FORMAL_PATCH)
+	rm -rf $(FORMAL)/mutated
+	mkdir -p $(FORMAL)/mutated
+	cp -r rtl $(FORMAL)/mutated/
+	patch -p1 -d $(FORMAL)/mutated --no-backup-if-mismatch -s < $(FORMAL_PATCH)
+
+# Miter of both copies, written as AIGER
+# $(call formal_miter,DIR,RESET_CYCLES,EXPOSE)
+define formal_miter
+$(1)/miter.aig: $(FORMAL_INPUTS) formal/miter.tcl
+	mkdir -p $(1)
+	env TMPDIR=/tmp RESET_CYCLES=$(2) EXPOSE='$(3)' SOURCES='$(SOURCES)' ORIGINAL_RTL=rtl \
+	    MUTATED_RTL=$(FORMAL)/mutated/rtl OUTPUT_DIR=$(1) yosys -c formal/miter.tcl > $(1)/miter.log 2>&1 \
+	    || { tail -20 $(1)/miter.log; exit 1; }
+endef
+$(eval $(call formal_miter,$(FORMAL)/proof,4,u_dut.u_back.u_adaptation.go_next))
+$(eval $(call formal_miter,$(FORMAL)/short_reset,1,))
+
+# Bounded check from power-up, then the inductive step
+# A counterexample is replayed on both copies and its first difference printed.
+# $(call formal_check,DIR,RESET_CYCLES,FRAMES)
+define formal_check
+env TMPDIR=/tmp yosys-abc -c "read_aiger $(1)/miter.aig; strash; bmc3 -F $(3); write_cex -a $(1)/cex.aiw" \
+    > $(1)/bmc.log 2>&1
+if ! grep -q "No output asserted in $(3) frames" $(1)/bmc.log; then \
+    grep "asserted" $(1)/bmc.log; \
+    env TMPDIR=/tmp yosys -p "read_rtlil $(1)/miter.il; sim -r $(1)/cex.aiw -map $(1)/miter.map -clock in_clk -zinit \
+        -vcd $(1)/cex.vcd -hdlname miter" > $(1)/replay.log 2>&1 || { tail -20 $(1)/replay.log; exit 1; }; \
+    tclsh formal/first_difference.tcl $(1)/cex.vcd; \
+    exit 1; \
+fi
+grep "No output asserted" $(1)/bmc.log
+env TMPDIR=/tmp RESET_CYCLES=$(2) INDUCTION_DEPTH=$(FORMAL_DEPTH) SOURCES='$(SOURCES)' \
+    MUTATED_RTL=$(FORMAL)/mutated/rtl OUTPUT_DIR=$(1) yosys -c formal/induct.tcl > $(1)/induct.log 2>&1 \
+    || { grep -A4 "ERROR" $(1)/induct.log | head -20; exit 1; }
+cat $(1)/equiv_status.txt
+endef
+
+mutant_proof: $(FORMAL)/proof/miter.aig
+	$(call formal_check,$(FORMAL)/proof,4,$(FORMAL_DEPTH))
+
+mutant_proof_short_reset: $(FORMAL)/short_reset/miter.aig
+	$(call formal_check,$(FORMAL)/short_reset,1,$(FORMAL_SHORT_FRAMES))
+
+# The short-reset check must find a difference, and only as a counterexample
+# of the bounded check, not through a crash.
+.PHONY: mutant_proof_bad
+mutant_proof_bad:
+	@if $(MAKE) --no-print-directory mutant_proof_short_reset; then \
+	    echo "mutant_proof passed with a one-cycle reset"; exit 1; fi
+	@grep -q "was asserted in frame" $(FORMAL)/short_reset/bmc.log && test -s $(FORMAL)/short_reset/cex.vcd \
+	    || { tail -20 $(FORMAL)/short_reset/bmc.log; echo "mutant_proof failed with a one-cycle reset for another reason"; exit 1; }
+	@echo "mutant_proof fails with a one-cycle reset, as it must"
