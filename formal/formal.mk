@@ -5,10 +5,12 @@ FORMAL := $(BUILD)/formal
 FORMAL_PATCH := formal/go_next_reset.patch
 FORMAL_MUTATED := $(FORMAL)/mutated/rtl/adaptation.sv
 FORMAL_INPUTS := formal/environment.sv formal/copies.tcl $(wildcard models/*.sv) $(SOURCES) $(FORMAL_MUTATED)
+FORMAL_ECO := $(FORMAL)/eco
+FORMAL_ECO_MUTATED := $(FORMAL_ECO)/mutated/rtl/adaptation.sv
 FORMAL_DEPTH := 4
 FORMAL_SHORT_FRAMES := 8
 
-.PHONY: mutant_proof mutant_proof_short_reset
+.PHONY: mutant_proof mutant_proof_short_reset mutant_proof_eco
 
 # Mutated copy of the RTL
 $(FORMAL_MUTATED): $(SOURCES) $(FORMAL_PATCH)
@@ -17,21 +19,29 @@ $(FORMAL_MUTATED): $(SOURCES) $(FORMAL_PATCH)
 	cp -r rtl $(FORMAL)/mutated/
 	patch -p1 -d $(FORMAL)/mutated --no-backup-if-mismatch -s < $(FORMAL_PATCH)
 
+# The ECO's adaptation has the same go_next register, a few lines further down.
+$(FORMAL_ECO_MUTATED): $(ECO_SOURCES) $(FORMAL_PATCH)
+	rm -rf $(FORMAL_ECO)/mutated
+	mkdir -p $(FORMAL_ECO)/mutated
+	cp -r $(ECO_SRC)/rtl $(FORMAL_ECO)/mutated/
+	patch -p1 -d $(FORMAL_ECO)/mutated --no-backup-if-mismatch -s < $(FORMAL_PATCH)
+
 # Miter of both copies, written as AIGER
-# $(call formal_miter,DIR,RESET_CYCLES,EXPOSE)
+# $(call formal_miter,DIR,RESET_CYCLES,EXPOSE[,ORIGINAL_RTL,MUTATED_RTL])
 define formal_miter
-$(1)/miter.aig: $(FORMAL_INPUTS) formal/miter.tcl
+$(1)/miter.aig: $(FORMAL_INPUTS) formal/miter.tcl $(if $(5),$(5)/adaptation.sv)
 	mkdir -p $(1)
-	env TMPDIR=/tmp RESET_CYCLES=$(2) EXPOSE='$(3)' SOURCES='$(SOURCES)' ORIGINAL_RTL=rtl \
-	    MUTATED_RTL=$(FORMAL)/mutated/rtl OUTPUT_DIR=$(1) yosys -c formal/miter.tcl > $(1)/miter.log 2>&1 \
+	env TMPDIR=/tmp RESET_CYCLES=$(2) EXPOSE='$(3)' SOURCES='$(SOURCES)' ORIGINAL_RTL=$(or $(4),rtl) \
+	    MUTATED_RTL=$(or $(5),$(FORMAL)/mutated/rtl) OUTPUT_DIR=$(1) yosys -c formal/miter.tcl > $(1)/miter.log 2>&1 \
 	    || { tail -20 $(1)/miter.log; exit 1; }
 endef
 $(eval $(call formal_miter,$(FORMAL)/proof,4,u_dut.u_back.u_adaptation.go_next))
 $(eval $(call formal_miter,$(FORMAL)/short_reset,1,))
+$(eval $(call formal_miter,$(FORMAL_ECO)/proof,4,u_dut.u_back.u_adaptation.go_next,$(ECO_SRC)/rtl,$(FORMAL_ECO)/mutated/rtl))
 
 # Bounded check from power-up, then the inductive step
 # A counterexample is replayed on both copies and its first difference printed.
-# $(call formal_check,DIR,RESET_CYCLES,FRAMES)
+# $(call formal_check,DIR,RESET_CYCLES,FRAMES[,ORIGINAL_RTL,MUTATED_RTL])
 define formal_check
 env TMPDIR=/tmp yosys-abc -c "read_aiger $(1)/miter.aig; strash; bmc3 -F $(3); write_cex -a $(1)/cex.aiw" \
     > $(1)/bmc.log 2>&1
@@ -43,8 +53,8 @@ if ! grep -q "No output asserted in $(3) frames" $(1)/bmc.log; then \
     exit 1; \
 fi
 grep "No output asserted" $(1)/bmc.log
-env TMPDIR=/tmp RESET_CYCLES=$(2) INDUCTION_DEPTH=$(FORMAL_DEPTH) SOURCES='$(SOURCES)' \
-    MUTATED_RTL=$(FORMAL)/mutated/rtl OUTPUT_DIR=$(1) yosys -c formal/induct.tcl > $(1)/induct.log 2>&1 \
+env TMPDIR=/tmp RESET_CYCLES=$(2) INDUCTION_DEPTH=$(FORMAL_DEPTH) SOURCES='$(SOURCES)' ORIGINAL_RTL=$(or $(4),rtl) \
+    MUTATED_RTL=$(or $(5),$(FORMAL)/mutated/rtl) OUTPUT_DIR=$(1) yosys -c formal/induct.tcl > $(1)/induct.log 2>&1 \
     || { grep -A4 "ERROR" $(1)/induct.log | head -20; exit 1; }
 cat $(1)/equiv_status.txt
 endef
@@ -54,6 +64,10 @@ mutant_proof: $(FORMAL)/proof/miter.aig
 
 mutant_proof_short_reset: $(FORMAL)/short_reset/miter.aig
 	$(call formal_check,$(FORMAL)/short_reset,1,$(FORMAL_SHORT_FRAMES))
+
+# The same proof on the ECO's RTL, whose adaptation the ECO changed
+mutant_proof_eco: $(FORMAL_ECO)/proof/miter.aig
+	$(call formal_check,$(FORMAL_ECO)/proof,4,$(FORMAL_DEPTH),$(ECO_SRC)/rtl,$(FORMAL_ECO)/mutated/rtl)
 
 # The short-reset check must find a difference, and only as a counterexample
 # of the bounded check, not through a crash.

@@ -2,7 +2,7 @@
 yosys -import
 source formal/copies.tcl
 
-read_copy original rtl $::env(RESET_CYCLES) {}
+read_copy original $::env(ORIGINAL_RTL) $::env(RESET_CYCLES) {}
 read_copy mutated $::env(MUTATED_RTL) $::env(RESET_CYCLES) {}
 
 # Unpaired signals

@@ -79,6 +79,16 @@ Together they give equivalence in every cycle after power-up, with no bound.
 From an empty build folder, ``make mutant_proof`` took 485 s and ``make mutant_proof_short_reset`` 139 s, run side by side.
 Each step peaked at about 3.8 GB.
 
+The ECO revision carries the same survivor (its draw names ``adaptation.sv:82`` of the patched RTL).
+``make mutant_proof_eco`` runs the same proof on the ECO's patched RTL in ``build/eco/src/rtl``, with the same patch applied a few lines further down, and took 458 s:
+
+.. code-block:: text
+
+   No output asserted in 4 frames. Resource limit reached (conf limit 0). Time =     0.96 sec
+   Found 12309 $equiv cells in equiv:
+     Of those cells 12309 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
 Of the 30,871 pairs that ``equiv_make`` found, one-step SAT proved 30,866.
 The other five were ``record_new`` under its three names and the record clock gate's enable under two, and ``equiv_induct`` proved them at the second step:
 

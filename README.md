@@ -6,53 +6,59 @@ It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
-The routed block that commit 246b71d builds, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
+The routed base block, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png).
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes for the channel top in [doc/integration.rst](doc/integration.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
+## Release 1.0
+
+This is release 1.0 of the block, the first to chip integration.
+It holds two revisions of the block, which share one outline, pin placement and clock tree:
+
+* the base revision, as frozen at RTL commit d1a3375
+* the threshold ECO, which adds CTRL.THRESHOLD (CTRL[19:16]) to suppress the table writes of decisions whose reliability lies below it, made by a script on the routed base (`runs/eco.rst`); at its reset value 0 it adapts as the base does
+
+Both give SIGNOFF PASS with the release bars in the release run from a clean clone of the release commit (`runs/release.rst`), which also ran every check of the project's own and wrote and read back the hand-off.
+The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Figures come from the whole sign-off run recorded in `runs/signoff.csv`, on the layout that commit 246b71d builds (M = 6), unless the last column names another run.
+Every figure comes from the release run (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
 
-| target | specification | measured | source |
-| --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 35 ps uncertainty, 5% OCV | +52.4 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +13.7 ps | sign-off, `func` |
-| AXI clock | 2352 ps, generated from `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | met | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps | met (inside the setup and hold figures), port skew 18 ps | sign-off |
-| sample to tentative decision | at most 7 core cycles | 6 | bench, every run |
-| throughput | one bit every two core cycles | 2.000 cycles per bit | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization | core 167.2 x 111.5 um (1.499:1), 53.3% | sign-off placement |
-| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW | sign-off ir |
-| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | sign-off size and placement |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | `make targets` |
-| DRC, LVS, router | no marker beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off |
+| target | specification | base | ECO | source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1176 ps (850 MHz), 35 ps uncertainty, 5% OCV | +52.4 ps | +52.4 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +13.7 ps | +13.7 ps | sign-off, `func` |
+| AXI clock | 2352 ps, generated from `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
+| scan shift | 10 ns | +4.49 ns setup, +13.7 ps hold | the same | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps | met, port skew 18.4 ps | met, port skew 18.7 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | sign-off clocks, `runs/closure.rst` |
+| sample to tentative decision | at most 7 core cycles | 6 | 6 | bench, every run |
+| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | bench, `test=workload` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2 | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same, 53.3% | sign-off placement, `make targets` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | sign-off routing |
+| SLVT share | at most 32% of cells | 1.8% | 1.8% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW | 2.49% at 55.3 mW | sign-off ir |
+| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | sign-off size and placement |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | `make targets` (base), sign-off timing (ECO, `runs/eco.rst`), both in `runs/closure.rst` |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | sign-off goals, frozen |
+| DRC, LVS, router | no marker beyond a stock block's | 0 router violations, DRC and LVS pass | the same | sign-off |
+| equivalence | routed netlist equal to the RTL | proved | proved against the patched RTL | sign-off equiv, `make eco_equivalence` |
+| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+| hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | `make handoff`, `runs/handoff.rst` |
 
-The SRAM timing rests on the kit's typical-only views with a 10% derate, so every figure that includes an SRAM is an estimate.
+## Open and unchecked
 
-## Status
-
-The base revision gives SIGNOFF PASS in the whole sign-off run above, and `make signoff` from a clean checkout of commit 246b71d repeated it with the same figures (`runs/first_full_pass.rst`), and the project's own checks pass on it: scan shift through all five chains (`make scan_shift`), the four-state run (`make fourstate`) and the targets that the sign-off does not measure (`make targets`).
-The RTL is frozen at commit d1a3375 (M = 6, 52,431 cells, die 171.3 x 114.2 um), as `doc/plan.rst` records.
-The reliability-threshold ECO (CTRL.THRESHOLD suppresses the table writes of a decision whose reliability is below it) is a script on the routed base database, with its RTL, bench and document changes as patches in `eco/` that make applies to copies (`runs/eco.rst`).
-Its own sign-off (`signoff/pasni_det_eco.toml`, with the same limits and a frozen table against the base) also gives SIGNOFF PASS, recorded in `runs/signoff.csv` as `pasni_det-eco`:
-
-| ECO figure | limit | measured |
-| --- | --- | --- |
-| cells added and moved | at most 150 | 29 added, 0 moved (10 dead cells of the old cones removed) |
-| frozen ports, pins, outline, placement, clock tree | unchanged | unchanged, apart from the listed new and removed cells |
-| setup at SS, hold at FF | not negative | +52.4 ps, +13.7 ps |
-| table write-enable setup slack at SS | | 595 ps |
-| IR drop | at most 3% | 2.49% |
-| equivalence of the routed ECO netlist with the patched RTL | proved | proved (`make eco_equivalence`) |
-
-`make signoff` rebuilds and signs off both revisions.
+* The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
+  The delay buffer also needs SRAM read data to hold until the next access, which the models do and a real macro must be checked for (`doc/plan.rst`, Memories).
+* The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
+* ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
+* One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
+  `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
+  The proof starts from the all-zero power-up state and covers functional mode only, and the sign-off still counts the mutant as surviving.
+* Hold at FF is 13.7 ps, and the channel top's flat timing must confirm it (`doc/integration.rst`).
+* The hand-off SPEF and views come from the flow's extraction, which gives about 10% more wire capacitance than the sign-off's, so the views are slightly pessimistic; they hold mode `func` only.
+* The flat timing of the channel top with six instances was not run.
 
 ## Use
 
@@ -60,10 +66,12 @@ The test command is
 
     make ci
 
-It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, and the sign-off command's function checks (lock, design, bench, coverage, mutants).
-`make signoff` rebuilds everything from the RTL to GDS and runs the whole sign-off with the project's own checks, and `make handoff` writes the views for the channel top.
+It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions and runs both whole sign-offs with the project's own checks (scan shift, four-state run, targets, equivalence of the ECO, clock-tree figures and path classes).
+`make handoff` writes the views of both revisions and reads them back, and `make views` renews the committed copies in `views/`.
+`make mutant_proof` runs the proof about the surviving mutant, outside CI.
 
-The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and the ASAP7 kit of OpenROAD-flow-scripts.
+The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit of OpenROAD-flow-scripts.
 Results go to `build/`.
 
 ## Layout of the repository
@@ -74,10 +82,13 @@ Results go to `build/`.
 | `models/` | simulation models of the SRAMs and the clock gate cell |
 | `tb/` | reference model, testbench, scan shift testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage |
-| `scripts/` | the project's own checks of the layout |
+| `flow/` | layout scripts, one per stage, and the hand-off |
+| `eco/` | the threshold ECO as patches and a script |
+| `scripts/` | the project's own checks and measurements of the layout |
+| `formal/` | the proof about the surviving mutant |
+| `views/` | the committed abstract and timing views of both revisions |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `tests/cases/` | bad inputs that the project's checks must reject |
