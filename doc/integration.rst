@@ -5,7 +5,7 @@ Pasni-DET is a hard block with one clock pin, pins on all four edges and its sup
 The channel top places six instances of it, each taking its samples on the west edge, giving decisions on the east edge and reached over AXI4-Lite on the north edge.
 The ports and registers are specified in ``doc/interface.rst`` and the behaviour in ``doc/plan.rst``.
 Figures below come from the signed-off layouts: the base revision in ``build/flow/final/`` with its sign-off report ``build/signoff/pasni_det/report.json`` (``runs/first_full_pass.rst``), and the threshold ECO in ``build/eco/final/`` with ``build/signoff/eco/report.json`` (``runs/eco.rst``).
-Both revisions give SIGNOFF PASS.
+Both revisions give SIGNOFF PASS, and the release run of release 1.0 (``runs/release.rst``) gave the same figures.
 
 Outline and placement
 ---------------------

@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Pasni-DET is the first release to chip integration, and it holds the block in two revisions with one outline, one pin placement and one clock tree.
+Release 1.0 of Pasni-DET is commit 7df726d, the first release to chip integration, and it holds the block in two revisions with one outline, one pin placement and one clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ How it was checked
 ------------------
 
 The release run started from a clean clone of the release commit with an empty build folder (``runs/release.rst``).
-``make signoff`` rebuilt both layouts from the RTL and ran both whole sign-offs with the release bars, which leave no item open, and recorded their figures in ``runs/signoff.csv``.
+``make signoff`` rebuilt both layouts from the RTL and ran both whole sign-offs, which recorded their figures in ``runs/signoff.csv``, and a second whole sign-off of each with the release bars, which leave no item open, passed against that record.
 It also ran the project's own checks on both: scan shift through every chain, the four-state run, the targets that the sign-off does not measure with their bad input, the equivalence proof of the ECO netlist, and the clock-tree and path-class measurements.
 ``make handoff`` then wrote both hand-offs and read them back as the channel top would, each check with a bad input that it must reject.
 

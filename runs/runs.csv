@@ -7,3 +7,9 @@ grid_m6,fe853c0,signoff slack electrical clocks routing; power and ir on a copy,
 signoff_m6_hold,71c7221,whole signoff PASS,52.4,0,13.7,0,0,9940,57411,first_full_pass.rst
 clean_make_signoff,246b71d,make signoff from a clean checkout: SIGNOFF PASS and own checks pass,52.4,0,13.7,0,0,9940,57411,first_full_pass.rst
 eco_threshold,b5e3fb1,ECO on the routed base: whole signoff PASS (29 added 10 removed 0 moved),52.4,0,13.7,0,0,9943,57430,eco.rst
+ci_time,9d6c021,.ci/run from a clean clone: function checks on 8 cores beside the layout checks (337 s; 662 s before),,,,,,,,ci_time.rst
+mutant_proof,10d2c0c,make mutant_proof: go_next reset mutant equal to the original (12304 of 12304 pairs; one-cycle reset differs),,,,,,,,mutant_proof.rst
+mutant_proof_eco,7df726d,make mutant_proof_eco on the ECO RTL (12309 of 12309 pairs),,,,,,,,mutant_proof.rst
+release_record,7df726d,release run: make signoff --record from a clean clone: SIGNOFF PASS base and ECO and own checks pass,52.4,0,13.7,0,0,9940,57411,release.rst
+release_base,7df726d,release run: signoff --release base: SIGNOFF PASS,52.4,0,13.7,0,0,9940,57411,release.rst
+release_eco,7df726d,release run: signoff --release ECO: SIGNOFF PASS (29 added 10 removed 0 moved),52.4,0,13.7,0,0,9943,57430,release.rst

@@ -6,23 +6,23 @@ It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
-The routed base block, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
+The routed base block of commit 7df726d, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png).
 
 ## Release 1.0
 
-This is release 1.0 of the block, the first to chip integration.
+Release 1.0, the first to chip integration, is commit 7df726d.
 It holds two revisions of the block, which share one outline, pin placement and clock tree:
 
 * the base revision, as frozen at RTL commit d1a3375
 * the threshold ECO, which adds CTRL.THRESHOLD (CTRL[19:16]) to suppress the table writes of decisions whose reliability lies below it, made by a script on the routed base (`runs/eco.rst`); at its reset value 0 it adapts as the base does
 
-Both give SIGNOFF PASS with the release bars in the release run from a clean clone of the release commit (`runs/release.rst`), which also ran every check of the project's own and wrote and read back the hand-off.
+Both give SIGNOFF PASS with the release bars in the release run from a clean clone of that commit (`runs/release.rst`), which also recorded their figures, ran every check of the project's own and wrote and read back the hand-off.
 The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Every figure comes from the release run (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
+Every figure comes from the release run of commit 7df726d (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
 
 | target | specification | base | ECO | source |
 | --- | --- | --- | --- | --- |
@@ -69,7 +69,7 @@ The test command is
 It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
 `make signoff` rebuilds everything from the RTL to GDS for both revisions and runs both whole sign-offs with the project's own checks (scan shift, four-state run, targets, equivalence of the ECO, clock-tree figures and path classes).
 `make handoff` writes the views of both revisions and reads them back, and `make views` renews the committed copies in `views/`.
-`make mutant_proof` runs the proof about the surviving mutant, outside CI.
+`make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
 
 The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit of OpenROAD-flow-scripts.
 Results go to `build/`.
