@@ -36,7 +36,7 @@ Every figure comes from the release run of commit 7df726d (`runs/release.rst`, r
 | throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | bench, `test=workload` |
 | outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2 | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same, 53.3% | sign-off placement, `make targets` |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | 1.8% | `make targets` |
+| SLVT share | at most 32% of cells | 1.8% | not measured (`make targets` runs on the base) | `make targets` |
 | static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW | 2.49% at 55.3 mW | sign-off ir |
 | size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | sign-off size and placement |
 | table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | `make targets` (base), sign-off timing (ECO, `runs/eco.rst`), both in `runs/closure.rst` |
