@@ -78,7 +78,7 @@ export FLOW_BUILD := $(BUILD)
 STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route finish
 
 .DEFAULT_GOAL := all
-.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence ci ci_layout \
+.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence equivalence_routed ci ci_layout \
     targets targets_bad signoff_run signoff clean FORCE
 all: gds picture
 
@@ -219,6 +219,11 @@ EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/equivalence
 equivalence: $(BUILD)/repair/repair.odb
 	$(call prove_equivalence,$(BUILD)/repair/$(TOP).v,$(EQUIVALENCE_DIR))
 
+# The same proof on the routed netlist, which make signoff runs
+EQUIVALENCE_ROUTED_DIR := $(shell realpath -m $(BUILD))/equivalence_routed
+equivalence_routed: $(FINAL_DB)
+	$(call prove_equivalence,$(FINAL)/$(TOP).v,$(EQUIVALENCE_ROUTED_DIR))
+
 # The function checks need only the sources and take most of the time, so
 # they run beside the layout checks, which run one after another.
 CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad early equivalence
@@ -252,7 +257,7 @@ signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/b
 
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once both sign-offs have finished.
-signoff: signoff_run scan_shift fourstate targets targets_bad signoff_eco
+signoff: signoff_run equivalence_routed scan_shift fourstate targets targets_bad signoff_eco
 	$(MAKE) --no-print-directory closure
 
 clean:

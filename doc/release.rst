@@ -37,12 +37,44 @@ The release run started from a clean clone of the release commit with an empty b
 It also ran the project's own checks on both: scan shift through every chain, the four-state run, the targets that the sign-off does not measure with their bad input, the equivalence proof of the ECO netlist, and the clock-tree and path-class measurements.
 ``make handoff`` then wrote both hand-offs and read them back as the channel top would, each check with a bad input that it must reject.
 
+Equivalence with the RTL rests on the comparisons below, each with ``scan_en`` held at 0 and the ``scan_out`` outputs left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - compared with
+     - check
+     - result
+   * - placed base (``build/repair``)
+     - RTL
+     - formal proof, ``make equivalence`` in CI
+     - not part of the release run
+   * - routed base (``build/flow/final/pasni_det.v``)
+     - RTL
+     - formal proof, ``make equivalence_routed``, new in ``make signoff``
+     - to be filled from the release 1.1 run
+   * - routed base
+     - RTL
+     - the sign-off's ``rtl`` check
+     - passes, but it is not a full proof, since 884 of its 16,863 compare points (the branch-metric squares, ``u_front.u_branch_metric.branch_metric[*]``) rest on 64 random runs of 20,000 cycles
+   * - routed base
+     - synthesized netlist
+     - the sign-off's ``equiv`` check
+     - proved
+   * - routed ECO
+     - patched RTL
+     - formal proof, ``make eco_equivalence`` in ``make signoff``
+     - ``Verdict: EQUIVALENT``
+
 Known limits
 ------------
 
 * The SRAMs are the kit's fake views with typical-only timing, derated by 10%, so the figures through them are estimates, and their GDS cells are empty.
+* The power at the workload (55.3 mW) and the static IR drop (2.49%) of the release run are estimates. The activity comes from a simulation without cell delays, so glitch power is left out, and the SRAMs' power is only what their Liberty and the specification's macro powers state.
 * The delay buffer needs SRAM read data to hold until the next access of the macro.
 * Hold at FF is 13.7 ps inside the block, and the top's flat timing must confirm it.
-* The sign-off's DRC deck samples the die in windows, and ASAP7 has no antenna rules.
+* The sign-off's DRC deck ran on 44 of the die's 216 windows, and it does not judge 13 rules that stock blocks break too (51,495 markers in the base, listed by rule in ``runs/release.rst``). ASAP7 has no antenna rules.
+* LVS is a connectivity check, because ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins.
 * One control mutant (the reset of ``go_next``) survives the sign-off's draw in both revisions. A proof from power-up with resets of at least 4 cycles shows that no test can kill it (``runs/mutant_proof.rst``).
 * The timing views cover mode ``func`` and rest on the flow's extraction, which is about 10% heavier in wire capacitance than the sign-off's.

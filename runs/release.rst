@@ -77,10 +77,138 @@ Figures
      -
      - 29, 0 (goal at most 150)
 
+The power and the IR drop are estimates.
+The workload's activity comes from a simulation without cell delays, so glitch power is left out, and the SRAMs' share (42.8 mW of the base's 55.3 mW) is only what their Liberty and the specification's macro powers state.
+
+The report lines and marker counts in the next two sections come from a whole sign-off of the same base layout, whose figures equal those of this run.
+
+Equivalence
+-----------
+
+Each comparison below holds ``scan_en`` at 0 and leaves the ``scan_out`` outputs out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - compared with
+     - check
+     - result
+   * - placed base (``build/repair``)
+     - RTL
+     - formal proof, ``make equivalence`` in CI
+     - not part of this run
+   * - routed base (``build/flow/final/pasni_det.v``)
+     - RTL
+     - formal proof, ``make equivalence_routed``, new in ``make signoff``
+     - not in this run, to be filled from the release 1.1 run
+   * - routed base
+     - RTL
+     - sign-off ``rtl``
+     - pass, not a full proof
+   * - routed base
+     - synthesized netlist
+     - sign-off ``equiv``
+     - proved
+   * - routed ECO
+     - patched RTL
+     - formal proof, ``make eco_equivalence``
+     - ``Verdict: EQUIVALENT (exit 0)``
+
+The sign-off's ``rtl`` check proves the outputs, clocks, resets and macro inputs, but not every register:
+
+.. code-block:: text
+
+   4432 of 5316 registers' next states proved equal to the RTL
+   0 differences from the RTL in 64 random runs of 20000 cycles
+   compared only with scan_en = 0
+   outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+   not a full proof: 884 of 16863 compare points rest on 20000 random cycles
+     (u_front.u_branch_metric.branch_metric[0], u_front.u_branch_metric.branch_metric[100],
+     u_front.u_branch_metric.branch_metric[101] and 881 more)
+
+The 884 points are the branch-metric squares (``u_front.u_branch_metric.branch_metric[*]``), which were only simulated.
+The ``equiv`` check proves all 5316 registers, 71 outputs and 844 macro inputs of the routed netlist equal to the synthesized one, under the same two limits.
+
+DRC markers
+-----------
+
+The sign-off judged no DRC marker in either revision, and notes for the base:
+
+.. code-block:: text
+
+   the deck ran on 44 of the die's 216 windows; --seed draws others
+   51495 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Each marker of the base was matched against the power-grid vias and straps of the routed DEF and against the placed cells.
+The deck that the sign-off ran was also run by hand on the kit's own GDS of the cells concerned, laid out alone, and on single test vias.
+
+.. list-table:: Unjudged markers of the base, in the 44 windows
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - where they lie
+   * - V7.M8.AUX.2
+     - 20,720
+     - every cut of the grid's M7 to M8 vias (21 by 7 cuts under each 1.6 um M8 strap)
+   * - V5.M6.AUX.2
+     - 8,935
+     - every V5 cut, 8,376 of them signal vias and 559 in the grid's M5 to M6 vias
+   * - V6.M7.AUX.2
+     - 7,901
+     - every cut of the grid's M6 to M7 vias (4 by 7 cuts under each 544 nm M7 strap)
+   * - V4.M5.AUX.2
+     - 5,330
+     - every V4 cut of the grid, under the 120 nm M5 straps
+   * - V2.M3.AUX.2
+     - 2,675
+     - the middle cut of each three-cut V2 row in the grid's rail to M5 stacks
+   * - M4.S.5
+     - 2,022
+     - wires on neighbouring tracks, 22 of them facing an M4 pad of the grid's stacks
+   * - M1.S.2
+     - 1,361
+     - inside SDFHx1 (1,347) and SDFHx2 (14)
+   * - LIG.S.4-5
+     - 1,352
+     - inside SDFHx1 (1,345) and SDFHx2 (7)
+   * - M5.S.5
+     - 768
+     - signal wires on neighbouring tracks
+   * - LIG.LISD.S.7
+     - 254
+     - inside TIEHIx1 (180) and TIELOx1 (74)
+   * - V0.S.1
+     - 111
+     - inside TIEHIx1 (45), ICGx1 (42) and TIELOx1 (24)
+   * - M4.S.3
+     - 44
+     - at the ends of the M4 pads of the grid's stacks
+   * - M4.S.4
+     - 22
+     - the same places as 22 of the M4.S.3 markers
+   * - total
+     - 51,495
+     -
+
+Why each family is broken:
+
+* Via rules (Vn.Mm.AUX.2). They want a cut exactly as wide as the metal above it across that metal, so every power grid breaks them where a strap is wider than its cuts, and V5.M6.AUX.2 also marks every signal V5 because the deck tests V5 on its vertical edges, along the horizontal M6, where even the kit's own VIA56 has 11 nm of M6 beyond the cut.
+  Run by hand, the deck marks a lone VIA56 and a VIA45 under a 120 nm strap, but not a VIA45 between minimum-width wires, and no signal V2, V4 or V6 cut in the windows is marked.
+* M4.S.5 and M5.S.5. The kit puts neighbouring M4 and M5 tracks 24 nm apart, under these rules' 25 nm, and its LEF, which the router follows, sets no length for such runs, so the router leaves short side-by-side runs wherever line ends or via pads on neighbouring tracks are staggered (nearly every marker faces another exactly 24 nm away).
+* M4.S.3 and M4.S.4. Every marker lies at the end of an M4 pad of the grid's rail to M5 stacks or at a wire end facing one within 40 nm on a nearby track, but why the router leaves that gap, and whether a stock block shows it, was not traced.
+* M1.S.2 and LIG.S.4-5. Every marker lies at fixed places in the layout of the scan flops SDFHx1 and SDFHx2, the same in every instance, and the deck marks the same places in the kit's GDS of those cells alone, so the cells themselves break these rules.
+* LIG.LISD.S.7. Every marker lies at one of four places in the tie cells TIEHIx1 and TIELOx1, which the deck marks in the kit's GDS of those cells alone.
+* V0.S.1. Every marker lies at one place in TIEHIx1, TIELOx1 and the clock gate ICGx1, which the deck marks in the kit's GDS of those cells alone.
+
 What was not checked
 --------------------
 
-* The DRC deck ran on 44 of the die's 216 windows in every run, its own sampling.
+* The DRC deck ran on 44 of the die's 216 windows in every run, its own sampling, and did not judge the 13 rules above.
+* LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has no LVS deck, so no device was extracted, and the SRAMs were black boxes taken as their LEF pins.
+* ``make targets`` ran on the base only, so the ECO's SLVT share and its utilization by that script were not measured.
+* No formal proof of the routed base netlist against the RTL was part of this run (Equivalence above).
 * The kit has no antenna rules, so the antenna check was not applicable.
 * No ``[[fault]]`` of the project's own is listed, so ``faults`` was not applicable.
 * The proofs about the surviving mutant (``make mutant_proof``, ``make mutant_proof_eco``) are outside ``make signoff`` and were not part of this run; their record is ``runs/mutant_proof.rst``.

@@ -34,15 +34,16 @@ Every figure comes from the release run of commit 7df726d (`runs/release.rst`, r
 | clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | sign-off clocks, `runs/closure.rst` |
 | sample to tentative decision | at most 7 core cycles | 6 | 6 | bench, every run |
 | throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2 | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same, 53.3% | sign-off placement, `make targets` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2 | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% at placement, utilization from `make targets` to be filled from the release 1.1 run | sign-off placement, `make targets` |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | not measured (`make targets` runs on the base) | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW | 2.49% at 55.3 mW | sign-off ir |
+| SLVT share | at most 32% of cells | 1.8% | to be filled from the release 1.1 run | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.3 mW, estimates as for the base | sign-off power and ir |
 | size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | sign-off size and placement |
 | table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | `make targets` (base), sign-off timing (ECO, `runs/eco.rst`), both in `runs/closure.rst` |
 | ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | sign-off goals, frozen |
-| DRC, LVS, router | no marker beyond a stock block's | 0 router violations, DRC and LVS pass | the same | sign-off |
-| equivalence | routed netlist equal to the RTL | proved | proved against the patched RTL | sign-off equiv, `make eco_equivalence` |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,495 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts | sign-off routing and drc |
+| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | sign-off lvs |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the formal proof of the routed netlist is to be filled from the release 1.1 run | routed netlist proved equal to the patched RTL | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
 | coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
 | hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | `make handoff`, `runs/handoff.rst` |
@@ -52,6 +53,11 @@ Every figure comes from the release run of commit 7df726d (`runs/release.rst`, r
 * The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
   The delay buffer also needs SRAM read data to hold until the next access, which the models do and a real macro must be checked for (`doc/plan.rst`, Memories).
 * The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
+  It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
+  Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
+* The project's own formal equivalence proof covers the placed base netlist against the RTL (`make equivalence`, in CI), the routed base netlist against the RTL (`make equivalence_routed`, new in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
+  The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
+  All of these compare with `scan_en` held at 0 and leave `scan_out` out.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
   `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
@@ -67,7 +73,7 @@ The test command is
     make ci
 
 It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions and runs both whole sign-offs with the project's own checks (scan shift, four-state run, targets, equivalence of the ECO, clock-tree figures and path classes).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions and runs both whole sign-offs with the project's own checks (scan shift, four-state run, targets, equivalence of the routed base and of the ECO, clock-tree figures and path classes).
 `make handoff` writes the views of both revisions and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
 
