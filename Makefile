@@ -5,10 +5,33 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD := build
 THREADS ?= 8
+
+# Speed grade
+# The 850 MHz block is the default. GRADE=950 builds the 950 MHz grade from
+# the same RTL, in its own build folder, with its own constraints (period
+# and budgets), layout settings (outline and pins of the 850 MHz block) and
+# sign-off configuration.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+BUILD := build
 DESIGN_JSON ?= design.json
 FLOW_CONFIG ?= flow/config.tcl
+FUNC_SDC := constraints/func.sdc
+GRADE_FILES :=
+GRADE_REVISION := base
+SIGNOFF_CONFIG ?= signoff/pasni_det.toml
+else ifeq ($(GRADE),950)
+BUILD := build/950
+DESIGN_JSON ?= design_950.json
+FLOW_CONFIG ?= flow/config_950.tcl
+FUNC_SDC := constraints/func_950.sdc
+GRADE_FILES := constraints/func.sdc flow/config.tcl views/base/pasni_det.lef
+GRADE_REVISION := 950
+SIGNOFF_CONFIG ?= signoff/pasni_det_950.toml
+else
+$(error GRADE is 850 or 950, not $(GRADE))
+endif
 
 include tools/tools.mk
 
@@ -59,9 +82,8 @@ PNR_LEFS := $(TECH_LEF) $(call cell_lefs,$(PNR_VT)) $(MACRO_LEFS)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # Constraints
-FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := constraints/common.sdc $(FUNC_SDC) $(SHIFT_SDC)
+SDC_FILES := constraints/common.sdc $(FUNC_SDC) $(SHIFT_SDC) $(filter %.sdc,$(GRADE_FILES))
 
 export FLOW_TOP := $(TOP)
 export FLOW_CONFIG
@@ -78,8 +100,8 @@ export FLOW_BUILD := $(BUILD)
 STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route finish
 
 .DEFAULT_GOAL := all
-.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence equivalence_routed ci ci_layout \
-    targets targets_bad signoff_run signoff clean FORCE
+.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence equivalence_routed grade_design grade_design_bad ci_950 ci ci_layout \
+    targets targets_bad signoff_run signoff_grade signoff_950 signoff clean FORCE
 all: gds picture
 
 # Content stamps
@@ -93,7 +115,7 @@ $(BUILD)/$(1)/inputs.sha256: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(FLOW_CONFIG) tools/tools.mk
+FLOW_COMMON := flow/common.tcl $(FLOW_CONFIG) tools/tools.mk $(GRADE_FILES)
 
 # Synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
@@ -184,7 +206,7 @@ $(BUILD)/flow/floorplan.png: $(BUILD)/route/route.odb flow/picture.tcl
 # Hand-off
 # flow/handoff.mk writes the views of both revisions. The sign-off reads back
 # the abstract and both timing views, so they are built before it runs.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := build/handoff
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
 
 # Checks
@@ -208,7 +230,6 @@ check_floorplan_bad: $(BUILD)/repair/repair.odb
 	@echo "check_floorplan fails on $(BAD_ORIENTATION), as it must"
 
 # Constraints and taps of the placed design, by the sign-off's early run
-SIGNOFF_CONFIG ?= signoff/pasni_det.toml
 early: $(BUILD)/repair/repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/repair/repair.def --out $(BUILD)/signoff/early
 
@@ -224,9 +245,24 @@ EQUIVALENCE_ROUTED_DIR := $(shell realpath -m $(BUILD))/equivalence_routed
 equivalence_routed: $(FINAL_DB)
 	$(call prove_equivalence,$(FINAL)/$(TOP).v,$(EQUIVALENCE_ROUTED_DIR))
 
+# The 950 MHz grade's design description follows the base's, with the
+# period that its constraints set. An other period must fail the check.
+GRADE_DESIGN = python3 scripts/grade_design.py --base design.json --flow-config flow/config_950.tcl --out design_950.json
+GRADE_PERIOD_CHANGED := tests/cases/grade_period_changed.sdc
+grade_design:
+	$(GRADE_DESIGN) --sdc constraints/func_950.sdc --check
+grade_design_bad:
+	@if $(GRADE_DESIGN) --sdc $(GRADE_PERIOD_CHANGED) --check; then echo "grade_design passed $(GRADE_PERIOD_CHANGED)"; exit 1; fi
+	@echo "grade_design fails on $(GRADE_PERIOD_CHANGED), as it must"
+
+# The grade through placement, with its constraints and taps and the proof
+# of its placed netlist
+ci_950: grade_design grade_design_bad
+	$(MAKE) --no-print-directory GRADE=950 check_floorplan early equivalence
+
 # The function checks need only the sources and take most of the time, so
 # they run beside the layout checks, which run one after another.
-CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad early equivalence
+CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad early equivalence ci_950
 ci_layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT_CHECKS)
 ci:
@@ -252,12 +288,19 @@ targets_bad: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON) 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv, and --release applies the
 # release bars; both revisions take them.
 SIGNOFF_OPTIONS ?=
-signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/base/,$(COMMITTED_VIEWS))
+signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/$(GRADE_REVISION)/,$(COMMITTED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP)
 
+# The 950 MHz grade keeps the 850 MHz block's slot, so its sign-off
+# compares its pins and outline with the base's routed layout, which must
+# exist first. Its own checks are those of the base, but targets_bad.
+signoff_grade: signoff_run equivalence_routed scan_shift fourstate targets
+signoff_950:
+	$(MAKE) --no-print-directory GRADE=950 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+
 # The clock-tree figures and the path classes read the sign-off's
-# parasitics, so they run once both sign-offs have finished.
-signoff: signoff_run equivalence_routed scan_shift fourstate targets targets_bad signoff_eco
+# parasitics, so they run once every sign-off has finished.
+signoff: signoff_run equivalence_routed scan_shift fourstate targets targets_bad signoff_eco signoff_950
 	$(MAKE) --no-print-directory closure
 
 clean:

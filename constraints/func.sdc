@@ -1,7 +1,18 @@
 # Functional mode: core clock and the AXI clock behind its gate (ps, fF)
 
+# Speed grade
+# The period and the three interface budgets belong to the speed grade. This
+# file holds the 850 MHz grade's values; a grade's own file (func_950.sdc)
+# sets them first and then reads this one.
+if {![info exists grade_core_period]} {
+    set grade_core_period 1176.4
+    set grade_west_budget 765
+    set grade_east_budget 530
+    set grade_north_budget 940
+}
+
 # Core clock
-set core_period 1176.4
+set core_period $grade_core_period
 create_clock -name clk -period $core_period [get_ports clk]
 
 # AXI clock
@@ -28,25 +39,25 @@ set axi_reference [at_mean_arrival axi_clk]
 # West, front-end link
 set west_inputs [get_ports {fe_sample_a* fe_sample_b* fe_valid fe_sector_start}]
 set west_outputs [get_ports fe_tent_*]
-set_input_delay {*}$core_reference -max 765 $west_inputs
+set_input_delay {*}$core_reference -max $grade_west_budget $west_inputs
 set_input_delay {*}$core_reference -min 0 $west_inputs
-set_output_delay {*}$core_reference -max 765 $west_outputs
+set_output_delay {*}$core_reference -max $grade_west_budget $west_outputs
 set_output_delay {*}$core_reference -min 0 $west_outputs
 
 # East, decision stream
 set east_inputs [get_ports dec_ready]
 set east_outputs [get_ports -filter "direction == output" dec_*]
-set_input_delay {*}$core_reference -max 530 $east_inputs
+set_input_delay {*}$core_reference -max $grade_east_budget $east_inputs
 set_input_delay {*}$core_reference -min 0 $east_inputs
-set_output_delay {*}$core_reference -max 530 $east_outputs
+set_output_delay {*}$core_reference -max $grade_east_budget $east_outputs
 set_output_delay {*}$core_reference -min 0 $east_outputs
 
 # North, AXI4-Lite
 set north_inputs [get_ports -filter "direction == input" s_axi_*]
 set north_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$axi_reference -max 940 $north_inputs
+set_input_delay {*}$axi_reference -max $grade_north_budget $north_inputs
 set_input_delay {*}$axi_reference -min 0 $north_inputs
-set_output_delay {*}$axi_reference -max 940 $north_outputs
+set_output_delay {*}$axi_reference -max $grade_north_budget $north_outputs
 set_output_delay {*}$axi_reference -min 0 $north_outputs
 
 # South, clock control and resets

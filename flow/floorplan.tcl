@@ -111,6 +111,11 @@ for {set round 0} {$round < 3} {incr round} {
     set tap_estimate [expr {$rows * $taps_per_row * $tap_area}]
 }
 set sites [expr {round($core_width / $site_width)}]
+# A speed grade that must fit the slot of another keeps that grade's core,
+# whatever its own cells would ask for.
+if {[info exists floorplan_fixed_core]} {
+    lassign $floorplan_fixed_core rows sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_y [expr {round($floorplan_core_margin_y / $row_height) * $row_height}]
@@ -123,6 +128,10 @@ puts $derivation [format "scan flops (%d swapped)  %10.1f um2" $flop_count $scan
 puts $derivation [format "taps (estimate)            %10.1f um2" $tap_estimate]
 puts $derivation [format "macros                     %10.1f um2" $macro_area]
 puts $derivation [format "utilization target         %10.2f" $floorplan_utilization]
+if {[info exists floorplan_fixed_core]} {
+    puts $derivation [format "core fixed by the settings (%d rows, %d sites), at %.3f utilization" $rows $sites \
+        [expr {($placed_cells + $tap_estimate + $macro_area) / ($core_width * $core_height)}]]
+}
 puts $derivation [format "core                       %10.3f x %.3f um (%d rows, %d sites)" $core_width $core_height $rows $sites]
 puts $derivation [format "die                        %10.3f x %.3f um" [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 close $derivation
@@ -236,6 +245,49 @@ set regions [dict create \
     east [format "right:%.3f-%.3f" $east_low $east_high] \
     north [format "top:%.3f-%.3f" $north_left $north_right] \
     south "bottom:*"]
+# A speed grade in another grade's slot takes every signal pin from that
+# grade's abstract, at the same place, layer and size. The supply pins come
+# from the grid, which the outline fixes.
+proc abstract_pins {lef} {
+    set handle [open $lef]
+    set pins [dict create]
+    set name ""
+    set use ""
+    set layer ""
+    foreach line [split [read $handle] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set name [lindex $words 1]; set use ""; set layer "" }
+            USE { set use [lindex $words 1] }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                if {$name eq "" || $use ne "SIGNAL"} continue
+                if {[dict exists $pins $name]} { flow_fail "pin $name has more than one shape in $lef" }
+                dict set pins $name [list $layer {*}[lrange $words 1 4]]
+            }
+            END { if {[lindex $words 1] eq $name} { set name "" } }
+        }
+    }
+    close $handle
+    return $pins
+}
+if {[info exists floorplan_pin_abstract]} {
+    set pins [abstract_pins $floorplan_pin_abstract]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+    }
+    if {[lsort [dict keys $pins]] ne [lsort $ports]} {
+        flow_fail "the signal pins of $floorplan_pin_abstract differ from the design's ports"
+    }
+    foreach port [lsort -dictionary $ports] {
+        lassign [dict get $pins $port] layer x1 y1 x2 y2
+        place_pin -pin_name $port -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    }
+    puts "pins: [llength $ports] placed as in $floorplan_pin_abstract"
+    set pin_sides {}
+}
 foreach side $pin_sides {
     lassign $side name patterns
     set ports {}
@@ -250,8 +302,10 @@ foreach side $pin_sides {
 # East pins keep off the reversal buffers, whose wires would cross them.
 set reversal_low [expr {$middle_y - $macro_reversal_gap / 2 - $reversal_height - $macro_halo}]
 set reversal_high [expr {$middle_y + $macro_reversal_gap / 2 + $reversal_height + $macro_halo}]
+if {[llength $pin_sides]} {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance 2 -min_distance_in_tracks \
     -exclude [format "right:%.3f-%.3f" $reversal_low $reversal_high]
+}
 
 flow_connect_supplies

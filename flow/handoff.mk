@@ -1,16 +1,25 @@
-# Hand-off of the base and ECO revisions; the Makefile includes this file.
+# Hand-off of the base and ECO revisions and the 950 MHz grade; the Makefile includes this file.
 
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := base eco
+REVISIONS := base eco 950
 
 .PHONY: handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
     compare_views compare_views_bad $(foreach revision,$(REVISIONS),handoff_$(revision) compare_views_$(revision))
 
 # Sources of each revision
-base_FINAL := $(FINAL)
-base_REPORTS := $(BUILD)/signoff/$(TOP)
-eco_FINAL := $(ECO_FINAL)
-eco_REPORTS := $(BUILD)/signoff/eco
+# The paths do not follow GRADE, so that either grade's make finds them.
+base_FINAL := build/flow/final
+base_REPORTS := build/signoff/$(TOP)
+base_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=base
+base_FUNC_SDC := constraints/func.sdc
+eco_FINAL := build/eco/final
+eco_REPORTS := build/signoff/eco
+eco_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=eco
+eco_FUNC_SDC := constraints/func.sdc
+950_FINAL := build/950/flow/final
+950_REPORTS := build/950/signoff/$(TOP)
+950_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950 FLOW_REVISION_LABEL='950 MHz grade'
+950_FUNC_SDC := constraints/func_950.sdc
 
 HANDOFF_FILES := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
     $(COMMITTED_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc
@@ -50,18 +59,20 @@ $$($(1)_OUT)/$(TOP)_ss.spef $$($(1)_OUT)/$(TOP)_ff.spef: $$($(1)_SPEF)
 $$($(1)_OUT)/$(TOP)_ss.lib $$($(1)_OUT)/$(TOP).lef &: $$($(1)_DB) $$($(1)_SPEF) $(VIEW_SETTINGS) flow/views.tcl \
     flow/handoff_common.tcl scripts/handoff_abstract.py
 	@mkdir -p $$($(1)_OUT) $$($(1)_LOGS)
-	env FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) FLOW_REVISION=$(1) \
+	env $$($(1)_ENV) FLOW_SDC=$$($(1)_FUNC_SDC) FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) \
 	    FLOW_CORNERS=slow FLOW_VIEW_CORNER=ss FLOW_CLOCK_TREE=1 $$(call layout,flow/views.tcl,$$($(1)_LOGS)/views_ss.log)
 	python3 scripts/handoff_abstract.py --lef $$($(1)_OUT)/$(TOP).lef --tech $(TECH_LEF)
 $$($(1)_OUT)/$(TOP)_ff.lib: $$($(1)_DB) $$($(1)_SPEF) $(VIEW_SETTINGS) flow/views.tcl flow/handoff_common.tcl
 	@mkdir -p $$($(1)_OUT) $$($(1)_LOGS)
-	env FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) FLOW_REVISION=$(1) \
+	env $$($(1)_ENV) FLOW_SDC=$$($(1)_FUNC_SDC) FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) \
 	    FLOW_CORNERS=fast FLOW_VIEW_CORNER=ff FLOW_CLOCK_TREE=1 $$(call layout,flow/views.tcl,$$($(1)_LOGS)/views_ff.log)
 
-$$($(1)_OUT)/$(TOP)_%.sdc: constraints/%.sdc $$($(1)_DB) $$($(1)_SPEF) $(VIEW_SETTINGS) flow/sdc_view.tcl \
-    flow/handoff_common.tcl
+$$($(1)_OUT)/$(TOP)_func.sdc: $$($(1)_FUNC_SDC)
+$$($(1)_OUT)/$(TOP)_shift.sdc: constraints/shift.sdc
+$$($(1)_OUT)/$(TOP)_%.sdc: $$($(1)_DB) $$($(1)_SPEF) $(VIEW_SETTINGS) flow/sdc_view.tcl flow/handoff_common.tcl
 	@mkdir -p $$($(1)_OUT) $$($(1)_LOGS)
-	env FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) FLOW_REVISION=$(1) FLOW_SDC=$$< \
+	env $$($(1)_ENV) FLOW_INPUT=$$($(1)_DB) FLOW_SPEF=$$($(1)_SPEF) FLOW_HANDOFF=$$($(1)_OUT) \
+	    FLOW_SDC=$$(if $$(filter func,$$*),$$($(1)_FUNC_SDC),constraints/$$*.sdc) \
 	    FLOW_MODE=$$* FLOW_CORNERS=slow FLOW_CLOCK_TREE=1 $$(call layout,flow/sdc_view.tcl,$$($(1)_LOGS)/sdc_$$*.log)
 
 # Results for the channel top, from the sign-off's reports
@@ -149,7 +160,7 @@ check_abstract_bad: $(HANDOFF)/base/$(TOP).lef scripts/check_abstract.tcl flow/v
 	    grep -q "^FAIL $$reason" $$log || { tail -20 $$log; echo "check_abstract failed $$case for another reason"; exit 1; }; \
 	    grep -A2 "^FAIL $$reason" $$log; echo "check_abstract fails on $$case, as it must"; done
 	@mkdir -p $(HANDOFF_WORK)/bad/raw
-	env FLOW_INPUT=$(base_DB) FLOW_SPEF=$(base_SPEF) FLOW_HANDOFF=$(HANDOFF_WORK)/bad/raw FLOW_REVISION=base \
+	env $(base_ENV) FLOW_SDC=$(base_FUNC_SDC) FLOW_INPUT=$(base_DB) FLOW_SPEF=$(base_SPEF) FLOW_HANDOFF=$(HANDOFF_WORK)/bad/raw \
 	    FLOW_CORNERS=slow FLOW_VIEW_CORNER=ss FLOW_CLOCK_TREE=1 $(call layout,flow/views.tcl,$(HANDOFF_WORK)/bad/raw/views.log)
 	@if $(call read_abstract_open,$(HANDOFF_WORK)/bad/raw/$(TOP).lef,$(HANDOFF_WORK)/bad/raw,$(HANDOFF_WORK)/bad/raw_open.log); then \
 	    echo "check_abstract passed the abstract without its pins cut out"; exit 1; fi
@@ -203,8 +214,8 @@ define compare_corner
 $(HANDOFF_WORK)/$(1)/block_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(TOP).odb $(HANDOFF)/$(1)/$(TOP)_$(2).spef \
     $(HANDOFF)/$(1)/$(TOP)_func.sdc $(VIEW_SETTINGS) scripts/handoff_port_slacks.tcl
 	@mkdir -p $$(@D)
-	env FLOW_INPUT=$(HANDOFF)/$(1)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(2).spef \
-	    $(if $(filter ideal,$(3)),FLOW_TIMING_VIEW=1,FLOW_SDC=$(HANDOFF)/$(1)/$(TOP)_func.sdc) \
+	env $($(1)_ENV) FLOW_INPUT=$(HANDOFF)/$(1)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(2).spef \
+	    $(if $(filter ideal,$(3)),FLOW_TIMING_VIEW=1 FLOW_SDC=$($(1)_FUNC_SDC),FLOW_SDC=$(HANDOFF)/$(1)/$(TOP)_func.sdc) \
 	    FLOW_CORNERS=$(call view_corner,$(2)) FLOW_CLOCK_TREE=1 \
 	    FLOW_PORT_SLACKS=$$@ FLOW_PORT_SDC=$(HANDOFF_WORK)/$(1)/block_$(2)_$(3).sdc \
 	    $$(call layout,scripts/handoff_port_slacks.tcl,$(HANDOFF_WORK)/$(1)/block_$(2)_$(3).log)

@@ -2,7 +2,7 @@
 
 CLOSURE := $(BUILD)/closure
 CLOSURE_THREADS ?= 4
-CLOSURE_REVISIONS := base eco
+CLOSURE_REVISIONS := base eco 950
 CLOSURE_CORNERS := ss ff
 CLOSURE_MODES := func shift
 
@@ -11,10 +11,21 @@ CLOSURE_MODES := func shift
 # prerequisites here, so that these targets never start a layout stage. The
 # parasitics are those that each sign-off extracted, so these targets run
 # after the sign-off of their revision.
-closure_db_base := $(FINAL_DB)
-closure_db_eco := $(ECO_DB)
-closure_spef_base := $(BUILD)/signoff/$(TOP)/parasitics
-closure_spef_eco := $(BUILD)/signoff/eco/parasitics
+closure_db_base := build/flow/final/$(TOP).odb
+closure_db_eco := build/eco/final/$(TOP).odb
+closure_db_950 := build/950/flow/final/$(TOP).odb
+closure_spef_base := build/signoff/$(TOP)/parasitics
+closure_spef_eco := build/signoff/eco/parasitics
+closure_spef_950 := build/950/signoff/$(TOP)/parasitics
+
+# Constraints and settings of each revision's grade
+closure_env_base := FLOW_CONFIG=flow/config.tcl
+closure_env_eco := FLOW_CONFIG=flow/config.tcl
+closure_env_950 := FLOW_CONFIG=flow/config_950.tcl
+closure_func_base := constraints/func.sdc
+closure_func_eco := constraints/func.sdc
+closure_func_950 := constraints/func_950.sdc
+closure_sdc = $(if $(filter func,$(2)),$(closure_func_$(1)),constraints/$(2).sdc)
 closure_side_ss := slow
 closure_side_ff := fast
 
@@ -37,10 +48,11 @@ for input in $(2) $(3); do test -s $$input || { echo "FAIL $(1): $$input is miss
 endef
 
 define closure_clock_tree
-$(CLOSURE)/$(1)/clock_tree_$(2).txt: scripts/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(CLOSURE)/$(1)/clock_tree_$(2).txt: scripts/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILES) $(closure_func_$(1))
 	@mkdir -p $$(@D)
 	@$$(call closure_inputs,clock tree figures $(1) $(2),$(closure_db_$(1)),$(closure_spef_$(1))/$(call uc,$(2)).spef)
-	env FLOW_INPUT=$(closure_db_$(1)) FLOW_SPEF=$(closure_spef_$(1))/$(call uc,$(2)).spef FLOW_SDC=$(FUNC_SDC) \
+	env $(closure_env_$(1)) FLOW_INPUT=$(closure_db_$(1)) FLOW_SPEF=$(closure_spef_$(1))/$(call uc,$(2)).spef \
+	    FLOW_SDC=$(closure_func_$(1)) \
 	    FLOW_CORNERS=$(closure_side_$(2)) FLOW_CLOCK_TREE=1 CLOSURE_LABEL='$(1) $(call uc,$(2))' CLOSURE_OUT=$$@.new \
 	    $$(call layout,scripts/clock_tree.tcl,$(CLOSURE)/$(1)/clock_tree_$(2).log)
 	@mv $$@.new $$@
@@ -67,10 +79,11 @@ clock_tree_bad: scripts/clock_tree.tcl
 
 # Worst paths by class, one mode and corner per run
 define closure_paths_rule
-$(CLOSURE)/$(1)/paths_$(2)_$(3).txt: scripts/closure_paths.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(CLOSURE)/$(1)/paths_$(2)_$(3).txt: scripts/closure_paths.tcl $(FLOW_COMMON) $(SDC_FILES) $(call closure_sdc,$(1),$(2))
 	@mkdir -p $$(@D)
 	@$$(call closure_inputs,path classes $(1) $(2) $(3),$(closure_db_$(1)),$(closure_spef_$(1))/$(call uc,$(3)).spef)
-	env FLOW_INPUT=$(closure_db_$(1)) FLOW_SPEF=$(closure_spef_$(1))/$(call uc,$(3)).spef FLOW_SDC=constraints/$(2).sdc \
+	env $(closure_env_$(1)) FLOW_INPUT=$(closure_db_$(1)) FLOW_SPEF=$(closure_spef_$(1))/$(call uc,$(3)).spef \
+	    FLOW_SDC=$(call closure_sdc,$(1),$(2)) \
 	    FLOW_CORNERS=$(closure_side_$(3)) FLOW_CLOCK_TREE=1 CLOSURE_MODE=$(2) CLOSURE_LABEL='$(1) $(2) $(call uc,$(3))' \
 	    CLOSURE_OUT=$$@.new $$(call layout,scripts/closure_paths.tcl,$(CLOSURE)/$(1)/paths_$(2)_$(3).log)
 	@mv $$@.new $$@

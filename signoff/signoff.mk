@@ -1,6 +1,5 @@
 # Sign-off runs that CI and make signoff share
 
-SIGNOFF_CONFIG := signoff/pasni_det.toml
 # The bench, coverage and mutant models compile in parallel; at 4 cores the
 # function checks took 524 s, at 8 they took 317 s.
 SIGNOFF_CORES ?= 8
