@@ -632,3 +632,128 @@ It is placed beside the delay buffers' pins at the north-west, and lanes 1 to 3 
 As scan flops with their gate this is about 18 um2 (0.1 point of utilization), and 48 flops more on the chains.
 The new path from ``rd_out`` to the holding register has the SRAM's clock-to-output (about 240 ps with its derate) and a few microns of wire in a 1,176 ps cycle.
 Lane 0 keeps its path from ``rd_out`` to the record register, and lanes 1 to 3 then start at a flop, so no path gets longer and the latency does not change.
+
+950 MHz speed grade
+-------------------
+
+The next drive generation runs the channel at 2.85 Gb/s, six instances at 475 Mb/s, so each instance takes one bit every two cycles of a 950 MHz core clock.
+The 950 MHz grade is a second layout of the RTL frozen at d1a3375, with the same function cycle for cycle, built in the slot of the 850 MHz block.
+Its die (171.3 x 114.2 um), its signal pins and its M9 supply pins are those of release 1.0, so that the channel top can place either grade with one set of straps.
+``clk`` has a period of 1052.6 ps, ``axi_clk`` 2105.2 ps, and scan shift stays at 10 ns.
+Each interface keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at 850 MHz (ps)
+     - budget at 950 MHz (ps)
+     - left inside the block (ps)
+   * - west ``fe_*``
+     - 765
+     - 684
+     - 368.6 (411.4 at 850 MHz)
+   * - east ``dec_*``
+     - 530
+     - 474
+     - 578.6 (646.4)
+   * - north ``s_axi_*``, on ``axi_clk``
+     - 940
+     - 841
+     - 1264.2 (1412.8)
+   * - south ``rst_n``, ``axi_clk_en`` and scan ports, half a core period
+     - 588.2
+     - 526.3
+     - 526.3 (588.2)
+   * - south ``axi_rst_n``, half an AXI period
+     - 1176.4
+     - 1052.6
+     - 1052.6 (1176.4)
+
+Corners, uncertainty, the 5% OCV derate, the 3% static drop per rail, signals on M1 to M7, SLVT on at most 32% of cells and the SRAM powers are unchanged.
+The grade's settings are ``constraints/func_950.sdc`` (period and budgets), ``flow/config_950.tcl`` (outline, pins and utilization target) and ``signoff/pasni_det_950.toml``, and ``make GRADE=950`` builds it in ``build/950``.
+
+Where each class starts
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Taking the 850 MHz layout's slack at SS (``runs/closure.rst``) and removing what the shorter period takes from each class gives the table below.
+Core paths lose the full 123.8 ps, port paths lose what the budgets leave less inside the block, and hold does not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at 850 MHz (ps)
+     - lost (ps)
+     - at 1052.6 ps, same layout (ps)
+   * - loop, candidate half
+     - 54.0
+     - 123.8
+     - -69.8
+   * - loop, select half
+     - 61.4
+     - 123.8
+     - -62.4
+   * - response table inputs and outputs (the table update, one path from table B's read data through the LMS step to its write data)
+     - 51.7
+     - 123.8
+     - -72.1
+   * - history bank inputs
+     - 89.5
+     - 123.8
+     - -34.3
+   * - core reset ``rst_n``
+     - 111.7
+     - 61.9
+     - 49.8
+   * - ``scan_en`` (timed at the core clock in ``func``)
+     - 95.3
+     - 61.9
+     - 33.4
+   * - west inputs
+     - 134.8
+     - 42.8
+     - 92.0
+   * - east inputs
+     - 138.7
+     - 67.8
+     - 70.9
+   * - every other class
+     - 212 or more
+     - 148.6 at most
+     - 170 or more (west outputs)
+
+So four classes are short, by 35 to 72 ps, and three more keep less than 50 ps.
+
+What closes them
+^^^^^^^^^^^^^^^^
+
+The short classes are all logic depth in a full cycle: 30 stages of add and compare in the candidate half, 23 of kill, rank and steering in the select half, and the table's write-data and address selection in front of an SRAM setup.
+None of them can take a pipeline stage, because the loop must close every two cycles and a table write or decision moved by a cycle changes the function.
+So the grade closes them in the layout, in this order:
+
+1. Synthesis at 1052.6 ps, so that the adders and comparators of the loop are mapped for the shorter cycle.
+   The 850 MHz netlist was mapped for a cycle with slack to spare and has slow, small structures on those paths.
+2. SLVT in placement repair on the critical cones.
+   The 850 MHz block uses 1.8% SLVT against the 32% allowed, and an SLVT gate is about a fifth faster than its LVT twin, so the loop's 1000 ps of logic can gain well over 70 ps within the limit.
+3. Sizing behind the tree and on the global routes, as in the 850 MHz flow.
+4. Placement of the loop and the table update.
+   Their wire is 8 to 33 ps, so placement can give little, and it is kept for a second attempt.
+5. The clock gate offsets.
+   The survivor register's leaves arrive 17 ps after the loop register's, which helps the select half and costs the candidate half.
+   Moving that offset only trades one half for the other, so it comes last.
+
+RTL changes are not planned: the function must stay cycle for cycle, and the locked testbench must pass unchanged.
+
+Utilization and hold
+^^^^^^^^^^^^^^^^^^^^
+
+The grade keeps the outline, so its utilization follows from its cells.
+Synthesized at 1052.6 ps, the cells take 6,836.9 um2 (against 6,963.6 um2 at 850 MHz), and with the same placement growth, scan flops, taps and macros the fixed core holds them at 51.3% (``build/950/floorplan/reports/outline.txt``).
+That is the grade's target, and the window of the 850 MHz block applies around it for the same reasons, so the final layout must sit between 50.8% and 53.0%.
+SLVT swaps keep a cell's area, so the shorter period shows in utilization only through sizing and buffering.
+
+Hold does not depend on the period, so the grade keeps the 15 ps hold margin of the repairs behind the tree and on the global routes.
+The channel top's flat timing reads hold inside a block some picoseconds worse than the block alone, which this margin is meant to cover, as at 850 MHz.
+
+The outcome of each step is recorded in ``runs/grade_950.rst``, and the grade's margins by class stand beside the 850 MHz block's in ``runs/closure.rst``.

@@ -108,3 +108,13 @@ reason = "EXECUTE waits only for an acknowledge left high by an earlier request,
 module = "lms_update"
 text = ["assign updated = overflow ?"]
 reason = "an LMS step moves the word from its old value toward 16 times the sample, which lies inside the 12-bit range of the expected sample, so the 48-bit sum stays in the 46-bit range for any STEP and the saturation never acts"
+
+# The committed hand-off views must equal the ones that make handoff builds
+# from the routed database.
+[[rebuilt]]
+committed = "views/950/pasni_det.lef"
+built = "build/handoff/950/pasni_det.lef"
+
+[[rebuilt]]
+committed = "views/950/pasni_det_*.lib"
+built = "build/handoff/950/pasni_det_*.lib"
