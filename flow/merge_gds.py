@@ -55,6 +55,8 @@ for cell in list(layout.top_cells()):
 
 writer = pya.SaveLayoutOptions()
 writer.format = "GDS2"
+# No dates in the headers, so that a rebuild of the same layout gives the same file
+writer.gds2_write_timestamps = False
 layout.write(gds_file, writer)
 empty = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty())
 print(f"merge_gds: wrote {gds_file}, {len(used)} cells, empty: {', '.join(empty) or 'none'}")
