@@ -13,3 +13,7 @@ mutant_proof_eco,7df726d,make mutant_proof_eco on the ECO RTL (12309 of 12309 pa
 release_record,7df726d,release run: make signoff --record from a clean clone: SIGNOFF PASS base and ECO and own checks pass,52.4,0,13.7,0,0,9940,57411,release.rst
 release_base,7df726d,release run: signoff --release base: SIGNOFF PASS,52.4,0,13.7,0,0,9940,57411,release.rst
 release_eco,7df726d,release run: signoff --release ECO: SIGNOFF PASS (29 added 10 removed 0 moved),52.4,0,13.7,0,0,9943,57430,release.rst
+grade950_place,e802a3d,950 MHz grade: placement repair (ideal clocks),53.8,0,,,,,,grade_950.rst
+grade950_groute,e802a3d,950 MHz grade: global route (3 tracks over on 3 gcell edges; detailed route left 0 violations),31.6,0,15.0,3,0,,,grade_950.rst
+grade950_slack,e802a3d,950 MHz grade: signoff slack and electrical,49.7,0,13.0,,0,9840,56166,grade_950.rst
+grade950_signoff,e802a3d,950 MHz grade: whole signoff: every check passes but record (no row yet),49.7,0,13.0,,0,9840,56166,grade_950.rst
