@@ -101,7 +101,7 @@ STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair
 
 .DEFAULT_GOAL := all
 .PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence equivalence_routed grade_design grade_design_bad ci_950 ci ci_layout \
-    targets targets_bad signoff_run signoff_grade signoff_950 signoff clean FORCE
+    targets targets_bad signoff_run signoff_grade signoff_950 signoff_scan_shift signoff clean FORCE
 all: gds picture
 
 # Content stamps
@@ -294,14 +294,19 @@ signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/$
 # The 950 MHz grade keeps the 850 MHz block's slot, so its sign-off
 # compares its pins and outline with the base's routed layout, which must
 # exist first. Its own checks are those of the base, but targets_bad.
-signoff_grade: signoff_run equivalence_routed scan_shift fourstate targets
+signoff_grade: signoff_run equivalence_routed signoff_scan_shift fourstate targets
 signoff_950:
 	$(MAKE) --no-print-directory GRADE=950 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once every sign-off has finished.
-signoff: signoff_run equivalence_routed scan_shift fourstate targets targets_bad signoff_eco signoff_950
+signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad signoff_eco signoff_950
 	$(MAKE) --no-print-directory closure
+
+# The scan shift picks the newest layout when make starts, which in a clean
+# build is the placed one, so the sign-off names the final layout itself.
+signoff_scan_shift: $(FINAL_DEF)
+	$(MAKE) --no-print-directory scan_shift SCAN_LAYOUT=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) flow/final handoff equivalence)

@@ -425,7 +425,7 @@ The scan shift simulation (``make scan_shift``, and ``make eco_scan_shift`` for 
 Revisions
 ---------
 
-Two revisions are delivered.
+Two revisions of the 850 MHz block are delivered, and a 950 MHz grade of the base revision beside them.
 The base revision ships first.
 The ECO revision adds CTRL.THRESHOLD (CTRL[19:16], reset 0), which suppresses both table writes of an adaptation whose final reliability is below it, and it awaits the drive customer's qualification.
 At THRESHOLD 0 no reliability is below the threshold, so the ECO revision adapts as the base does.
@@ -457,11 +457,79 @@ The ECO is a script on the routed base (``eco/``, ``runs/eco.rst``), and its cha
 The pin tables of the two final DEFs are identical, so one floorplan of the top serves both.
 The timing views differ slightly, and each revision must be timed with its own.
 
+950 MHz grade
+^^^^^^^^^^^^^
+
+The 950 MHz grade is the base revision's RTL laid out again for a 1052.6 ps core period (``doc/plan.rst``, 950 MHz speed grade).
+It has the base revision's function and registers, and the same outline, signal pins, pin order and M9 supply pins, which its sign-off holds to the base's routed layout, so the top's floorplan, straps and pin assignments serve either grade.
+Its cells, clock tree and the order of its scan chains are its own, so it needs its own timing views and netlist (``views/950/`` and ``build/handoff/950/``).
+The figures below differ from the 850 MHz block's and come from the grade's layout and its whole sign-off (``runs/grade_950.rst``, ``runs/closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz block (base)
+     - 950 MHz grade
+   * - ``clk`` period, ``axi_clk`` period
+     - 1176.4 ps, 2352.8 ps
+     - 1052.6 ps, 2105.2 ps
+   * - west ``fe_*`` budget, left inside the block
+     - 765 ps, 376 ps after uncertainty
+     - 684 ps, 334 ps after uncertainty
+   * - east ``dec_*`` budget
+     - 530 ps
+     - 474 ps
+   * - north ``s_axi_*`` budget
+     - 940 ps
+     - 841 ps
+   * - south controls and scan ports in ``func``, ``axi_rst_n``
+     - 588 ps, 1176 ps
+     - 526 ps, 1053 ps
+   * - mean ``clk`` arrival at the registers, SS / FF
+     - 224.7 / 130.5 ps
+     - 210.1 / 121.2 ps
+   * - mean ``axi_clk`` arrival, SS / FF
+     - 223.5 / 126.6 ps
+     - 212.6 / 122.6 ps
+   * - spread of the ``clk`` register arrivals, SS / FF
+     - 25.4 / 15.6 ps
+     - 28.0 / 20.2 ps
+   * - west, east, north port registers, largest distance from the mean at SS
+     - 6.4, 4.9, 3.7 ps
+     - 17.6, 12.2, 2.7 ps
+   * - sign-off port skew at SS (limit 5% of the period)
+     - 18.4 ps (58.8)
+     - 19.3 ps (52.6)
+   * - clock tree buffers
+     - 403
+     - 389
+   * - total power at the workload
+     - 55.3 mW
+     - 60.9 mW
+   * - of which SRAMs (estimate)
+     - 42.8 mW
+     - 46.6 mW
+   * - static drop at SS, VDD / VSS
+     - 2.49% (15.7 mV) / 2.17% (13.7 mV)
+     - 2.71% (17.1 mV) / 2.37% (14.9 mV)
+   * - worst hold at FF
+     - +13.7 ps
+     - +13.0 ps, from ``u_front.u_branch_metric.magnitude_a[53][1]`` to the scan input of ``magnitude_a[53][2]``
+   * - placed cells, SLVT share
+     - 57,411, 1.8%
+     - 56,166, 7.8%
+
+The top's tree must reach an instance's ``clk`` pin earlier than its own port registers by that instance's mean arrival, so a top that mixes grades balances each instance to its own figure, about 210 ps at SS and 121 ps at FF for the 950 MHz grade.
+Its west and east port registers sit up to 17.6 and 12.2 ps from the mean arrival at SS (``capture_start`` late on the west, the output queue late on the east), against 6.4 and 4.9 ps at 850 MHz, which the top can see in flat timing as a few picoseconds less margin on those ports.
+The drop keeps 0.29 points to the 3% limit on VDD, so at 950 MHz the top has 0.29% (1.8 mV) of the chip's budget at the block's VDD pins, where the 850 MHz block leaves it 0.51%.
+Six instances of the grade draw about 365 mW.
+
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/`` and ``build/handoff/eco/``.
-The abstract and both Liberty views of each revision are committed in ``views/base/`` and ``views/eco/``.
+``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/`` and, for the 950 MHz grade, ``build/handoff/950/``.
+The abstract and both Liberty views of each are committed in ``views/base/``, ``views/eco/`` and ``views/950/``.
 
 .. list-table::
    :header-rows: 1

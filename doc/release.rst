@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a 950 MHz speed grade of the block and keeps both revisions of release 1.0 as they were released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what it is
+     - sign-off
+   * - base
+     - as in release 1.0, 850 MHz
+     - ``signoff/pasni_det.toml``, SIGNOFF PASS with the release bars, at the figures recorded for release 1.0
+   * - threshold ECO
+     - as in release 1.0, 850 MHz
+     - ``signoff/pasni_det_eco.toml``, SIGNOFF PASS with the release bars, at the figures recorded for release 1.0
+   * - 950 MHz grade
+     - the base revision's RTL (d1a3375) laid out for a 1052.6 ps core clock, in the 850 MHz block's die, signal pins and M9 supply pins
+     - ``signoff/pasni_det_950.toml``, SIGNOFF PASS with the release bars
+
+The grade has the base revision's function cycle for cycle, and the locked testbench passes on it unchanged.
+It closes with +49.7 ps of setup at SS and +13.0 ps of hold at FF, 7.8% SLVT and a static drop of 2.71% (``runs/grade_950.rst``).
+A channel top can place either grade in the same slot, but each grade needs its own timing views, netlist and clock balancing (``doc/integration.rst``, 950 MHz grade).
+
+New in this release:
+
+* the grade's constraints, layout settings, design description and sign-off configuration, which ``make GRADE=950`` builds in ``build/950``
+* its hand-off in ``build/handoff/950`` and its committed views in ``views/950``
+* the formal proof of each routed netlist against the RTL in ``make signoff``, and ``make targets`` on the ECO's layout
+* the release records now state what each sign-off check covered, as its notes give it (``runs/release.rst``)
+
+Known limits beyond those of release 1.0:
+
+* The grade's static drop keeps 0.29 points to the 3% limit on VDD, so the channel top has less of the chip's drop budget at its pins than with the 850 MHz block.
+* The grade's DRC has 22 markers in one more rule that stock blocks break too, GATE.S.1, which the sign-off does not judge (``runs/closure.rst``).
+* The grade's hold at FF (13.0 ps) must be confirmed in the channel top's flat timing, as the 850 MHz block's.
+
 Release 1.0
 -----------
 

@@ -3,11 +3,23 @@
 Pasni-DET is one of the six M-algorithm joint offset-and-data detectors of a two-reader (TDMR) hard-disk read channel.
 Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly with M = 6 survivors, gives a tentative decision 6 core cycles after the sample, and streams final decisions with a 4-bit reliability 196 bit times later while it adapts its two response tables.
 It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63 V, 100 C.
+A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six instances at 475 Mb/s.
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
 The routed base block of commit 7df726d, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png).
+
+## Release 1.1
+
+Release 1.1 adds the 950 MHz grade beside the two revisions of release 1.0, which it leaves as they were released.
+
+* the 950 MHz grade: the base revision's RTL, frozen at d1a3375, laid out again for a 1052.6 ps core clock, with the 850 MHz block's die, signal pins and M9 supply pins, so that the channel top can place either grade in one slot with one set of straps (`doc/plan.rst`, 950 MHz speed grade; `runs/grade_950.rst`)
+* the base revision and the threshold ECO at 850 MHz, rebuilt to the same layouts, views and recorded figures as release 1.0
+
+All three configurations (`signoff/pasni_det.toml`, `signoff/pasni_det_eco.toml`, `signoff/pasni_det_950.toml`) give SIGNOFF PASS with the release bars in the release run recorded in `runs/release.rst`.
+`make GRADE=950` builds the grade alone in `build/950`, from its constraints (`constraints/func_950.sdc`), its layout settings (`flow/config_950.tcl`) and its design description (`design_950.json`, which `scripts/grade_design.py` writes from `design.json` and `make grade_design` checks).
+The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
 ## Release 1.0
 
@@ -17,36 +29,35 @@ It holds two revisions of the block, which share one outline, pin placement and 
 * the base revision, as frozen at RTL commit d1a3375
 * the threshold ECO, which adds CTRL.THRESHOLD (CTRL[19:16]) to suppress the table writes of decisions whose reliability lies below it, made by a script on the routed base (`runs/eco.rst`); at its reset value 0 it adapts as the base does
 
-Both give SIGNOFF PASS with the release bars in the release run from a clean clone of that commit (`runs/release.rst`), which also recorded their figures, ran every check of the project's own and wrote and read back the hand-off.
-The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
+Both gave SIGNOFF PASS with the release bars in the release run from a clean clone of that commit (`runs/release.rst`).
 
 ## Targets and results
 
-Every figure comes from the release run of commit 7df726d (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
+The base and ECO figures come from the release run of commit 7df726d (`runs/release.rst`, recorded in `runs/signoff.csv`), and the 950 MHz grade's from its whole sign-off at commit e802a3d (`runs/grade_950.rst`), unless the last column names another run.
 
-| target | specification | base | ECO | source |
-| --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 35 ps uncertainty, 5% OCV | +52.4 ps | +52.4 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +13.7 ps | +13.7 ps | sign-off, `func` |
-| AXI clock | 2352 ps, generated from `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.49 ns setup, +13.7 ps hold | the same | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps | met, port skew 18.4 ps | met, port skew 18.7 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | sign-off clocks, `runs/closure.rst` |
-| sample to tentative decision | at most 7 core cycles | 6 | 6 | bench, every run |
-| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2 | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% at placement, utilization from `make targets` to be filled from the release 1.1 run | sign-off placement, `make targets` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | to be filled from the release 1.1 run | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.3 mW, estimates as for the base | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | sign-off size and placement |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | `make targets` (base), sign-off timing (ECO, `runs/eco.rst`), both in `runs/closure.rst` |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,495 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts | sign-off routing and drc |
-| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the formal proof of the routed netlist is to be filled from the release 1.1 run | routed netlist proved equal to the patched RTL | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
-| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | `make handoff`, `runs/handoff.rst` |
+| target | specification | base | ECO | 950 MHz grade | source |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +52.4 ps | +52.4 ps | +49.7 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +13.7 ps | +13.7 ps | +13.0 ps | sign-off, `func` |
+| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
+| scan shift | 10 ns | +4.49 ns setup, +13.7 ps hold | the same | +4.47 ns setup, +13.0 ps hold | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 18.4 ps | met, port skew 18.7 ps | met, port skew 19.3 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | 210 ps, 28.0 ps, 27 ps | sign-off clocks, `runs/closure.rst` |
+| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | bench, every run |
+| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | bench, `test=workload` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% at placement, utilization from `make targets` to be filled from the release 1.1 run | the same die, pins and supply pins (sign-off frozen), 52.8% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | sign-off routing |
+| SLVT share | at most 32% of cells | 1.8% | to be filled from the release 1.1 run | 7.8% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.3 mW, estimates as for the base | 2.71% (17.1 mV) at 60.9 mW, estimates as for the base | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | 50,252 synthesized, 56,166 placed | sign-off size and placement |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | 438 ps | `make targets` (base, grade), sign-off timing (ECO, `runs/eco.rst`), all in `runs/closure.rst` |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | | sign-off goals, frozen |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,495 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts | the same verdicts, 50,973 markers in 14 rules (`runs/closure.rst`) | sign-off routing and drc |
+| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | sign-off lvs |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the formal proof of the routed netlist is to be filled from the release 1.1 run | routed netlist proved equal to the patched RTL | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+| hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | within 0.5 ps without drivers, 1.6 ps with them | `make handoff`, `runs/handoff.rst` |
 
 ## Open and unchecked
 
@@ -55,6 +66,7 @@ Every figure comes from the release run of commit 7df726d (`runs/release.rst`, r
 * The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
+  The 950 MHz grade also has 22 markers of a 14th such rule, GATE.S.1 (`runs/closure.rst`, 950 MHz grade).
 * The project's own formal equivalence proof covers the placed base netlist against the RTL (`make equivalence`, in CI), the routed base netlist against the RTL (`make equivalence_routed`, new in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
@@ -62,7 +74,8 @@ Every figure comes from the release run of commit 7df726d (`runs/release.rst`, r
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
   `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
   The proof starts from the all-zero power-up state and covers functional mode only, and the sign-off still counts the mutant as surviving.
-* Hold at FF is 13.7 ps, and the channel top's flat timing must confirm it (`doc/integration.rst`).
+* Hold at FF is 13.7 ps (13.0 ps in the 950 MHz grade), and the channel top's flat timing must confirm it (`doc/integration.rst`).
+* The 950 MHz grade's static drop keeps 0.29 points to the 3% limit on VDD, so the top's own share at its pins is smaller than at 850 MHz (`doc/integration.rst`, 950 MHz grade).
 * The hand-off SPEF and views come from the flow's extraction, which gives about 10% more wire capacitance than the sign-off's, so the views are slightly pessimistic; they hold mode `func` only.
 * The flat timing of the channel top with six instances was not run.
 
@@ -72,9 +85,9 @@ The test command is
 
     make ci
 
-It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions and runs both whole sign-offs with the project's own checks (scan shift, four-state run, targets, equivalence of the routed base and of the ECO, clock-tree figures and path classes).
-`make handoff` writes the views of both revisions and reads them back, and `make views` renews the committed copies in `views/`.
+It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same three for the 950 MHz grade with the check of its design description, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions and the 950 MHz grade and runs the three whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, equivalence of each routed netlist, clock-tree figures and path classes).
+`make handoff` writes the views of both revisions and of the grade and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
 
 The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit of OpenROAD-flow-scripts.
@@ -87,12 +100,12 @@ Results go to `build/`.
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the SRAMs and the clock gate cell |
 | `tb/` | reference model, testbench, scan shift testbench |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the 950 MHz grade's period and budgets |
 | `flow/` | layout scripts, one per stage, and the hand-off |
 | `eco/` | the threshold ECO as patches and a script |
 | `scripts/` | the project's own checks and measurements of the layout |
 | `formal/` | the proof about the surviving mutant |
-| `views/` | the committed abstract and timing views of both revisions |
+| `views/` | the committed abstract and timing views of both revisions and of the 950 MHz grade |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table and run records |
