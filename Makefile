@@ -11,24 +11,26 @@ THREADS ?= 8
 # The 850 MHz block is the default. GRADE=950 builds the 950 MHz grade from
 # the same RTL, in its own build folder, with its own constraints (period
 # and budgets), layout settings (outline and pins of the 850 MHz block) and
-# sign-off configuration.
+# sign-off configuration. The settings are plain assignments, because a make
+# of the grade started from the block's make inherits the block's exported
+# FLOW_CONFIG and FLOW_SDC, which a conditional assignment would keep.
 GRADE ?= 850
 ifeq ($(GRADE),850)
 BUILD := build
-DESIGN_JSON ?= design.json
-FLOW_CONFIG ?= flow/config.tcl
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.tcl
 FUNC_SDC := constraints/func.sdc
 GRADE_FILES :=
 GRADE_REVISION := base
-SIGNOFF_CONFIG ?= signoff/pasni_det.toml
+SIGNOFF_CONFIG := signoff/pasni_det.toml
 else ifeq ($(GRADE),950)
 BUILD := build/950
-DESIGN_JSON ?= design_950.json
-FLOW_CONFIG ?= flow/config_950.tcl
+DESIGN_JSON := design_950.json
+FLOW_CONFIG := flow/config_950.tcl
 FUNC_SDC := constraints/func_950.sdc
 GRADE_FILES := constraints/func.sdc flow/config.tcl views/base/pasni_det.lef
 GRADE_REVISION := 950
-SIGNOFF_CONFIG ?= signoff/pasni_det_950.toml
+SIGNOFF_CONFIG := signoff/pasni_det_950.toml
 else
 $(error GRADE is 850 or 950, not $(GRADE))
 endif
@@ -91,7 +93,7 @@ export FLOW_LIBS := $(PNR_LIBS)
 export FLOW_FAST_LIBS := $(PNR_FAST_LIBS)
 export FLOW_LEFS := $(PNR_LEFS)
 export FLOW_DONT_USE := $(DONT_USE)
-FLOW_SDC ?= $(FUNC_SDC)
+FLOW_SDC := $(FUNC_SDC)
 export FLOW_SDC
 export FLOW_WIRE_RC := $(WIRE_RC)
 export FLOW_PLATFORM := $(PLATFORM_DIR)
