@@ -91,7 +91,7 @@ Equivalence with the RTL rests on the comparisons below, each with ``scan_en`` h
    * - routed base (``build/flow/final/pasni_det.v``)
      - RTL
      - formal proof, ``make equivalence_routed``, new in ``make signoff``
-     - to be filled from the release 1.1 run
+     - not in the release 1.0 run; ``Verdict: EQUIVALENT (exit 0)`` in the release 1.1 run
    * - routed base
      - RTL
      - the sign-off's ``rtl`` check

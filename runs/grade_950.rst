@@ -8,7 +8,9 @@ This record covers the first layout of the grade, which met every sign-off check
 Runs
 ----
 
-All runs are at commit e802a3d (the files that ran are equal to it) on 8 threads, and the build folder is ``build/950``.
+The runs used the files of commit e802a3d on 8 threads, in ``build/950``, except that the first layout was made before the grade's utilization target was added to ``flow/config_950.tcl``.
+Only the checks read that target, and the layout rebuilt at e802a3d gave the same DEF.
+The release run of release 1.1 rebuilt the grade from a clean clone and gave the same figures (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,173 @@
-Release run of release 1.0
-==========================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f820304.
+Its release run took a clean clone of that commit with an empty build folder, on 8 layout threads, and ran in order:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
+
+A first release run, of commit fed1236, failed on the 950 MHz grade and is described under `First attempt`_.
+
+Verdicts
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``make signoff``, base
+     - 4273 for all three
+     - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, ECO
+     -
+     - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz grade
+     -
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make handoff``
+     - 74
+     - three hand-offs written, every read-back check passes and fails on its bad input
+   * - ``--release``, base
+     - 1102
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, ECO
+     - 1128
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 1033
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
+
+``make signoff`` ran the project's own checks on each layout, all of which passed:
+
+* scan shift through all five chains of the final base, ECO and grade layouts (``every chain shifts its pattern through``)
+* the four-state run of the RTL with the testbench, for the base and the grade, and of the ECO's patched RTL and testbench (``BENCH PASS``)
+* ``make targets`` on all three final layouts, and ``make targets_bad``, which fails on utilization as it must:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - layout
+       - SLVT share
+       - utilization (window)
+       - table write-enable slack at SS
+     * - base
+       - 1.8% of 57,042 cells
+       - 0.533 (0.515 to 0.537)
+       - 668, 664 ps
+     * - ECO
+       - 1.8% of 57,061 cells
+       - 0.533 (0.515 to 0.537)
+       - 592, 583 ps
+     * - 950 MHz grade
+       - 7.8% of 55,797 cells
+       - 0.528 (0.508 to 0.530)
+       - 438, 456 ps
+
+* the formal equivalence proof of the routed base, ECO and grade netlists (``Verdict: EQUIVALENT (exit 0)`` for each)
+* the clock-tree figures and path classes of all three at SS and FF, and ``clock_tree_bad``, which fails on the placed database as it must
+
+The base and ECO figures that the run recorded equal those of release 1.0 in ``runs/signoff.csv`` to the last digit, so ``git diff`` of that file shows only the 14 new rows of ``pasni_det_950``.
+The grade's recorded figures equal those of its first whole sign-off (``runs/grade_950.rst``), and the clock-tree and path-class tables of all three equal, byte for byte, those that ``runs/closure.rst`` was made from.
+The committed views of all three equal the rebuilt ones (``rebuilt``, 3 of 3 in each configuration), and the grade's ports, pins, pin order and outline equal the base's routed layout (``frozen``, 4 of 4).
+The three runs with the release bars passed ``lock`` against the locked limits of both grades, ``goals`` and ``record`` (16, 17 and 16 figures against the record just written).
+
+Figures of the grade
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 950 MHz grade
+   * - setup slack, ``func``, SS
+     - +49.7 ps
+   * - hold slack, ``func``, FF
+     - +13.0 ps
+   * - die area (goal at most 19,563 um2)
+     - 19,562.8 um2
+   * - synthesized, placed cells
+     - 50,252, 56,166
+   * - power at the workload, static IR drop
+     - 60.9 mW, 2.71%
+   * - hand-off views against the routed block
+     - within 0.5 ps without port drivers, within 1.6 ps with them
+
+The power and the drop are estimates, for the reasons given for release 1.0 below.
+
+Equivalence
+^^^^^^^^^^^
+
+Each comparison holds ``scan_en`` at 0 and leaves the ``scan_out`` outputs out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - compared with
+     - check
+     - result
+   * - routed base, routed grade
+     - RTL
+     - formal proof, ``make equivalence_routed``
+     - ``Verdict: EQUIVALENT (exit 0)`` for each
+   * - routed ECO
+     - patched RTL
+     - formal proof, ``make eco_equivalence``
+     - ``Verdict: EQUIVALENT (exit 0)``
+   * - routed base, ECO and grade
+     - RTL
+     - sign-off ``rtl``
+     - pass, not a full proof: the branch-metric squares rest on 20,000 random cycles (884 of 16,863 compare points in the base and the grade, 883 of 16,875 in the ECO)
+   * - routed base, ECO and grade
+     - synthesized netlist
+     - sign-off ``equiv``
+     - proved
+   * - placed base and grade
+     - RTL
+     - formal proof, ``make equivalence`` in CI
+     - not part of this run
+
+DRC markers of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's sign-off noted ``50973 markers lie in 14 rules that stock blocks break too, and are not judged``, beside the same window sampling (44 of 216).
+Its rules are the base's 13, where the counts move with the cells (20,636 V7.M8.AUX.2 down to 17 M4.S.4), and 22 markers of GATE.S.1.
+Those lie at two places in the core's top row, where a one-site filler stands between two buffers, and the kit's cells break the rule in that arrangement on their own (``runs/closure.rst``, 950 MHz grade).
+The ECO noted 51,514 markers in the base's 13 rules.
+
+First attempt
+^^^^^^^^^^^^^
+
+The release run of fed1236 gave SIGNOFF PASS for the base and the ECO and SIGNOFF FAIL for the grade:
+
+.. code-block:: text
+
+   FAIL  frozen  fail outline: 2 changes: ... die (was 0.0 0.0 171.288 114.21, is 0.0 0.0 170.154 113.4)
+   FAIL  slack   fail setup/func/SS: -0.032878 ns (at least 0), ...cand_step_valid[14]... to ...survivor_metric[48]...
+   FAIL  rebuilt 0 of 3 items passed
+   SIGNOFF FAIL pasni_det_950 (not signed off): 27 passed; failed: frozen, slack, rebuilt
+
+``make signoff`` starts the grade's make from the block's, and the block's make exports ``FLOW_CONFIG`` and ``FLOW_SDC``.
+The grade's settings were conditional assignments, so its make kept the block's, and the grade was laid out with the 850 MHz settings and constraints: a die derived from its own cells, pins placed afresh, and repair aiming at 1176.4 ps.
+Only synthesis and the sign-off took the grade's own files.
+The grade had been built with ``make GRADE=950`` from the shell before, which is why no earlier run showed it, and CI's run of the grade through placement had the same fault without failing.
+Commit f820304 makes the grade's settings plain assignments, after which CI's placed grade equals that of ``make GRADE=950``, and the second run above passed.
+The first run's base and ECO figures were equal to those of the second.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 7df726d.
 This run took a clean clone of that commit with an empty build folder and an empty HOME, on 8 layout threads, and ran in order:
@@ -14,7 +182,7 @@ This run took a clean clone of that commit with an empty build folder and an emp
 The sign-off refuses ``--record`` and ``--release`` in one run, so each revision had one whole sign-off that recorded its figures and one with the release bars, which compares them with that record.
 
 Verdicts
---------
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +218,7 @@ The recorded figures equal those already in ``runs/signoff.csv`` to the last dig
 The release runs passed ``lock`` (against the locked limits, die-area goal included), ``rebuilt`` (3 of 3 views of each revision), ``goals`` and ``record`` (16 of 16 figures).
 
 Figures
--------
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +251,7 @@ The workload's activity comes from a simulation without cell delays, so glitch p
 The report lines and marker counts in the next two sections come from a whole sign-off of the same base layout, whose figures equal those of this run.
 
 Equivalence
------------
+^^^^^^^^^^^
 
 Each comparison below holds ``scan_en`` at 0 and leaves the ``scan_out`` outputs out.
 
@@ -101,7 +269,7 @@ Each comparison below holds ``scan_en`` at 0 and leaves the ``scan_out`` outputs
    * - routed base (``build/flow/final/pasni_det.v``)
      - RTL
      - formal proof, ``make equivalence_routed``, new in ``make signoff``
-     - not in this run, to be filled from the release 1.1 run
+     - not in this run, proved in the release 1.1 run
    * - routed base
      - RTL
      - sign-off ``rtl``
@@ -131,7 +299,7 @@ The 884 points are the branch-metric squares (``u_front.u_branch_metric.branch_m
 The ``equiv`` check proves all 5316 registers, 71 outputs and 844 macro inputs of the routed netlist equal to the synthesized one, under the same two limits.
 
 DRC markers
------------
+^^^^^^^^^^^
 
 The sign-off judged no DRC marker in either revision, and notes for the base:
 
@@ -203,7 +371,7 @@ Why each family is broken:
 * V0.S.1. Every marker lies at one place in TIEHIx1, TIELOx1 and the clock gate ICGx1, which the deck marks in the kit's GDS of those cells alone.
 
 What was not checked
---------------------
+^^^^^^^^^^^^^^^^^^^^
 
 * The DRC deck ran on 44 of the die's 216 windows in every run, its own sampling, and did not judge the 13 rules above.
 * LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has no LVS deck, so no device was extracted, and the SRAMs were black boxes taken as their LEF pins.

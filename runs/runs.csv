@@ -17,3 +17,8 @@ grade950_place,e802a3d,950 MHz grade: placement repair (ideal clocks),53.8,0,,,,
 grade950_groute,e802a3d,950 MHz grade: global route (3 tracks over on 3 gcell edges; detailed route left 0 violations),31.6,0,15.0,3,0,,,grade_950.rst
 grade950_slack,e802a3d,950 MHz grade: signoff slack and electrical,49.7,0,13.0,,0,9840,56166,grade_950.rst
 grade950_signoff,e802a3d,950 MHz grade: whole signoff: every check passes but record (no row yet),49.7,0,13.0,,0,9840,56166,grade_950.rst
+release11_attempt1,fed1236,release run: make signoff --record from a clean clone: base and ECO PASS; 950 MHz grade FAIL (frozen slack rebuilt: laid out with the 850 MHz settings),-32.9,,11.1,,0,,,release.rst
+release11_record,f820304,release run: make signoff --record from a clean clone: SIGNOFF PASS base ECO and 950 MHz grade and own checks pass (figures of the grade),49.7,0,13.0,,0,9840,56166,release.rst
+release11_base,f820304,release run: signoff --release base: SIGNOFF PASS,52.4,0,13.7,,0,9940,57411,release.rst
+release11_eco,f820304,release run: signoff --release ECO: SIGNOFF PASS (29 added 10 removed 0 moved),52.4,0,13.7,,0,9943,57430,release.rst
+release11_950,f820304,release run: signoff --release 950 MHz grade: SIGNOFF PASS,49.7,0,13.0,,0,9840,56166,release.rst

@@ -28,3 +28,17 @@ pasni_det-eco,setup_slack_ns,0.052414
 pasni_det-eco,synth_cells,52525
 pasni_det-eco,timed_endpoints,28140
 pasni_det-eco,wire_length_um,430515
+pasni_det_950,bench_cycles_per_bit,2
+pasni_det_950,bench_tentative_latency,6
+pasni_det_950,cell_area_um2,7808.14
+pasni_det_950,core_area_um2,18642.7
+pasni_det_950,die_area_um2,19562.8
+pasni_det_950,excepted_endpoints,0
+pasni_det_950,exceptions,1
+pasni_det_950,hold_slack_ns,0.013035
+pasni_det_950,period_ns,1.0526
+pasni_det_950,power_mw,60.8846
+pasni_det_950,setup_slack_ns,0.049661
+pasni_det_950,synth_cells,50252
+pasni_det_950,timed_endpoints,28120
+pasni_det_950,wire_length_um,431436

@@ -12,12 +12,12 @@ The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed
 
 ## Release 1.1
 
-Release 1.1 adds the 950 MHz grade beside the two revisions of release 1.0, which it leaves as they were released.
+Release 1.1 is commit f820304. It adds the 950 MHz grade beside the two revisions of release 1.0, which it leaves as they were released.
 
 * the 950 MHz grade: the base revision's RTL, frozen at d1a3375, laid out again for a 1052.6 ps core clock, with the 850 MHz block's die, signal pins and M9 supply pins, so that the channel top can place either grade in one slot with one set of straps (`doc/plan.rst`, 950 MHz speed grade; `runs/grade_950.rst`)
 * the base revision and the threshold ECO at 850 MHz, rebuilt to the same layouts, views and recorded figures as release 1.0
 
-All three configurations (`signoff/pasni_det.toml`, `signoff/pasni_det_eco.toml`, `signoff/pasni_det_950.toml`) give SIGNOFF PASS with the release bars in the release run recorded in `runs/release.rst`.
+All three configurations (`signoff/pasni_det.toml`, `signoff/pasni_det_eco.toml`, `signoff/pasni_det_950.toml`) give SIGNOFF PASS in the release run from a clean clone of that commit, which recorded their figures, ran every check of the project's own, wrote and read back the three hand-offs and signed each off again with the release bars (`runs/release.rst`).
 `make GRADE=950` builds the grade alone in `build/950`, from its constraints (`constraints/func_950.sdc`), its layout settings (`flow/config_950.tcl`) and its design description (`design_950.json`, which `scripts/grade_design.py` writes from `design.json` and `make grade_design` checks).
 The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
@@ -33,7 +33,7 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 ## Targets and results
 
-The base and ECO figures come from the release run of commit 7df726d (`runs/release.rst`, recorded in `runs/signoff.csv`), and the 950 MHz grade's from its whole sign-off at commit e802a3d (`runs/grade_950.rst`), unless the last column names another run.
+Every figure comes from the release run of release 1.1, commit f820304 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run. The base and ECO figures are equal to those of release 1.0.
 
 | target | specification | base | ECO | 950 MHz grade | source |
 | --- | --- | --- | --- | --- | --- |
@@ -45,16 +45,16 @@ The base and ECO figures come from the release run of commit 7df726d (`runs/rele
 | clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | 210 ps, 28.0 ps, 27 ps | sign-off clocks, `runs/closure.rst` |
 | sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | bench, every run |
 | throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% at placement, utilization from `make targets` to be filled from the release 1.1 run | the same die, pins and supply pins (sign-off frozen), 52.8% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% | the same die, pins and supply pins (sign-off frozen), 52.8% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | to be filled from the release 1.1 run | 7.8% | `make targets` |
+| SLVT share | at most 32% of cells | 1.8% | 1.8% | 7.8% | `make targets` |
 | static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.3 mW, estimates as for the base | 2.71% (17.1 mV) at 60.9 mW, estimates as for the base | sign-off power and ir |
 | size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | 50,252 synthesized, 56,166 placed | sign-off size and placement |
 | table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | 438 ps | `make targets` (base, grade), sign-off timing (ECO, `runs/eco.rst`), all in `runs/closure.rst` |
 | ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | | sign-off goals, frozen |
 | DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,495 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts | the same verdicts, 50,973 markers in 14 rules (`runs/closure.rst`) | sign-off routing and drc |
 | LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the formal proof of the routed netlist is to be filled from the release 1.1 run | routed netlist proved equal to the patched RTL | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL | routed netlist proved equal to the patched RTL; the sign-off's check leaves 883 of 16,875 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
 | coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
 | hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | within 0.5 ps without drivers, 1.6 ps with them | `make handoff`, `runs/handoff.rst` |
@@ -67,7 +67,7 @@ The base and ECO figures come from the release run of commit 7df726d (`runs/rele
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
   The 950 MHz grade also has 22 markers of a 14th such rule, GATE.S.1 (`runs/closure.rst`, 950 MHz grade).
-* The project's own formal equivalence proof covers the placed base netlist against the RTL (`make equivalence`, in CI), the routed base netlist against the RTL (`make equivalence_routed`, new in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
+* The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
