@@ -72,3 +72,28 @@ At peak the two halves ask for 16 threads on 15 cores, for the two minutes
 that the layout checks take.
 On a loaded machine the compilation still dominates, so the margin to 20
 minutes there is about three times the unloaded run, not measured.
+
+With the 950 MHz grade
+----------------------
+
+From release 1.1 on, ``ci_layout`` also runs ``ci_950``: the check of the
+grade's design description with its bad case, and the grade through placement
+with its floorplan checks, its early sign-off run and the proof of its placed
+netlist. These run after the block's layout checks, beside the function
+checks, at the same pinned 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit f820304
+     - loaded by the release run of release 1.1
+     - 9 min 23 s
+   * - commit f8d1490
+     - idle
+     - 5 min 20 s
+
+The grade's steps fit in the time that the function checks take anyway, so
+CI stays well inside its aim of 20 minutes.

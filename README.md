@@ -19,6 +19,7 @@ Release 1.1 is commit f820304. It adds the 950 MHz grade beside the two revision
 
 All three configurations (`signoff/pasni_det.toml`, `signoff/pasni_det_eco.toml`, `signoff/pasni_det_950.toml`) give SIGNOFF PASS in the release run from a clean clone of that commit, which recorded their figures, ran every check of the project's own, wrote and read back the three hand-offs and signed each off again with the release bars (`runs/release.rst`).
 `make GRADE=950` builds the grade alone in `build/950`, from its constraints (`constraints/func_950.sdc`), its layout settings (`flow/config_950.tcl`) and its design description (`design_950.json`, which `scripts/grade_design.py` writes from `design.json` and `make grade_design` checks).
+The grade's routed cells before fill, drawn like the picture above by `make GRADE=950 picture`, are in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png): the same macros, channels and port band in the same places, with the grade's own placement around them.
 The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
 ## Release 1.0
