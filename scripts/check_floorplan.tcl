@@ -6,15 +6,27 @@ source flow/common.tcl
 set top_signal_layer M7
 
 read_db $env(FLOW_INPUT)
+
+# Edit of a failing case
+# A case under tests/cases may change the loaded database before it is judged.
+if {[info exists env(FLOW_CHECK_EDIT)] && $env(FLOW_CHECK_EDIT) ne ""} { source $env(FLOW_CHECK_EDIT) }
+
 set block [flow_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
 proc area {box} { return [expr {[flow_microns [$box dx]] * [flow_microns [$box dy]]}] }
 
+# Fillers fill a routed database to the brim, so the counts below leave them
+# out and read a final database as they read a placed one.
+proc filler {inst} { return [expr {[[$inst getMaster] getName] in $::fill_cells}] }
+
 # Utilization
 set used 0.0
-foreach inst [$block getInsts] { set used [expr {$used + [area [$inst getBBox]]}] }
+foreach inst [$block getInsts] {
+    if {[filler $inst]} continue
+    set used [expr {$used + [area [$inst getBBox]]}]
+}
 set utilization [expr {$used / [area $core]}]
 set faults {}
 if {abs($utilization - $floorplan_utilization) > $utilization_tolerance} {
@@ -91,6 +103,51 @@ foreach inst [$block getInsts] {
 }
 flow_verdict "macro halos and channels" $faults
 
+# Edge rows
+# A gap of one site between two cells in the core's top or bottom row takes
+# the one-site filler, which breaks GATE.S.1 of the DRC deck at the core's
+# edge. Rows are cut at the macro halos, so a gap counts only where it lies
+# on row sites. Taps count as cells.
+set faults {}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach edge {top bottom} {
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$edge eq "top" ? [$box yMax] != [$core yMax] : [$box yMin] != [$core yMin]} continue
+        lappend segments [list [$box xMin] [$box xMax]]
+        set row_bottom [$box yMin]
+        set row_top [$box yMax]
+    }
+    if {![llength $segments]} { lappend faults "no row on the core's $edge edge"; continue }
+
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [filler $inst] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $row_top && $row_bottom < [$box yMax]} {
+            lappend cells [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set cells [lsort -integer -index 0 $cells]
+
+    foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
+        set start [lindex $left 1]
+        set end [lindex $right 0]
+        if {$end - $start != $site_width} continue
+        set open 0
+        foreach segment $segments {
+            lassign $segment x1 x2
+            if {$x1 <= $start && $end <= $x2} { set open 1 }
+        }
+        if {$open} {
+            lappend faults [format "%s row, x %.3f um: one site between %s and %s" \
+                $edge [flow_microns $start] [lindex $left 2] [lindex $right 2]]
+        }
+    }
+}
+flow_verdict "edge rows (no one-site gap between cells in the core's top and bottom rows)" $faults
+
 # ECO room
 # The box beside the table write enables must be thinner than the average.
 set faults {}
@@ -100,6 +157,7 @@ set eco_cells 0.0
 set all_cells 0.0
 set macro_room 0.0
 foreach inst [$block getInsts] {
+    if {[filler $inst]} continue
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
         set macro_room [expr {$macro_room + [area $box]}]
@@ -169,14 +227,20 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
         set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} { lappend faults "[$net getName] runs on [$layer getName]" }
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend faults "[$net getName] runs on [$layer getName]"
+            break
+        }
     }
 }
 flow_verdict "signal routing layers M1 to $top_signal_layer" $faults
@@ -202,7 +266,7 @@ proc chain_step {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] || [string match HB* [$master getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
                 }
