@@ -99,10 +99,11 @@ export FLOW_WIRE_RC := $(WIRE_RC)
 export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_BUILD := $(BUILD)
 
-STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route finish
+STAGES := synth floorplan pdn scan place stitch repair congestion cts cts_repair groute route hold_eco hold_shift finish
 
 .DEFAULT_GOAL := all
-.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad early equivalence equivalence_routed grade_design grade_design_bad ci_950 ci ci_layout \
+.PHONY: all $(STAGES) gds extract picture handoff check_floorplan check_floorplan_bad check_floorplan_final \
+    check_floorplan_edge_bad check_slot check_slot_bad early equivalence equivalence_routed grade_design grade_design_bad ci_950 ci ci_layout \
     targets targets_bad signoff_run signoff_grade signoff_950 signoff_scan_shift signoff clean FORCE
 all: gds picture
 
@@ -132,13 +133,14 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 # Each stage reads the database of the one before and saves its own, with a
 # DEF beside it for the viewer and the sign-off's early run. From the clock
 # tree on, stages time the fast corner too, with the SDC read behind the tree.
-# $(call layout_stage,STAGE,PREVIOUS_DB,SCRIPTS[,CORNERS,CLOCK_TREE])
+# A stage may read other constraints than the flow's (SDC).
+# $(call layout_stage,STAGE,PREVIOUS_DB,SCRIPTS[,CORNERS,CLOCK_TREE,SDC])
 define layout_stage
-$(eval $(call stamp_rule,$(1),$(2) $(3) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,$(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS) $(4) $(5)))
+$(eval $(call stamp_rule,$(1),$(2) $(3) $(FLOW_COMMON) $(FLOW_SDC) $(6) constraints/common.sdc,$(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS) $(4) $(5)))
 $(1): $(BUILD)/$(1)/$(1).odb
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
-	env FLOW_STAGE=$(1) FLOW_INPUT='$(2)' FLOW_SCRIPTS='$(3)' FLOW_CORNERS='$(4)' FLOW_CLOCK_TREE='$(5)' \
+	env FLOW_STAGE=$(1) FLOW_INPUT='$(2)' FLOW_SCRIPTS='$(3)' FLOW_CORNERS='$(4)' FLOW_CLOCK_TREE='$(5)' $(if $(6),FLOW_SDC=$(6)) \
 	    $$(call layout,flow/run_stage.tcl,$(BUILD)/$(1)/$(1).log)
 	@test -s $$@
 endef
@@ -146,7 +148,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl flow/taps.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/pdn.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,place,$(BUILD)/scan/scan.odb,flow/place.tcl))
+$(eval $(call layout_stage,place,$(BUILD)/scan/scan.odb,flow/place.tcl flow/spares.tcl))
 $(eval $(call layout_stage,stitch,$(BUILD)/place/place.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,repair,$(BUILD)/stitch/stitch.odb,flow/repair.tcl))
 
@@ -154,11 +156,13 @@ $(eval $(call layout_stage,repair,$(BUILD)/stitch/stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,congestion,$(BUILD)/repair/repair.odb,flow/congestion.tcl))
 
 # Clock tree, routing and fill
-$(eval $(call layout_stage,cts,$(BUILD)/repair/repair.odb,flow/cts.tcl,slow fast,0))
+$(eval $(call layout_stage,cts,$(BUILD)/repair/repair.odb,flow/cts.tcl flow/scan_restitch.tcl,slow fast,0))
 $(eval $(call layout_stage,cts_repair,$(BUILD)/cts/cts.odb,flow/cts_repair.tcl,slow fast,1))
 $(eval $(call layout_stage,groute,$(BUILD)/cts_repair/cts_repair.odb,flow/groute.tcl,slow fast,1))
 $(eval $(call layout_stage,route,$(BUILD)/groute/groute.odb,flow/route.tcl,slow fast,1))
-$(eval $(call layout_stage,finish,$(BUILD)/route/route.odb,flow/finish.tcl,slow fast,1))
+$(eval $(call layout_stage,hold_eco,$(BUILD)/route/route.odb,flow/hold_eco.tcl,slow fast,1))
+$(eval $(call layout_stage,hold_shift,$(BUILD)/hold_eco/hold_eco.odb,flow/hold_eco.tcl,slow fast,1,$(SHIFT_SDC)))
+$(eval $(call layout_stage,finish,$(BUILD)/hold_shift/hold_shift.odb,flow/finish.tcl,slow fast,1))
 
 # Final GDS
 # The memories are fakeram views without a layout, so their cells stay
@@ -209,7 +213,7 @@ $(BUILD)/flow/floorplan.png: $(BUILD)/route/route.odb flow/picture.tcl
 # flow/handoff.mk writes the views of both revisions. The sign-off reads back
 # the abstract and both timing views, so they are built before it runs.
 HANDOFF := build/handoff
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib spares.csv
 
 # Checks
 # CI runs the flow through placement, with the chains stitched, then holds
@@ -230,6 +234,51 @@ check_floorplan_bad: $(BUILD)/repair/repair.odb
 	    echo "check_floorplan passed $(BAD_ORIENTATION)"; exit 1; fi
 	@grep -A3 "^FAIL macro orientation" $(BUILD)/flow/check_floorplan_bad.log
 	@echo "check_floorplan fails on $(BAD_ORIENTATION), as it must"
+
+# The floorplan check on the final layout, where it leaves the fillers out
+check_floorplan_final: $(FINAL_DB)
+	@mkdir -p $(BUILD)/flow
+	env FLOW_STAGE=check FLOW_INPUT=$(FINAL_DB) \
+	    $(call layout,scripts/check_floorplan.tcl,$(BUILD)/flow/check_floorplan_final.log)
+	@sed -n '/^PASS\|^FAIL\|^check_floorplan/p' $(BUILD)/flow/check_floorplan_final.log
+
+# A cell moved into the core's top row, one site from its neighbour, must
+# fail the edge rows, and that gap must be among the ones listed.
+BAD_EDGE_ROW := tests/cases/edge_row_gap.tcl
+check_floorplan_edge_bad: $(BUILD)/repair/repair.odb
+	@mkdir -p $(BUILD)/flow
+	@if env FLOW_STAGE=check FLOW_INPUT=$(BUILD)/repair/repair.odb FLOW_CHECK_EDIT=$(BAD_EDGE_ROW) \
+	    $(call layout_status,scripts/check_floorplan.tcl,$(BUILD)/flow/check_floorplan_edge_bad.log); then \
+	    echo "check_floorplan passed $(BAD_EDGE_ROW)"; exit 1; fi
+	@grep "^edge row case" $(BUILD)/flow/check_floorplan_edge_bad.log
+	@moved=$$(sed -n 's/^edge row case: moved \([^ ]*\) .*/\1/p' $(BUILD)/flow/check_floorplan_edge_bad.log); \
+	    grep -A20 "^FAIL edge rows" $(BUILD)/flow/check_floorplan_edge_bad.log | grep -F -- "$$moved"
+	@echo "check_floorplan fails on $(BAD_EDGE_ROW), as it must"
+
+# Slot of the 950 MHz grade
+# The grade keeps the 850 MHz block's die, core and signal pins, and its
+# constraints must clock the core at the grade's own period.
+SLOT_PERIOD := 1052.6
+check_slot: $(BUILD)/repair/repair.odb
+	@test "$(GRADE)" = 950 || { echo "check_slot holds the 950 MHz grade to the base's slot, so it runs with GRADE=950"; exit 1; }
+	@mkdir -p $(BUILD)/flow
+	env FLOW_STAGE=check FLOW_INPUT=$(BUILD)/repair/repair.odb FLOW_SLOT_PERIOD=$(SLOT_PERIOD) \
+	    $(call layout,scripts/check_slot.tcl,$(BUILD)/flow/check_slot.log)
+	@sed -n '/^PASS\|^FAIL\|^check_slot/p' $(BUILD)/flow/check_slot.log
+
+# The grade as its first release run laid it out, with the 850 MHz block's
+# outline, a pin of its own and the 850 MHz constraints, must fail on all four.
+BAD_SLOT := tests/cases/slot_of_850_settings.tcl
+check_slot_bad: $(BUILD)/repair/repair.odb
+	@test "$(GRADE)" = 950 || { echo "check_slot_bad runs with GRADE=950"; exit 1; }
+	@mkdir -p $(BUILD)/flow
+	@if env FLOW_STAGE=check FLOW_INPUT=$(BUILD)/repair/repair.odb FLOW_SLOT_PERIOD=$(SLOT_PERIOD) \
+	    FLOW_SDC=constraints/func.sdc FLOW_CHECK_EDIT=$(BAD_SLOT) \
+	    $(call layout_status,scripts/check_slot.tcl,$(BUILD)/flow/check_slot_bad.log); then \
+	    echo "check_slot passed $(BAD_SLOT)"; exit 1; fi
+	@for verdict in "die area" "core area" "signal pins" "core clock"; do \
+	    grep -A1 "^FAIL $$verdict" $(BUILD)/flow/check_slot_bad.log || { echo "check_slot_bad did not fail on $$verdict"; exit 1; }; done
+	@echo "check_slot fails on $(BAD_SLOT) with constraints/func.sdc, as it must"
 
 # Constraints and taps of the placed design, by the sign-off's early run
 early: $(BUILD)/repair/repair.odb
@@ -260,11 +309,11 @@ grade_design_bad:
 # The grade through placement, with its constraints and taps and the proof
 # of its placed netlist
 ci_950: grade_design grade_design_bad
-	$(MAKE) --no-print-directory GRADE=950 check_floorplan early equivalence
+	$(MAKE) --no-print-directory GRADE=950 check_floorplan check_slot check_slot_bad early equivalence
 
 # The function checks need only the sources and take most of the time, so
 # they run beside the layout checks, which run one after another.
-CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad early equivalence ci_950
+CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad check_floorplan_edge_bad early equivalence ci_950
 ci_layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT_CHECKS)
 ci:
@@ -296,13 +345,13 @@ signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/$
 # The 950 MHz grade keeps the 850 MHz block's slot, so its sign-off
 # compares its pins and outline with the base's routed layout, which must
 # exist first. Its own checks are those of the base, but targets_bad.
-signoff_grade: signoff_run equivalence_routed signoff_scan_shift fourstate targets
+signoff_grade: signoff_run equivalence_routed signoff_scan_shift fourstate targets check_floorplan_final
 signoff_950:
 	$(MAKE) --no-print-directory GRADE=950 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once every sign-off has finished.
-signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad signoff_eco signoff_950
+signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad check_floorplan_final signoff_eco signoff_950
 	$(MAKE) --no-print-directory closure
 
 # The scan shift picks the newest layout when make starts, which in a clean
@@ -317,5 +366,6 @@ clean:
 -include signoff/signoff.mk
 -include eco/eco.mk
 -include scripts/closure.mk
+-include scripts/hold.mk
 -include flow/handoff.mk
 -include formal/formal.mk

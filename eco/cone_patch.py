@@ -12,6 +12,7 @@ patched layout must be proved equal to the RTL afterwards.
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -367,6 +368,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--exclude-port", nargs="*", default=[], help="outputs that the layout drives differently")
     parser.add_argument("--zero-port", nargs="*", default=["scan_en"], help="inputs held at 0")
+    parser.add_argument("--layout-only", nargs="*", default=[], help="base instances that only the layout has (glob)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -397,6 +399,8 @@ def main():
 
     # Ends whose signal differs
     base_ends = ends(base, cells, options.exclude_port)
+    base_ends = {key: net for key, net in base_ends.items()
+                 if not any(fnmatch.fnmatchcase(key[0], pattern) for pattern in options.layout_only)}
     revised_ends = ends(revised, cells, options.exclude_port)
     changed = []
     for key, net in sorted(revised_ends.items()):

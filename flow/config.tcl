@@ -94,6 +94,40 @@ set scan_synchronizer_patterns {*sync*}
 # Columns of the snake inside each chain's stripe, in microns.
 set scan_column_width 8.0
 
+# Spare cells
+# A cluster holds what a late functional change in this block tends to need
+# (the threshold ECO took 24 gates and 4 registers), beside a tie cell that
+# holds every spare input low until a metal change frees it. Clusters stand
+# on a grid over the core and twice at each piece of control logic, found by
+# its registers' names. The spare flop is a scan flop on the clock tree,
+# on the group's own clock branch at the control logic.
+set spare_cells {
+    INVx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+    BUFx4_ASAP7_75t_L 1
+    HB4xp67_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 1
+    TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_grid {6 4}
+set spare_control {
+    axi_registers {u_axi.* u_registers.*}
+    table_write_enables {u_back.u_adaptation.*}
+    decision_output {u_back.u_output.*}
+    slot_control {u_slot_control.*}
+}
+set spare_control_clusters 2
+set spare_search_step 2.0
+# A change the size of the threshold ECO (4 registers, 24 gates) must find
+# its cells within this reach of each group's registers.
+set spare_reach 30.0
+set spare_reach_need {4 24}
+
 # Placement
 # The registers on the west pins are fenced within this depth from the
 # core's west edge, and this far above and below the pins. The placer keeps
@@ -135,10 +169,30 @@ set cts_max_slew 40
 set cts_setup_margin 10
 set cts_hold_margin 15
 
+# The kit's delay cells pad hold in fewer cells than buffers do, so hold
+# repair alone may take them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Repair on the global routes
 set groute_setup_margin 5
 set groute_hold_margin 15
 set groute_max_setup_miss 20
+
+# Hold repair on the extracted routes
+# Each end that the router leaves under the margin gets the smallest hold
+# cell whose delay at the fast corner (about 1 fF of load) covers the
+# shortfall. The margin is the repairs' own, because the repairs leave
+# many ends right at it. Func and shift are repaired in turn, each with
+# its own constraints.
+set hold_eco_margin 15
+set hold_eco_input_margin 19
+set hold_eco_rounds 3
+set hold_eco_cells {
+    10 HB1xp67_ASAP7_75t_L
+    15 HB2xp67_ASAP7_75t_L
+    21 HB3xp67_ASAP7_75t_L
+    28 HB4xp67_ASAP7_75t_L
+}
 
 # Detailed route
 # A route that has not closed within the hour is stopped and fails.

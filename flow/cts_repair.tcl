@@ -3,7 +3,12 @@
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
+# Hold repair alone may take the hold cells, which drive weakly, so the
+# limits are repaired again behind it.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $hold_cells
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -8,7 +8,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
+# Hold repair alone may take the hold cells, which drive weakly, so the
+# limits are repaired again behind it.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $groute_hold_margin
+set_dont_use $hold_cells
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -75,6 +75,11 @@ $$($(1)_OUT)/$(TOP)_%.sdc: $$($(1)_DB) $$($(1)_SPEF) $(VIEW_SETTINGS) flow/sdc_v
 	    FLOW_SDC=$$(if $$(filter func,$$*),$$($(1)_FUNC_SDC),constraints/$$*.sdc) \
 	    FLOW_MODE=$$* FLOW_CORNERS=slow FLOW_CLOCK_TREE=1 $$(call layout,flow/sdc_view.tcl,$$($(1)_LOGS)/sdc_$$*.log)
 
+# Spare cells for metal-only changes
+$$($(1)_OUT)/spares.csv: $$($(1)_DB) scripts/spare_map.tcl $(VIEW_SETTINGS)
+	@mkdir -p $$($(1)_OUT) $$($(1)_LOGS)
+	env $$($(1)_ENV) FLOW_INPUT=$$($(1)_DB) SPARE_MAP_CSV=$$@ $$(call layout,scripts/spare_map.tcl,$$($(1)_LOGS)/spare_map.log)
+
 # Results for the channel top, from the sign-off's reports
 $$($(1)_OUT)/results.txt: $$($(1)_OUT)/$(TOP)_ss.spef $$($(1)_OUT)/$(TOP)_ff.spef scripts/handoff_summary.py FORCE
 	python3 scripts/handoff_summary.py --revision $(1) --reports $$($(1)_REPORTS) $$($(1)_SUMMARY_OPTIONS) \

@@ -49,6 +49,37 @@ odb::dbBox_create $fence [$core xMin] [expr {max([$core yMin], $pin_low - [flow_
 foreach inst [west_port_registers] { $fence addInst $inst }
 puts "west fence: [llength [$fence getRegionInsts]] registers"
 
+# Edge rows
+# A one-site gap between two cells in the core's top or bottom row breaks
+# the deck's gate spacing. Hard blockages between the taps keep every other
+# cell out of both rows, for this and every later placement.
+set edge_blockages 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} continue
+    set taken {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+        if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
+        lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+    set left [$box xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span span_left span_right
+        if {$span_left > $left} {
+            create_blockage -region [list [flow_microns $left] [flow_microns [$box yMin]] [flow_microns $span_left] [flow_microns [$box yMax]]]
+            incr edge_blockages
+        }
+        set left [expr {max($left, $span_right)}]
+    }
+    if {$left < [$box xMax]} {
+        create_blockage -region [list [flow_microns $left] [flow_microns [$box yMin]] [flow_microns [$box xMax]] [flow_microns [$box yMax]]]
+        incr edge_blockages
+    }
+}
+puts "edge rows: $edge_blockages blockages between the taps"
+
 # ECO room
 # A partial blockage keeps the box by the table write enables thin while the
 # cells spread. It is taken out again at once, because the taps under it
