@@ -99,8 +99,7 @@ set scan_column_width 8.0
 # (the threshold ECO took 24 gates and 4 registers), beside a tie cell that
 # holds every spare input low until a metal change frees it. Clusters stand
 # on a grid over the core and twice at each piece of control logic, found by
-# its registers' names. The spare flop is a scan flop on the clock tree,
-# on the group's own clock branch at the control logic.
+# its registers' names. The spare flop is a scan flop on the clock tree.
 set spare_cells {
     INVx2_ASAP7_75t_L 2
     NAND2x1_ASAP7_75t_L 2
@@ -165,8 +164,10 @@ set cts_max_slew 40
 # Repair behind the tree
 # Hold is padded past zero, because routing and extraction move the early
 # ends by a few picoseconds, and the channel top's flat timing reads hold
-# inside a block some picoseconds worse than the block alone.
-set cts_setup_margin 10
+# inside a block some picoseconds worse than the block alone. Setup aims
+# further than it did before the spares and the chains along the tree,
+# which cost the critical paths 10 to 15 ps.
+set cts_setup_margin 25
 set cts_hold_margin 15
 
 # The kit's delay cells pad hold in fewer cells than buffers do, so hold
@@ -174,7 +175,7 @@ set cts_hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Repair on the global routes
-set groute_setup_margin 5
+set groute_setup_margin 15
 set groute_hold_margin 15
 set groute_max_setup_miss 20
 

@@ -17,10 +17,3 @@ set floorplan_pin_abstract views/base/pasni_det.lef
 # floorplan's outline report). That is the grade's target, and the same
 # tolerances as the 850 MHz block's apply around it.
 set floorplan_utilization 0.513
-
-# Setup repair
-# The spares and the chains stitched along the tree cost the loop about
-# 15 ps at 1052.6 ps, so the repairs behind the tree and on the global
-# routes aim further than the 850 MHz block's.
-set cts_setup_margin 25
-set groute_setup_margin 15

@@ -60,14 +60,13 @@ for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + round(([$core dx] - $cluster_width) * ($column + 0.5) / $columns)}]
         set y [expr {[$core yMin] + round([$core dy] * ($row + 0.5) / $rows)}]
-        lappend places [list grid_${column}_${row} {*}[nearest_free $x $y] $clock_net]
+        lappend places [list grid_${column}_${row} {*}[nearest_free $x $y]]
     }
 }
 foreach {name patterns} $spare_control {
     set sum_x 0
     set sum_y 0
     set count 0
-    set branches [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
         foreach pattern $patterns {
@@ -76,8 +75,6 @@ foreach {name patterns} $spare_control {
                 incr sum_x $x
                 incr sum_y $y
                 incr count
-                set branch [[$inst findITerm CLK] getNet]
-                if {$branch ne "NULL"} { dict incr branches [$branch getName] }
                 break
             }
         }
@@ -86,23 +83,23 @@ foreach {name patterns} $spare_control {
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
 
-    # The group's spare flops go on the branch that clocks most of its
-    # registers, behind the same clock gate.
-    set branch [lindex [lsort -stride 2 -index 1 -integer -decreasing $branches] 0]
     for {set copy 0} {$copy < $spare_control_clusters} {incr copy} {
         set offset [expr {round(($copy - $spare_control_clusters / 2.0) * $cluster_width)}]
-        lappend places [list ${name}_$copy {*}[nearest_free [expr {$x + $offset}] $y] [$block findNet $branch]]
+        lappend places [list ${name}_$copy {*}[nearest_free [expr {$x + $offset}] $y]]
     }
 }
 
 # Cells
 # Every input but the spare flop's clock, scan enable and scan input sits on
 # the cluster's tie net. The flop's scan input is stitched with the others.
+# The flop is on the core clock, ahead of every clock gate: behind a gate it
+# would hold its state, and the sign-off's register proof could not decide
+# its next state against the synthesized netlist.
 set spares {}
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
 set cluster_index 0
 foreach place $places {
-    lassign $place place_name x y branch
+    lassign $place place_name x y
     set prefix [format "spare_c%02d" $cluster_index]
     incr cluster_index
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -127,7 +124,7 @@ foreach place $places {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 switch [[$iterm getMTerm] getName] {
-                    CLK { $iterm connect $branch }
+                    CLK { $iterm connect $clock_net }
                     SE { $iterm connect $enable_net }
                     SI { }
                     default { $iterm connect $tie_net }
@@ -139,8 +136,7 @@ foreach place $places {
             lappend spares $inst
         }
     }
-    puts [format "spares: %s at (%.1f, %.1f) um for %s, clocked by %s" $prefix [flow_microns $x] [flow_microns $y] \
-        $place_name [$branch getName]]
+    puts [format "spares: %s at (%.1f, %.1f) um for %s" $prefix [flow_microns $x] [flow_microns $y] $place_name]
 }
 
 # Legalize, then fix
