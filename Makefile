@@ -345,13 +345,14 @@ signoff_run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) $(addprefix $(HANDOFF)/$
 # The 950 MHz grade keeps the 850 MHz block's slot, so its sign-off
 # compares its pins and outline with the base's routed layout, which must
 # exist first. Its own checks are those of the base, but targets_bad.
-signoff_grade: signoff_run equivalence_routed signoff_scan_shift fourstate targets check_floorplan_final
+signoff_grade: signoff_run equivalence_routed signoff_scan_shift fourstate targets check_floorplan_final spare_map hold_census
 signoff_950:
 	$(MAKE) --no-print-directory GRADE=950 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once every sign-off has finished.
-signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad check_floorplan_final signoff_eco signoff_950
+signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad check_floorplan_final spare_map \
+    spare_map_bad hold_census signoff_eco signoff_950
 	$(MAKE) --no-print-directory closure
 
 # The scan shift picks the newest layout when make starts, which in a clean

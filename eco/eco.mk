@@ -15,7 +15,7 @@ ECO_NETLIST := $(ECO_FINAL)/$(TOP).v
 ECO_GDS := $(ECO_FINAL)/$(TOP).gds
 ECO_SIGNOFF_CONFIG := signoff/pasni_det_eco.toml
 
-.PHONY: eco_rtl eco_synth eco_patch eco eco_gds eco_equivalence eco_targets eco_fourstate eco_scan_shift signoff_eco_run signoff_eco
+.PHONY: eco_rtl eco_synth eco_patch eco eco_gds eco_equivalence eco_targets eco_floorplan eco_fourstate eco_scan_shift signoff_eco_run signoff_eco
 
 # Patched copies
 # The frozen sources stay as they are, so that make still rebuilds the base
@@ -94,9 +94,14 @@ eco_targets: $(ECO_DB) $(ECO_FINAL)/$(TOP).spef scripts/check_targets.tcl $(FLOW
 	    $(call layout,scripts/check_targets.tcl,$(ECO)/targets.log)
 	@sed -n '/^PASS\|^FAIL\|^check_targets/p' $(ECO)/targets.log
 
+# Floorplan and edge rows of the ECO's final layout
+eco_floorplan: $(ECO_DB) scripts/check_floorplan.tcl $(FLOW_COMMON)
+	env FLOW_STAGE=check FLOW_INPUT=$(ECO_DB) $(call layout,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
+	@sed -n '/^PASS\|^FAIL\|^check_floorplan/p' $(ECO)/check_floorplan.log
+
 # Sign-off of the ECO revision
 signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH) \
     $(addprefix $(HANDOFF)/eco/,$(COMMITTED_VIEWS))
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
 
-signoff_eco: signoff_eco_run eco_equivalence eco_targets eco_fourstate eco_scan_shift
+signoff_eco: signoff_eco_run eco_equivalence eco_targets eco_floorplan eco_fourstate eco_scan_shift

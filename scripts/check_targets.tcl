@@ -51,7 +51,7 @@ set faults {}
 if {$utilization < $lowest || $utilization > $highest} {
     lappend faults [format "utilization %.3f, outside %.3f to %.3f" $utilization $lowest $highest]
 }
-flow_verdict [format "utilization %.3f (target %.2f, %.3f to %.3f)" $utilization $floorplan_utilization $lowest $highest] \
+flow_verdict [format "utilization %.3f (target %.3f, %.3f to %.3f)" $utilization $floorplan_utilization $lowest $highest] \
     $faults
 
 # Aspect ratio
