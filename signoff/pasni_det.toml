@@ -105,3 +105,7 @@ built = "build/handoff/base/pasni_det.lef"
 [[rebuilt]]
 committed = "views/base/pasni_det_*.lib"
 built = "build/handoff/base/pasni_det_*.lib"
+
+[[rebuilt]]
+committed = "views/base/spares.csv"
+built = "build/handoff/base/spares.csv"

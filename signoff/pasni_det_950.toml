@@ -118,3 +118,7 @@ built = "build/handoff/950/pasni_det.lef"
 [[rebuilt]]
 committed = "views/950/pasni_det_*.lib"
 built = "build/handoff/950/pasni_det_*.lib"
+
+[[rebuilt]]
+committed = "views/950/spares.csv"
+built = "build/handoff/950/spares.csv"

@@ -109,3 +109,7 @@ built = "build/handoff/eco/pasni_det.lef"
 [[rebuilt]]
 committed = "views/eco/pasni_det_*.lib"
 built = "build/handoff/eco/pasni_det_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/spares.csv"
+built = "build/handoff/eco/spares.csv"
