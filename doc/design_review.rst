@@ -87,3 +87,85 @@ Bench runs are named by their plusargs (``test=...``) in ``design.json``; the pr
 
 Raised and settled in the specification without a failing case: the partial last word of a sector (sent on padding or on the next sector's first decision), the range of the level-7 extrapolation (saturated to 12 bits), tearing of a table word read in two halves (the read snapshot), and timing in ``shift`` (its own SDC).
 The routing density of the 768-bit metric bus and the pin access of the 64x28 macros are judged at placement and routing.
+
+Spare cells, hold repair and edge rows
+--------------------------------------
+
+The plan's section on spare cells, hold repair and edge rows for release 1.2 was reviewed separately, from the requirements and the plan alone, by working cases through it.
+Each row is a case that the review raised, with what changed and the check or run that covers it.
+Runs are recorded in ``runs/release12.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - A change the size of the threshold ECO at one piece of control logic finds only its two clusters nearby, not the whole mix that the plan counts over four groups, so a metal-only fix could run short of flops.
+     - serious
+     - Each control group must have the threshold ECO's 4 flops and 24 gates among the spares within 30 um of its registers' centre. A metal-only rebuild of the threshold ECO from spares was not made in this release.
+     - ``make spare_map`` (verdict "spare reach" on every routed layout, 4 to 6 flops and 44 to 66 gates per group), failing on ``tests/cases/spares_short.tcl`` (``make spare_map_bad``)
+   * - 16
+     - A new signal into an SRAM input needs about 50 ps of hold, and the mix held no delay cell.
+     - moderate
+     - Each cluster now holds an ``HB4xp67``. The threshold ECO rewires the table enables at the input of their hold chains, so their padding stays.
+     - spare map (one ``HB4xp67`` per cluster); hold at FF in the ECO's sign-off
+   * - 17
+     - The plan did not say which clock the spare flops sit on. A new bit in a gated group or on ``axi_clk`` cannot be clocked from the ungated tree without new clock wiring.
+     - moderate
+     - Every spare flop sits on the core clock ahead of the gates, and a gated or ``axi_clk`` bit takes the enable through a spare ``AOI22x1`` and ``INVx2`` as a hold multiplexer. A first layout with the AXI group's flops behind the ``axi_clk`` gate failed the sign-off's register proof, which could not decide their next state.
+     - the sign-off's ``equiv`` and ``clocks`` checks
+   * - 18
+     - Equivalence sees 32 extra flops in the placed and routed netlists, and a used spare needs a name the proof can match.
+     - moderate
+     - Spares have fixed names (cluster and index) in the spare map. The proofs hold ``scan_en`` at 0 and leave ``scan_out`` off the reference, so a spare flop is unobservable until it is used.
+     - ``make equivalence`` and ``equivalence_routed`` (EQUIVALENT with the spares); the hand-off's ``spares.csv``
+   * - 19
+     - Spares added after placement repair would hang unbuffered on ``scan_en``, and one tie cell drives every input of a cluster.
+     - moderate
+     - None needed: the spares come in right after global placement, ahead of port buffering and design repair, which build the ``scan_en`` tree with them. Neither Liberty nor the constraints limit fanout.
+     - electrical sign-off (slew and capacitance)
+   * - 20
+     - A chain cut anywhere in the depth-first order can end far from its ports, and the old chains' buffers could be left driving nothing.
+     - moderate
+     - Chains go to the ports nearest their ends. The buffers that served only the old chains are removed, and design repair runs behind the new chains.
+     - ``build/cts/reports/scan_chains.txt`` (lengths and wire); electrical sign-off; the chain trace of ``make check_floorplan_final``
+   * - 21
+     - Setup repair after hold repair could resize or remove a hold cell, and hold cells in front of the table write enables eat into the ECO's 250 ps.
+     - moderate
+     - Hold repair comes last in each stage, followed only by design repair for slew. The write-enable reserve stays a checked target.
+     - hold census of the final layout; ``make targets`` (write enable slack)
+   * - 22
+     - With taps and fill alone in the edge rows, a ``FILLERxp5`` can still stand beside a tap, which the gap count between cells does not see.
+     - moderate
+     - Not changed. The tap and both fillers draw their gate stripes to 0.275 um in the kit's GDS, against 0.2755 um in the logic cells, and the marker needs the short stripe between two long ones (``runs/closure.rst``). The sign-off's DRC samples windows, so this stays open.
+     - DRC windows of the three sign-offs (GATE.S.1 count by rule)
+   * - 23
+     - Spares fixed in the ECO room could push the ECO's cells onto base cells, and a new ECO flop spliced into a chain next to another leaf needs hold cells.
+     - moderate
+     - The write-enable clusters stand at the adaptation registers' centre. The ECO still moves no base cell and signs off hold.
+     - ECO run (cells added, removed, moved); ECO sign-off
+   * - 24
+     - Release 1.2 changes the order and length of every chain, and the channel top's test patterns follow them.
+     - moderate
+     - The hand-off netlist carries the chains, and ``doc/integration.rst`` gives their lengths and inversion for each revision.
+     - scan shift on the base, ECO and grade (``make signoff``)
+   * - 25
+     - The utilization windows were derived from release 1.1's content, which now changes by the spares and the smaller hold repair.
+     - moderate
+     - The final utilization of each layout is recorded beside the windows, and the failing case for a wrongly sized core is run again.
+     - ``make targets`` and ``make targets_bad``
+   * - 26
+     - Grid clusters in the middle of the core stand among the loop logic, whose slack is smallest at 950 MHz.
+     - minor
+     - Not changed; the grade's loop slack is compared with release 1.1.
+     - ``make closure``
+   * - 27
+     - With only a tie-low, some uses of the and-or cells need a constant high, and the plan's wording of sizes, hold and counts was loose.
+     - minor
+     - Each cluster holds a ``TIEHIx1`` as a spare. The plan's figures were corrected.
+     - spare map

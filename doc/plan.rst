@@ -757,3 +757,143 @@ Hold does not depend on the period, so the grade keeps the 15 ps hold margin of 
 The channel top's flat timing reads hold inside a block some picoseconds worse than the block alone, which this margin is meant to cover, as at 850 MHz.
 
 The outcome of each step is recorded in ``runs/grade_950.rst``, and the grade's margins by class stand beside the 850 MHz block's in ``runs/closure.rst``.
+
+Spare cells, hold repair and edge rows
+--------------------------------------
+
+Release 1.2 is the block's last base-layer revision before the channel top tapes out, so every layout (the 850 MHz base, the base under the threshold ECO and the 950 MHz grade) now carries spare cells, and any later functional fix can be made in metal alone.
+The same revision takes back most of the hold repair and removes the one-site gaps from the core's edge rows.
+The RTL stays at d1a3375, the threshold ECO patch is the one released, and the outline, signal pins and M9 supply pins are those of release 1.0.
+
+Spare mix and count
+^^^^^^^^^^^^^^^^^^^
+
+The threshold ECO is the only functional change this block has had.
+It took 29 cells: 4 registers and 24 gates of compare and enable logic, and one removed hold buffer's worth of rewiring.
+A change of that kind needs inverters, two-input gates, an and-or for a select, an exclusive-or for a compare, a buffer for a long new net, a delay cell for hold in front of an SRAM and a register for a new state bit.
+So a spare cluster holds these thirteen cells beside one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - used for
+   * - ``INVx2``
+     - 2
+     - polarity, and a weak enable
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - random logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or an and-or term
+   * - ``XOR2x1``
+     - 1
+     - a bit compare or a parity
+   * - ``BUFx4``
+     - 1
+     - a long new net, or a slow edge after a change
+   * - ``HB4xp67``
+     - 1
+     - about 30 ps of hold at FF, in front of an SRAM input
+   * - ``SDFHx1``
+     - 1
+     - a new state bit
+   * - ``TIEHIx1``
+     - 1
+     - a constant high, for an and-or cell used with fewer inputs
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the cluster low
+
+All are LVT, and all but the buffer are small, because they drive a few local loads at the speed of the surrounding logic and a metal change cannot resize a cell.
+A cluster is 1.59 um2, and 32 clusters hold 416 spare cells (32 of them flops) and 32 tie cells.
+That is more than twice the ECO limit of 150 cells.
+A change at one piece of control logic draws on the spares near it, not on all of them, so each control group must find the threshold ECO's 4 flops and 24 gates among the spares within 30 um of its registers' centre (``make spare_map`` checks it on every routed layout).
+
+Where the clusters stand
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Twenty-four clusters stand on a grid of six columns and four rows over the core, about 27 um apart, so no cell is farther than about 28 um from a cluster.
+A grid point that falls on a macro, its halo, the west port fence or an edge row moves to the nearest free point in 2 um steps.
+Eight more stand at the control logic, where functional changes are likeliest, two at the centre of each group's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers found by name
+   * - AXI register file
+     - ``u_axi.*``, ``u_registers.*``
+   * - table write enables
+     - ``u_back.u_adaptation.*``
+   * - decision output
+     - ``u_back.u_output.*``
+   * - slot control
+     - ``u_slot_control.*``
+
+The clusters are placed by ``flow/spares.tcl`` right after global placement, so the control groups' registers have their places, and before the tree.
+They are legalized once and then fixed (``FIRM``, and marked so that no repair sizes or removes them), and the finish stage fails if any spare has moved, changed or gone.
+
+Ties, clock and scan
+^^^^^^^^^^^^^^^^^^^^
+
+Every spare input sits on its cluster's tie net, one tie cell per cluster, and every output is open.
+A metal change cuts a pin off the tie net and joins it to the new net, and no pin is ever floating.
+With inputs low, the gates sit at a fixed level and draw leakage alone.
+
+The spare flop is a scan flop on the clock tree and in a scan chain.
+It sits on the core clock, ahead of every clock gate.
+Behind a gate it would hold its state while the gate is shut, and the sign-off's proof of the routed registers against the synthesized netlist could not decide its next state (the first whole sign-off left the AXI group's two spare flops on the ``axi_clk`` branch undecided).
+A new bit behind a gate or on ``axi_clk`` takes the gate's enable through a spare ``AOI22x1`` and ``INVx2`` as a hold multiplexer, which keeps it at the gated registers' edges.
+A metal change cannot bring a clock to a flop without a new wire across the tree, whose skew and slew would then be unchecked, and a flop that is already a sink of a leaf has its clock timed at every sign-off.
+In a chain, the flop is tested by the shift test before it is used, and a used flop keeps its scan.
+Its data input is tied low, its scan enable is on ``scan_en`` and its scan input is stitched with the rest.
+The 32 spare flops add 0.6% to the tree's sinks.
+
+Cost
+^^^^
+
+The spares take 50.9 um2, 0.27 points of the core (one point is 186.4 um2).
+Against the windows of 51.5% to 53.7% at 850 MHz and 50.8% to 53.0% at 950 MHz this is paid for by the hold repair below, which frees about 0.7 points.
+The ECO takes none of the spares: it is a base-layer revision of its own, made as in release 1.1 by new cells beside the table write enables, so that it still proves the ECO flow on this base.
+
+Hold repair
+^^^^^^^^^^^
+
+The base layout of releases 1.0 and 1.1 carries 2,271 hold buffers and the grade 2,412, all ``BUFx2`` and ``BUFx4``, of which 1,205 and 1,522 sat on scan hops.
+The chains were stitched by place after global placement, before the tree existed, so consecutive flops often sat on different leaves.
+Hold on a hop between leaves sees the clock paths below their common buffer, derated by 5% each way, plus 8 ps of uncertainty and the repair's 15 ps margin.
+On a hop inside one leaf the common path reaches the leaf net, and the hop keeps about 24 ps at FF (29 ps clock to ``QN``, 4 ps of negative hold on ``SI``, less the uncertainty), so it needs no padding.
+
+So the chains are stitched again once the tree stands (``flow/scan_restitch.tcl``).
+Each chain follows the tree depth first: the flops of one leaf in turn, each the nearest to the last, then the leaf that shares the nearest buffer.
+The order is cut into five chains of equal length (1,069 or 1,070 flops with the spares), which go to the same scan ports and pins, each to the chain whose ends lie nearest its ports.
+A chain still never ends on a synchronizer.
+
+The kit's hold cells (``HB1xp67`` to ``HB4xp67``) give more delay per area than ``BUFx2``, and the platform bars them with the other small sizes.
+They are now freed for hold repair alone, behind the tree and on the global routes, and barred again before any other step, so that no setup repair or buffering takes a slow cell.
+Margins stay as they were: 15 ps of hold behind the tree and on the global routes, inputs with a minimum input delay of zero.
+The hold cells drive weakly, so design repair runs again behind each hold repair, for slew.
+
+A few ends come out of the router some picoseconds short of the margin, because the repairs time estimated wires.
+A last stage on the routed layout (``flow/hold_eco.tcl``) extracts the routes, puts the smallest hold cell that covers the shortfall in front of each end under 15 ps at FF, places it beside its pin with every other cell locked, routes the touched nets again and repeats until no end is short.
+It runs once with the ``func`` constraints and once with the ``shift`` constraints, whose input ports the repairs before it never see.
+In the first layouts it took 5 to 10 cells a mode.
+
+The expected count by class, from the first layout of the new flow, is about 100 scan hops (hops between leaves), 400 into memories (each SRAM input needs about 55 ps of hold less the driving flop's clock to output), 100 from input ports and 300 to 400 from register to register, about 1,000 cells in the base and 800 in the grade.
+That is under half of release 1.0's 2,271.
+The classes follow each hold cell's chain of hold cells to the pins it reaches (``scripts/hold_census.tcl``), which counts a buffer into logic that reaches an SRAM as register to register.
+
+The spares and the new chains cost the critical paths 10 to 15 ps of setup in the first layouts, and setup may not lose more than 5 ps against release 1.1.
+So the repairs behind the tree and on the global routes now aim at 25 ps and 15 ps of setup in both grades, against 10 ps and 5 ps before.
+
+Edge rows
+^^^^^^^^^
+
+A one-site gap between two cells in the core's top row is filled by ``FILLERxp5``, whose gate stripe stops 0.5 nm short of the logic cells'.
+Inside the core the row above covers the difference, but at the core's edge nothing does, and the deck's gate spacing rule (GATE.S.1) fires (``runs/closure.rst``).
+Placement now keeps every cell but the taps out of the core's top and bottom rows, by hard blockages between the taps, so those rows hold taps and fill alone.
+This costs 2 of 413 rows (0.5% of the row area), whose cells move to the rows inside.
+The floorplan check counts one-site gaps between cells in both rows, on the placed and on the final layout, and fails on one.
