@@ -124,9 +124,11 @@ foreach cell $new_registers {
 touch $leaf
 
 # Scan chain
-# The new registers go into the chain link nearest to their first places:
-# the flop there gives its scan input to the first of them, and the last
-# feeds it. They also take that flop's scan enable.
+# The new registers go into the chain link nearest to their first places
+# among the flops of their own clock leaf, because a hop to a flop of
+# another leaf loses hold: the flop there gives its scan input to the first
+# of them, and the last feeds it. They also take that flop's scan enable.
+# Spares stay out of it, since their pins are held.
 set x 0
 set y 0
 foreach cell $new_registers {
@@ -140,6 +142,7 @@ set next NULL
 set best_distance 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "LOCKED" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch] || [[$inst findITerm CLK] getNet] ne $leaf} continue
     set scan_net [[$inst findITerm SI] getNet]
     if {$scan_net eq "NULL" || [llength [$scan_net getBTerms]]} continue
     lassign [$inst getLocation] inst_x inst_y
