@@ -97,3 +97,22 @@ checks, at the same pinned 8 threads.
 
 The grade's steps fit in the time that the function checks take anyway, so
 CI stays well inside its aim of 20 minutes.
+
+With release 1.2's checks
+-------------------------
+
+Release 1.2 adds to ``ci_layout`` the failing case of the edge-row count
+(``check_floorplan_edge_bad``), and to ``ci_950`` the check of the grade's
+slot and its failing case (``check_slot``, ``check_slot_bad``). The
+placements now include the spare cells, and the proof of the placed netlist
+covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit 3691d07
+     - loaded by two whole sign-offs of the grade and the ECO
+     - 6 min 23 s
