@@ -114,5 +114,5 @@ covers them.
      - machine
      - time
    * - commit 3691d07
-     - loaded by two whole sign-offs of the grade and the ECO
+     - loaded by the ECO's whole sign-off, then the grade's rebuild and sign-off
      - 6 min 23 s
