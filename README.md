@@ -7,9 +7,21 @@ A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six 
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
-The routed base block of commit 7df726d, before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
-The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png).
+The routed base block of release 1.2 (commit e9054b5), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
+The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
+The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 
+## Release 1.2
+
+Release 1.2 is commit e9054b5, the block's last base-layer revision before the channel top tapes out.
+It holds the same three configurations as release 1.1, each laid out again with the RTL frozen at d1a3375 and the released threshold ECO patch, and with the outline, signal pins and M9 supply pins of release 1.0:
+
+* 32 clusters of spare cells in every layout (448 cells with their ties: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a hold cell, a tie-high and a scan flop on the clock tree and in a chain), placed after global placement and fixed, so that a later fix can be made in metal alone; `make handoff` writes each layout's spare map, committed as `views/*/spares.csv` (`doc/plan.rst`, Spare cells, hold repair and edge rows; `doc/integration.rst`, Spare cells)
+* the scan chains stitched again along the clock tree, the kit's hold cells freed for hold repair, and a last stage that pads the few ends that routing leaves under the margin, so that the base holds 968 hold cells against 2,271 and the grade 779 against 2,412, with hold at FF of +14.2 and +14.6 ps (`runs/release12.rst`)
+* taps and fill alone in the core's top and bottom rows, which removes the one-site gaps behind the GATE.S.1 markers
+* a CI check that holds the grade's placement to the base's die, core and pins and to its own period (`make check_slot`)
+
+All three configurations gave SIGNOFF PASS in the release run from a clean clone of that commit, which recorded their figures, ran the project's own checks, wrote and read back the three hand-offs and signed each off again with the release bars (`runs/release.rst`).
 ## Release 1.1
 
 Release 1.1 is commit f820304. It adds the 950 MHz grade beside the two revisions of release 1.0, which it leaves as they were released.
@@ -19,7 +31,7 @@ Release 1.1 is commit f820304. It adds the 950 MHz grade beside the two revision
 
 All three configurations (`signoff/pasni_det.toml`, `signoff/pasni_det_eco.toml`, `signoff/pasni_det_950.toml`) give SIGNOFF PASS in the release run from a clean clone of that commit, which recorded their figures, ran every check of the project's own, wrote and read back the three hand-offs and signed each off again with the release bars (`runs/release.rst`).
 `make GRADE=950` builds the grade alone in `build/950`, from its constraints (`constraints/func_950.sdc`), its layout settings (`flow/config_950.tcl`) and its design description (`design_950.json`, which `scripts/grade_design.py` writes from `design.json` and `make grade_design` checks).
-The grade's routed cells before fill, drawn like the picture above by `make GRADE=950 picture`, are in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png): the same macros, channels and port band in the same places, with the grade's own placement around them.
+The grade's routed cells before fill, drawn like the picture above by `make GRADE=950 picture` (now the layout of release 1.2), show the same macros, channels and port band in the same places, with the grade's own placement around them.
 The views for the channel top are described in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
 
 ## Release 1.0
