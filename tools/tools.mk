@@ -53,7 +53,8 @@ endef
 # it runs in a real folder with the inputs in in/. Exit 0 alone passes.
 EQUIVALENCE_WALL_S ?= 1800
 
-# $(call prove_equivalence,NETLIST,FOLDER)
+# A third argument adds job lines, such as a reset that the proof starts from.
+# $(call prove_equivalence,NETLIST,FOLDER[,JOB_LINES])
 define prove_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(PNR_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -73,6 +74,7 @@ cp -r $(BUILD)/synth/stages $(2)/in/stages
   echo "hints: ['in/stages']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
+  $(if $(3),printf '%s\n' $(3);) \
   echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
   echo "threads: $(THREADS)"; \
   echo "report_json: 'report.json'"; } > $(2)/job.yaml
