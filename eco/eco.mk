@@ -75,11 +75,13 @@ $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 # Equivalence of the ECO netlist with the patched RTL, as for the base
 # From any power-up state the search found no relation between the two
 # netlists' registers once the spare flops were in, so this proof starts both
-# from four core cycles of both resets, as the block always starts.
+# from four core cycles of both resets, as the block always starts. Its
+# search took from 13 to over 25 minutes, so it gets an hour.
 ECO_EQUIVALENCE_DIR := $(shell realpath -m $(ECO))/equivalence
 ECO_EQUIVALENCE_RESET := 'reset: {rst_n: 0$(comma) axi_rst_n: 0}' 'reset_cycles: 4'
 eco_equivalence: private SOURCES := $(ECO_SOURCES)
 eco_equivalence: private BUILD := $(ECO)
+eco_equivalence: private EQUIVALENCE_WALL_S := 3600
 eco_equivalence: $(ECO_NETLIST) $(ECO_SYNTH) $(ECO_SOURCES)
 	$(call prove_equivalence,$(ECO_NETLIST),$(ECO_EQUIVALENCE_DIR),$(ECO_EQUIVALENCE_RESET))
 
