@@ -116,3 +116,6 @@ covers them.
    * - commit 3691d07
      - loaded by the ECO's whole sign-off, then the grade's rebuild and sign-off
      - 6 min 23 s
+   * - commit 6066521
+     - loaded by the grade's ``--release`` run of release 1.2
+     - 6 min 42 s

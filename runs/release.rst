@@ -1,8 +1,109 @@
 Release runs
 ============
 
-Release 1.1
+Release 1.2
 -----------
+
+Release 1.2 is commit 99739e2.
+Its release run took a clean clone of that commit with an empty build folder, on 8 layout threads, and ran:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
+
+``make signoff`` did not run to its end.
+It built all three layouts, recorded the base and the ECO with SIGNOFF PASS and ran every own check of the base, and then stopped after 3,452 s at the proof of the routed ECO netlist, whose search ran out of its 30-minute budget (``Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1525 s``).
+The same proof had passed in 13 minutes on the same netlist an hour before.
+So the run went on in the same clone, with nothing rebuilt:
+
+.. code-block:: text
+
+   make EQUIVALENCE_WALL_S=3600 THREADS=8 eco_equivalence
+   make GRADE=950 THREADS=8 signoff_grade SIGNOFF_OPTIONS=--record
+   make THREADS=8 eco_targets eco_floorplan eco_fourstate eco_scan_shift
+   make THREADS=8 closure
+   make THREADS=8 handoff
+
+These are the targets of ``make signoff`` that had not run, by name, with the proof's budget raised on the command line; commit 6066521 then gives the ECO's proof that hour in ``eco/eco.mk``.
+The base's ``--release`` run had started from the script before the continuation and passed.
+The ECO's first ``--release`` run stopped at once on a folder that an earlier, abandoned release run of e9054b5 had left in the build tree (``holds files that signoff did not write``); the folder was removed and the run made again.
+That earlier run had stopped at the same proof, which from any power-up state ended INCONCLUSIVE after 60 s; 99739e2 made it start from reset.
+
+Verdicts
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``make signoff``, base
+     - 3,452 up to the stop
+     - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, ECO
+     -
+     - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ECO proof, 3,600 s budget
+     - about 750
+     - ``Verdict: EQUIVALENT (exit 0)``, from four cycles of both resets
+   * - ``make signoff_grade``, 950 MHz grade
+     - about 1,000
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make handoff``
+     - 45
+     - three hand-offs written with their spare maps, every read-back check passes and fails on its bad input; the views agree with the routed blocks within 0.6 ps without port drivers and 1.9 ps with them
+   * - ``--release``, base
+     - about 880
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, ECO
+     - 934
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 960
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
+
+The project's own checks on each layout all passed:
+
+* scan shift through all five chains of the base, ECO and grade layouts (``every chain shifts its pattern through``)
+* the four-state run of the RTL and of the ECO's patched RTL (``BENCH PASS``)
+* ``make targets``, ``make check_floorplan_final`` (edge rows included) and ``make spare_map`` on the base and the grade, their ECO counterparts on the ECO, and the failing cases of the utilization window and the spare map
+* the formal proofs of the routed base and grade netlists against the RTL from any power-up state, and of the routed ECO netlist against the patched RTL from reset (``Verdict: EQUIVALENT (exit 0)``)
+* the hold census of the base (1,030 hold cells) and the grade (701)
+* the clock-tree figures and path classes of all three at SS and FF, and ``clock_tree_bad``, which fails on the placed database as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SLVT share
+     - utilization (window)
+     - table write-enable slack at SS
+   * - base
+     - 3.3% of 56,373 cells
+     - 0.532 (0.515 to 0.537)
+     - 593, 536 ps
+   * - ECO
+     - 3.3% of 56,393 cells
+     - 0.532 (0.515 to 0.537)
+     - 489, 455 ps
+   * - 950 MHz grade
+     - 11.4% of 54,276 cells
+     - 0.520 (0.508 to 0.530)
+     - 430, 438 ps
+
+Recorded figures
+^^^^^^^^^^^^^^^^
+
+``--record`` renewed every row of ``runs/signoff.csv`` that changed, for all three configurations, because each layout is new.
+Setup slack fell by 1.0 ps in the base and the ECO and rose by 0.4 ps in the grade, hold rose by 0.5 to 1.6 ps, power rose by 0.1 to 0.35 mW, and cell area fell with the smaller hold repair, by 24 um2 in the base and 154 um2 in the grade.
+Wire length grew by 1.5% in the base and 2.5% in the grade, and the timed endpoints by 96 in each, with the spare flops' pins.
+The synthesized cells and the areas of die and core did not change.
+
 
 Release 1.1 is commit f820304.
 Its release run took a clean clone of that commit with an empty build folder, on 8 layout threads, and ran in order:

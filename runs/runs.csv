@@ -22,3 +22,14 @@ release11_record,f820304,release run: make signoff --record from a clean clone: 
 release11_base,f820304,release run: signoff --release base: SIGNOFF PASS,52.4,0,13.7,,0,9940,57411,release.rst
 release11_eco,f820304,release run: signoff --release ECO: SIGNOFF PASS (29 added 10 removed 0 moved),52.4,0,13.7,,0,9943,57430,release.rst
 release11_950,f820304,release run: signoff --release 950 MHz grade: SIGNOFF PASS,49.7,0,13.0,,0,9840,56166,release.rst
+rel12_a,dd0f74d with the flow uncommitted,spares and chains along the tree and hold cells: base hold at FF short (SRAM address pin); grade one slew over limit,49.1,0,10.0,,0,,,release12.rst
+rel12_b,dd0f74d with the flow uncommitted,design repair behind hold repair and a hold stage on the routes in func: base shift hold 13.2; grade select half +34.8,61.8,0,13.2,,0,,,release12.rst
+rel12_c,dd0f74d with the flow uncommitted,hold stage in func and shift; grade setup repair aiming 25 and 15 ps: grade scan_in hold 11.9 at sign-off,61.8,0,14.7,,0,,,release12.rst
+rel12_d,619a888,inputs held to 19 ps in the hold stage: whole base sign-off fails equiv on two spare flops behind the axi_clk gate,61.8,0,14.7,,0,,56806,release12.rst
+rel12_e,8d76c40 without its margin change,every spare flop on the core clock: base setup 1.1 ps under its bar,46.3,0,14.3,,0,,,release12.rst
+rel12_f,8d76c40,setup repair aiming 25 and 15 ps in both grades: whole sign-off PASS base; grade all but rebuilt and record,51.4,0,14.2,,0,9834.7,56806,release12.rst
+rel12_g,47ac253,ECO flops join the chain on their own clock leaf: ECO slack electrical and frozen pass,51.4,0,14.2,,0,,56826,release12.rst
+release12_record,99739e2,release run: make signoff --record from a clean clone (continued by name after the ECO proof ran out of budget): SIGNOFF PASS base ECO and grade and own checks pass (figures of the base),51.4,0,14.2,,0,9834.7,56806,release.rst
+release12_base,99739e2,release run: signoff --release base: SIGNOFF PASS,51.4,0,14.2,,0,9834.7,56806,release.rst
+release12_eco,99739e2,release run: signoff --release ECO: SIGNOFF PASS (29 added 9 removed 0 moved),51.4,0,14.2,,0,9837.7,56826,release.rst
+release12_950,99739e2,release run: signoff --release 950 MHz grade: SIGNOFF PASS,50.1,0,14.6,,0,9604.7,54709,release.rst

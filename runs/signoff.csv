@@ -1,44 +1,44 @@
 name,figure,value
 pasni_det,bench_cycles_per_bit,2
 pasni_det,bench_tentative_latency,6
-pasni_det,cell_area_um2,7908.31
+pasni_det,cell_area_um2,7884.35
 pasni_det,core_area_um2,18642.7
 pasni_det,die_area_um2,19562.8
 pasni_det,excepted_endpoints,0
 pasni_det,exceptions,1
-pasni_det,hold_slack_ns,0.013657
+pasni_det,hold_slack_ns,0.014221
 pasni_det,period_ns,1.1764
-pasni_det,power_mw,55.3021
-pasni_det,setup_slack_ns,0.052426
+pasni_det,power_mw,55.6465
+pasni_det,setup_slack_ns,0.051402
 pasni_det,synth_cells,52421
-pasni_det,timed_endpoints,28120
-pasni_det,wire_length_um,429376
+pasni_det,timed_endpoints,28216
+pasni_det,wire_length_um,435811
 pasni_det-eco,bench_cycles_per_bit,2
 pasni_det-eco,bench_tentative_latency,6
-pasni_det-eco,cell_area_um2,7911.24
+pasni_det-eco,cell_area_um2,7887.36
 pasni_det-eco,core_area_um2,18642.7
 pasni_det-eco,die_area_um2,19562.8
 pasni_det-eco,eco_cells,29
 pasni_det-eco,excepted_endpoints,0
 pasni_det-eco,exceptions,1
-pasni_det-eco,hold_slack_ns,0.013726
+pasni_det-eco,hold_slack_ns,0.014221
 pasni_det-eco,period_ns,1.1764
-pasni_det-eco,power_mw,55.3133
-pasni_det-eco,setup_slack_ns,0.052414
+pasni_det-eco,power_mw,55.6592
+pasni_det-eco,setup_slack_ns,0.051378
 pasni_det-eco,synth_cells,52525
-pasni_det-eco,timed_endpoints,28140
-pasni_det-eco,wire_length_um,430515
+pasni_det-eco,timed_endpoints,28236
+pasni_det-eco,wire_length_um,437029
 pasni_det_950,bench_cycles_per_bit,2
 pasni_det_950,bench_tentative_latency,6
-pasni_det_950,cell_area_um2,7808.14
+pasni_det_950,cell_area_um2,7654.43
 pasni_det_950,core_area_um2,18642.7
 pasni_det_950,die_area_um2,19562.8
 pasni_det_950,excepted_endpoints,0
 pasni_det_950,exceptions,1
-pasni_det_950,hold_slack_ns,0.013035
+pasni_det_950,hold_slack_ns,0.014611
 pasni_det_950,period_ns,1.0526
-pasni_det_950,power_mw,60.8846
-pasni_det_950,setup_slack_ns,0.049661
+pasni_det_950,power_mw,60.9736
+pasni_det_950,setup_slack_ns,0.050116
 pasni_det_950,synth_cells,50252
-pasni_det_950,timed_endpoints,28120
-pasni_det_950,wire_length_um,431436
+pasni_det_950,timed_endpoints,28216
+pasni_det_950,wire_length_um,442405
