@@ -93,7 +93,7 @@ Spare cells, hold repair and edge rows
 
 The plan's section on spare cells, hold repair and edge rows for release 1.2 was reviewed separately, from the requirements and the plan alone, by working cases through it.
 Each row is a case that the review raised, with what changed and the check or run that covers it.
-Runs are recorded in ``runs/release12.rst``.
+Runs are recorded in ``runs/release12.rst`` and ``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Runs are recorded in ``runs/release12.rst``.
      - Equivalence sees 32 extra flops in the placed and routed netlists, and a used spare needs a name the proof can match.
      - moderate
      - Spares have fixed names (cluster and index) in the spare map. The proofs hold ``scan_en`` at 0 and leave ``scan_out`` off the reference, so a spare flop is unobservable until it is used.
-     - ``make equivalence`` and ``equivalence_routed`` (EQUIVALENT with the spares); the hand-off's ``spares.csv``
+     - ``make equivalence`` and ``equivalence_routed`` (EQUIVALENT with the spares from any power-up state); ``make eco_equivalence``, which with the spares in found no relation from any power-up state and is EQUIVALENT from four cycles of both resets; the hand-off's ``spares.csv``
    * - 19
      - Spares added after placement repair would hang unbuffered on ``scan_en``, and one tie cell drives every input of a cluster.
      - moderate

@@ -844,10 +844,10 @@ A metal change cuts a pin off the tie net and joins it to the new net, and no pi
 With inputs low, the gates sit at a fixed level and draw leakage alone.
 
 The spare flop is a scan flop on the clock tree and in a scan chain.
+A metal change cannot bring a clock to a flop without a new wire across the tree, whose skew and slew would then be unchecked, and a flop that is already a sink of a leaf has its clock timed at every sign-off.
 It sits on the core clock, ahead of every clock gate.
 Behind a gate it would hold its state while the gate is shut, and the sign-off's proof of the routed registers against the synthesized netlist could not decide its next state (the first whole sign-off left the AXI group's two spare flops on the ``axi_clk`` branch undecided).
 A new bit behind a gate or on ``axi_clk`` takes the gate's enable through a spare ``AOI22x1`` and ``INVx2`` as a hold multiplexer, which keeps it at the gated registers' edges.
-A metal change cannot bring a clock to a flop without a new wire across the tree, whose skew and slew would then be unchecked, and a flop that is already a sink of a leaf has its clock timed at every sign-off.
 In a chain, the flop is tested by the shift test before it is used, and a used flop keeps its scan.
 Its data input is tied low, its scan enable is on ``scan_en`` and its scan input is stitched with the rest.
 The 32 spare flops add 0.6% to the tree's sinks.
@@ -856,7 +856,7 @@ Cost
 ^^^^
 
 The spares take 50.9 um2, 0.27 points of the core (one point is 186.4 um2).
-Against the windows of 51.5% to 53.7% at 850 MHz and 50.8% to 53.0% at 950 MHz this is paid for by the hold repair below, which frees about 0.7 points.
+Against the windows of 51.5% to 53.7% at 850 MHz and 50.8% to 53.0% at 950 MHz this is paid for by the hold repair below, which frees about 0.6 points in the base and 0.8 in the grade.
 The ECO takes none of the spares: it is a base-layer revision of its own, made as in release 1.1 by new cells beside the table write enables, so that it still proves the ECO flow on this base.
 
 Hold repair
@@ -880,13 +880,13 @@ The hold cells drive weakly, so design repair runs again behind each hold repair
 A few ends come out of the router some picoseconds short of the margin, because the repairs time estimated wires.
 A last stage on the routed layout (``flow/hold_eco.tcl``) extracts the routes, puts the smallest hold cell that covers the shortfall in front of each end under 15 ps at FF, places it beside its pin with every other cell locked, routes the touched nets again and repeats until no end is short.
 It runs once with the ``func`` constraints and once with the ``shift`` constraints, whose input ports the repairs before it never see.
-In the first layouts it took 5 to 10 cells a mode.
+In the released layouts it took 16 cells (base) and 21 (grade) in ``func`` and none in ``shift``.
 
 The expected count by class, from the first layout of the new flow, is about 100 scan hops (hops between leaves), 400 into memories (each SRAM input needs about 55 ps of hold less the driving flop's clock to output), 100 from input ports and 300 to 400 from register to register, about 1,000 cells in the base and 800 in the grade.
 That is under half of release 1.0's 2,271.
 The classes follow each hold cell's chain of hold cells to the pins it reaches (``scripts/hold_census.tcl``), which counts a buffer into logic that reaches an SRAM as register to register.
 
-The spares and the new chains cost the critical paths 10 to 15 ps of setup in the first layouts, and setup may not lose more than 5 ps against release 1.1.
+The spares and the new chains cost the critical paths 5 to 15 ps of setup in the first layouts, and setup may not lose more than 5 ps against release 1.1.
 So the repairs behind the tree and on the global routes now aim at 25 ps and 15 ps of setup in both grades, against 10 ps and 5 ps before.
 
 Edge rows
