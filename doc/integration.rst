@@ -367,40 +367,41 @@ A word's ``dec_count`` gives its decisions, and a partial word closes a sector o
 Scan
 ----
 
-Every flop is a scan flop on one of five chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement (``flow/scan_stitch.tcl``).
+Every flop is a scan flop on one of five chains from ``scan_in[k]`` to ``scan_out[k]``.
+From release 1.2 the chains are stitched again once the clock tree stands (``flow/scan_restitch.tcl``): each follows the tree depth first, so that consecutive flops share a leaf, and the order is cut into five chains of equal length, each going to the scan ports nearest its ends.
+The chains therefore differ in order and length from release 1.1's, and the 32 spare flops are in them.
 All chains run on ``clk``, the AXI registers included, because ``scan_en`` opens the test enable of every clock gate.
 
-.. list-table:: Chain lengths in flops (``tb/scan_chains.tcl`` on each final DEF)
+.. list-table:: Chain lengths in flops of release 1.2 (``tb/scan_chains.tcl`` on each final DEF)
    :header-rows: 1
 
    * - chain
      - base
      - ECO
-     - ``scan_out`` inverted
+     - 950 MHz grade
    * - 0
-     - 1,063
-     - 1,063
-     - yes
+     - 1,069, inverted
+     - 1,069, inverted
+     - 1,069, inverted
    * - 1
-     - 1,063
-     - 1,063
-     - yes
+     - 1,070
+     - 1,074
+     - 1,070
    * - 2
-     - 1,063
-     - 1,063
-     - yes
+     - 1,070
+     - 1,070
+     - 1,069, inverted
    * - 3
-     - 1,063
-     - 1,067
-     - yes
+     - 1,069, inverted
+     - 1,069, inverted
+     - 1,070
    * - 4
-     - 1,064
-     - 1,064
-     - no
+     - 1,070
+     - 1,070
+     - 1,070
 
 Each flop shifts from its scan input to its inverted output, so a chain of odd length gives the complement of what entered it.
-The tester shifts at least 1,064 cycles for the base and 1,067 for the ECO, whose four THRESHOLD flops joined chain 3.
-Each chain snakes through one of five north-south stripes of the core, and the stripes go to the ``scan_in`` pins in order from west to east.
+The tester shifts at least 1,070 cycles for the base and the grade and 1,074 for the ECO, whose four THRESHOLD flops joined chain 1 beside a flop of their own clock leaf.
 
 .. list-table::
    :header-rows: 1
@@ -460,17 +461,17 @@ The ECO is a script on the routed base (``eco/``, ``runs/eco.rst``), and its cha
      - base
      - ECO
    * - placed cells
-     - 57,411
-     - 57,430 (29 added, 10 removed, none moved)
+     - 56,806
+     - 56,826 (29 added, 9 removed, none moved)
    * - outline, pins, supply pins, placement, clock tree
      -
      - as in the base (the sign-off's frozen check and the pin table)
    * - setup at SS, hold at FF
-     - +52.4 ps, +13.7 ps
-     - +52.4 ps, +13.7 ps
-   * - scan chain 3
-     - 1,063 flops
-     - 1,067 flops
+     - +51.4 ps, +14.2 ps
+     - +51.4 ps, +14.2 ps
+   * - scan chain 1
+     - 1,070 flops
+     - 1,074 flops
    * - sign-off
      - ``build/signoff/pasni_det/report.json``, PASS
      - ``build/signoff/eco/report.json``, PASS
@@ -484,7 +485,7 @@ The timing views differ slightly, and each revision must be timed with its own.
 The 950 MHz grade is the base revision's RTL laid out again for a 1052.6 ps core period (``doc/plan.rst``, 950 MHz speed grade).
 It has the base revision's function and registers, and the same outline, signal pins, pin order and M9 supply pins, which its sign-off holds to the base's routed layout, so the top's floorplan, straps and pin assignments serve either grade.
 Its cells, clock tree and the order of its scan chains are its own, so it needs its own timing views and netlist (``views/950/`` and ``build/handoff/950/``).
-The figures below differ from the 850 MHz block's and come from the grade's layout and its whole sign-off (``runs/grade_950.rst``, ``runs/closure.rst``).
+The figures below differ from the 850 MHz block's and come from release 1.2's layouts, their whole sign-offs and ``make closure`` (``runs/release12.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -508,26 +509,26 @@ The figures below differ from the 850 MHz block's and come from the grade's layo
      - 588 ps, 1176 ps
      - 526 ps, 1053 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 224.7 / 130.5 ps
-     - 210.1 / 121.2 ps
+     - 232.1 / 134.6 ps
+     - 217.3 / 125.7 ps
    * - mean ``axi_clk`` arrival, SS / FF
-     - 223.5 / 126.6 ps
-     - 212.6 / 122.6 ps
+     - 231.2 / 133.6 ps
+     - 214.1 / 123.7 ps
    * - spread of the ``clk`` register arrivals, SS / FF
-     - 25.4 / 15.6 ps
-     - 28.0 / 20.2 ps
+     - 20.2 / 17.4 ps
+     - 35.0 / 28.4 ps
    * - west, east, north port registers, largest distance from the mean at SS
-     - 6.4, 4.9, 3.7 ps
-     - 17.6, 12.2, 2.7 ps
+     - 4.5, 11.5, 2.7 ps
+     - 6.2, 9.5, 3.2 ps
    * - sign-off port skew at SS (limit 5% of the period)
-     - 18.4 ps (58.8)
-     - 19.3 ps (52.6)
+     - 14.6 ps (58.8)
+     - 27.3 ps (52.6)
    * - clock tree buffers
-     - 403
-     - 389
+     - 455
+     - 422
    * - total power at the workload
-     - 55.3 mW
-     - 60.9 mW
+     - 55.6 mW
+     - 61.0 mW
    * - of which SRAMs (estimate)
      - 42.8 mW
      - 46.6 mW
@@ -535,22 +536,34 @@ The figures below differ from the 850 MHz block's and come from the grade's layo
      - 2.49% (15.7 mV) / 2.17% (13.7 mV)
      - 2.71% (17.1 mV) / 2.37% (14.9 mV)
    * - worst hold at FF
-     - +13.7 ps
-     - +13.0 ps, from ``u_front.u_branch_metric.magnitude_a[53][1]`` to the scan input of ``magnitude_a[53][2]``
+     - +14.2 ps
+     - +14.6 ps
    * - placed cells, SLVT share
-     - 57,411, 1.8%
-     - 56,166, 7.8%
+     - 56,806, 3.3%
+     - 54,709, 11.4%
 
-The top's tree must reach an instance's ``clk`` pin earlier than its own port registers by that instance's mean arrival, so a top that mixes grades balances each instance to its own figure, about 210 ps at SS and 121 ps at FF for the 950 MHz grade.
-Its west and east port registers sit up to 17.6 and 12.2 ps from the mean arrival at SS (``capture_start`` late on the west, the output queue late on the east), against 6.4 and 4.9 ps at 850 MHz, which the top can see in flat timing as a few picoseconds less margin on those ports.
+The top's tree must reach an instance's ``clk`` pin earlier than its own port registers by that instance's mean arrival, so a top that mixes grades balances each instance to its own figure, about 217 ps at SS and 126 ps at FF for the 950 MHz grade and 232 ps and 135 ps for the 850 MHz block.
+The east port registers (the output queue) sit 9.5 to 11.5 ps after the mean arrival at SS in both grades, which the top can see in flat timing as a few picoseconds less hold margin on the ``dec_*`` outputs and more on their setup.
 The drop keeps 0.29 points to the 3% limit on VDD, so at 950 MHz the top has 0.29% (1.8 mV) of the chip's budget at the block's VDD pins, where the 850 MHz block leaves it 0.51%.
 Six instances of the grade draw about 365 mW.
+
+Release 1.2 for the channel top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 lays out all three configurations again with spare cells, the new chains and the smaller hold repair.
+For the channel top:
+
+* the die, the signal pins and their shapes, the pin order and the M9 supply pins are those of release 1.0 in every configuration (the pin sections of the base's abstract are unchanged, and the ECO's and the grade's sign-offs hold them to the base's routed layout), so the floorplan, the straps and the pin assignment stay
+* the abstracts differ only in their obstructions, and the timing views, netlists and parasitics are new, so each instance must be timed with the views of its own configuration from this release
+* the scan chains have new orders and lengths, so test patterns must be generated again from the hand-off netlists
+* each hand-off carries a spare-cell map (``spares.csv``) for metal-only changes
+* hold at FF is +14.2 ps in the base and the ECO and +14.6 ps in the grade, against +13.7 and +13.0 ps in release 1.1
 
 Hand-off views
 ^^^^^^^^^^^^^^
 
 ``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/`` and, for the 950 MHz grade, ``build/handoff/950/``.
-The abstract and both Liberty views of each are committed in ``views/base/``, ``views/eco/`` and ``views/950/``.
+The abstract, both Liberty views and the spare-cell map of each are committed in ``views/base/``, ``views/eco/`` and ``views/950/``.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +589,9 @@ The abstract and both Liberty views of each are committed in ``views/base/``, ``
    * - parasitics
      - ``pasni_det_ss.spef``, ``pasni_det_ff.spef``
      - the kit has one set of RC rules, so both corners carry the same extraction
+   * - spare-cell map
+     - ``spares.csv``
+     - every spare and tie cell with its place and the net on each pin (Spare cells, above)
    * - constraints
      - ``pasni_det_func.sdc``, ``pasni_det_shift.sdc``
      - the block's modes as its final layout reads them
@@ -597,12 +613,12 @@ The ten SRAMs are the kit's fake views.
 Their Liberty is typical only (0.7 V, 25 C), the same file is read at SS and FF, and the block's SDC derates their delays by 10% instead of the 5% of the cells.
 Figures that rest on these views are estimates:
 
-* the setup slack of +52.4 ps at SS, whose worst path runs from table A's read data to its write data
-* the table write-enable setup slack at SS (664 and 668 ps in the base, ``make targets``)
+* the table update's setup slack at SS (the worst setup path of release 1.1 ran from table A's read data to its write data; in release 1.2 the worst, +51.4 ps, runs from ``dec_ready`` to the output queue and has no SRAM on it)
+* the table write-enable setup slack at SS (593 and 536 ps in the base, ``make targets``)
 * hold into and out of the SRAMs at FF
 * the SRAM power, and so the total power and the static drop
 
-The port budgets, the port skew and the clock arrival at the registers do not pass through an SRAM, and the worst hold path (+13.7 ps) has none on it either.
+The port budgets, the port skew and the clock arrival at the registers do not pass through an SRAM, and the worst hold path (+14.2 ps, a scan hop in the working set) has none on it either.
 
 The delay buffer relies on SRAM read data holding until the next access of that macro, which the project's models in ``models/`` do (``doc/plan.rst``, Memories).
 A memory that replaces the fake views must hold its read data that way, or the block needs a holding register of 48 flops beside the delay buffers, which the specification describes.

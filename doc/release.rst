@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the block's last base-layer revision before the channel top tapes out.
+It keeps the function, the RTL (d1a3375), the threshold ECO patch, the outline, the signal pins and the M9 supply pins of the earlier releases, and lays out all three configurations again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what changed
+     - sign-off
+   * - base
+     - spare cells, chains along the clock tree, 1,030 hold cells (2,271 before), clean edge rows
+     - ``signoff/pasni_det.toml``, SIGNOFF PASS with the release bars
+   * - threshold ECO
+     - the same ECO on the new base, its flops joining the chain on their own clock leaf; no spare taken
+     - ``signoff/pasni_det_eco.toml``, SIGNOFF PASS with the release bars
+   * - 950 MHz grade
+     - as the base, 701 hold cells (2,412 before)
+     - ``signoff/pasni_det_950.toml``, SIGNOFF PASS with the release bars
+
+New in this release:
+
+* 32 spare clusters in every layout and a spare-cell map in every hand-off (``views/*/spares.csv``), for fixes in metal alone
+* the scan chains stitched along the clock tree, the kit's hold cells for hold repair and a hold stage on the extracted routes, in ``func`` and ``shift``
+* setup repair aiming 25 and 15 ps behind the tree and on the global routes, in both grades
+* the edge-row check of the floorplan on every final layout, and the check of the grade's slot in CI, each with a failing case
+
+The new hold figures are +14.2 ps in the base and the ECO and +14.6 ps in the grade, and setup is +51.4 ps and +50.1 ps (``runs/release12.rst``).
+Every instance of the channel top must take this release's timing views and netlist, and test patterns must follow the new chains (``doc/integration.rst``, Release 1.2 for the channel top).
+
+Known limits beyond those of release 1.1:
+
+* No metal-only change has been made from the spares yet.
+* GATE.S.1 has no marker in the sign-off's windows, which sample the die.
+
 Release 1.1
 -----------
 

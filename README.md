@@ -7,21 +7,25 @@ A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six 
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
-The routed base block of release 1.2 (commit e9054b5), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
+The routed base block of release 1.2 (commit 99739e2), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 
 ## Release 1.2
 
-Release 1.2 is commit e9054b5, the block's last base-layer revision before the channel top tapes out.
+Release 1.2 is commit 99739e2, the block's last base-layer revision before the channel top tapes out.
 It holds the same three configurations as release 1.1, each laid out again with the RTL frozen at d1a3375 and the released threshold ECO patch, and with the outline, signal pins and M9 supply pins of release 1.0:
 
 * 32 clusters of spare cells in every layout (448 cells with their ties: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a hold cell, a tie-high and a scan flop on the clock tree and in a chain), placed after global placement and fixed, so that a later fix can be made in metal alone; `make handoff` writes each layout's spare map, committed as `views/*/spares.csv` (`doc/plan.rst`, Spare cells, hold repair and edge rows; `doc/integration.rst`, Spare cells)
-* the scan chains stitched again along the clock tree, the kit's hold cells freed for hold repair, and a last stage that pads the few ends that routing leaves under the margin, so that the base holds 968 hold cells against 2,271 and the grade 779 against 2,412, with hold at FF of +14.2 and +14.6 ps (`runs/release12.rst`)
+* the scan chains stitched again along the clock tree, the kit's hold cells freed for hold repair, and a last stage that pads the few ends that routing leaves under the margin, so that the base holds 1,030 hold cells against 2,271 and the grade 701 against 2,412, with hold at FF of +14.2 and +14.6 ps (`runs/release12.rst`)
 * taps and fill alone in the core's top and bottom rows, which removes the one-site gaps behind the GATE.S.1 markers
 * a CI check that holds the grade's placement to the base's die, core and pins and to its own period (`make check_slot`)
 
 All three configurations gave SIGNOFF PASS in the release run from a clean clone of that commit, which recorded their figures, ran the project's own checks, wrote and read back the three hand-offs and signed each off again with the release bars (`runs/release.rst`).
+`make signoff` in that run stopped once, when the proof of the ECO's routed netlist ran out of its 30-minute budget; the proof passed with an hour, and the remaining targets were run by name in the same clone (6066521 gives the proof that hour).
+The views for the channel top and what changed for it are in [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release.rst](doc/release.rst).
+Releases 1.1 (f820304) and 1.0 (7df726d), below, are what was handed over before.
+
 ## Release 1.1
 
 Release 1.1 is commit f820304. It adds the 950 MHz grade beside the two revisions of release 1.0, which it leaves as they were released.
@@ -46,48 +50,53 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.1, commit f820304 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run. The base and ECO figures are equal to those of release 1.0.
+Every figure comes from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
+Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
 | target | specification | base | ECO | 950 MHz grade | source |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +52.4 ps | +52.4 ps | +49.7 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +13.7 ps | +13.7 ps | +13.0 ps | sign-off, `func` |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | sign-off, `func` |
 | AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.49 ns setup, +13.7 ps hold | the same | +4.47 ns setup, +13.0 ps hold | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 18.4 ps | met, port skew 18.7 ps | met, port skew 19.3 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 225 ps insertion, 25.3 ps skew, 28 ps slew | 225 ps, 25.6 ps, 28 ps | 210 ps, 28.0 ps, 27 ps | sign-off clocks, `runs/closure.rst` |
+| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | sign-off clocks |
 | sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | bench, every run |
 | throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.3% | the same die, 53.3% | the same die, pins and supply pins (sign-off frozen), 52.8% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 1.8% | 1.8% | 7.8% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.3 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.3 mW, estimates as for the base | 2.71% (17.1 mV) at 60.9 mW, estimates as for the base | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 57,411 placed | 57,430 placed | 50,252 synthesized, 56,166 placed | sign-off size and placement |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 664 ps | 595 ps | 438 ps | `make targets` (base, grade), sign-off timing (ECO, `runs/eco.rst`), all in `runs/closure.rst` |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 10 removed | | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,495 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts | the same verdicts, 50,973 markers in 14 rules (`runs/closure.rst`) | sign-off routing and drc |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | sign-off size and placement, `make hold_census` |
+| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | `make spare_map` |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | `make targets`, the ECO's layout log |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | sign-off goals, frozen |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | sign-off routing and drc |
 | LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 884 of 16,863 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL | routed netlist proved equal to the patched RTL; the sign-off's check leaves 883 of 16,875 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
 | coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| hand-off views | read back as the channel top reads them | within 1.5 ps of the routed block | the same | within 0.5 ps without drivers, 1.6 ps with them | `make handoff`, `runs/handoff.rst` |
+| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | `make handoff` |
 
 ## Open and unchecked
 
-* The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
+* The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the table update, which is the grade's worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
   The delay buffer also needs SRAM read data to hold until the next access, which the models do and a real macro must be checked for (`doc/plan.rst`, Memories).
 * The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
-  The 950 MHz grade also has 22 markers of a 14th such rule, GATE.S.1 (`runs/closure.rst`, 950 MHz grade).
+  Release 1.1's grade also had 22 markers of GATE.S.1 in its core's top row; release 1.2 keeps cells out of the edge rows, and its windows show no GATE.S.1 marker in any layout, which the sampling cannot make a proof (`runs/release12.rst`, Edge rows).
+* The spare cells have not been used yet: no metal-only change has been made from them, so their use is checked only by the spare map's tie and reach verdicts (`make spare_map`).
+* The last hold stage keeps input paths to 19 ps in our timer, because the sign-off reads them up to 4 ps worse; the cause of that difference was not found.
 * The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
+  Since release 1.2 the ECO's proof starts both netlists from four cycles of both resets, because from any power-up state its search found no relation once the spare flops were in; the base's and the grade's proofs still hold from any power-up state.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
   `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
   The proof starts from the all-zero power-up state and covers functional mode only, and the sign-off still counts the mutant as surviving.
-* Hold at FF is 13.7 ps (13.0 ps in the 950 MHz grade), and the channel top's flat timing must confirm it (`doc/integration.rst`).
+* Hold at FF is 14.2 ps (14.6 ps in the 950 MHz grade), and the channel top's flat timing must confirm it (`doc/integration.rst`).
 * The 950 MHz grade's static drop keeps 0.29 points to the 3% limit on VDD, so the top's own share at its pins is smaller than at 850 MHz (`doc/integration.rst`, 950 MHz grade).
 * The hand-off SPEF and views come from the flow's extraction, which gives about 10% more wire capacitance than the sign-off's, so the views are slightly pessimistic; they hold mode `func` only.
 * The flat timing of the channel top with six instances was not run.
@@ -98,9 +107,9 @@ The test command is
 
     make ci
 
-It runs the flow through placement with its floorplan, scan and constraint checks, the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same three for the 950 MHz grade with the check of its design description, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions and the 950 MHz grade and runs the three whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, equivalence of each routed netlist, clock-tree figures and path classes).
-`make handoff` writes the views of both revisions and of the grade and reads them back, and `make views` renews the committed copies in `views/`.
+It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions and the 950 MHz grade and runs the three whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes).
+`make handoff` writes the views and spare-cell maps of both revisions and of the grade and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
 
 The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit of OpenROAD-flow-scripts.
@@ -118,7 +127,7 @@ Results go to `build/`.
 | `eco/` | the threshold ECO as patches and a script |
 | `scripts/` | the project's own checks and measurements of the layout |
 | `formal/` | the proof about the surviving mutant |
-| `views/` | the committed abstract and timing views of both revisions and of the 950 MHz grade |
+| `views/` | the committed abstract, timing views and spare-cell map of both revisions and of the 950 MHz grade |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table and run records |
