@@ -366,6 +366,7 @@ clean:
 -include tools/sim.mk
 -include signoff/signoff.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include scripts/closure.mk
 -include scripts/hold.mk
 -include flow/handoff.mk
