@@ -17,6 +17,7 @@ import gzip
 import hashlib
 import re
 import sys
+import types
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
@@ -361,18 +362,8 @@ def ends(netlist, cells, excluded_ports):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--base", required=True, help="routed base layout, DEF")
-    parser.add_argument("--revised", required=True, help="synthesized netlist of the changed RTL")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--exclude-port", nargs="*", default=[], help="outputs that the layout drives differently")
-    parser.add_argument("--zero-port", nargs="*", default=["scan_en"], help="inputs held at 0")
-    parser.add_argument("--layout-only", nargs="*", default=[], help="base instances that only the layout has (glob)")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
-    options = parser.parse_args()
-
+def find_patch(options):
+    """Changed ends and their cones, cut at the nets that the base already has."""
     cells = read_liberty(options.liberty)
     functions = {}
     for cell in cells.values():
@@ -463,7 +454,6 @@ def main():
                         resolve(instance.pins[input_pin], place)
         return mapped[net]
 
-    places = {}
     for name, pin in changed:
         net = revised_ends[(name, pin)]
         place = base_named[name].place if name in base_named else None
@@ -498,6 +488,28 @@ def main():
         if target == ("base", base.instances[end_instance].pins.get(end_pin)):
             continue
         rewire.append((end_instance, end_pin, target, (name, pin)))
+
+    return types.SimpleNamespace(cells=cells, functions=functions, base=base, revised=revised, changed=changed,
+                                 revised_ends=revised_ends, new_registers=new_registers, mapped=mapped, added=added,
+                                 new_nets=new_nets, rewire=rewire, base_named=base_named)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--base", required=True, help="routed base layout, DEF")
+    parser.add_argument("--revised", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--exclude-port", nargs="*", default=[], help="outputs that the layout drives differently")
+    parser.add_argument("--zero-port", nargs="*", default=["scan_en"], help="inputs held at 0")
+    parser.add_argument("--layout-only", nargs="*", default=[], help="base instances that only the layout has (glob)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+    patch = find_patch(options)
+    cells, base, revised = patch.cells, patch.base, patch.revised
+    mapped, added, new_nets, rewire, changed = patch.mapped, patch.added, patch.new_nets, patch.rewire, patch.changed
+    new_registers = patch.new_registers
+    places = {}
 
     # First places: each new cell at the mean of the base cells that it
     # drives or reads, repeated so that cells between new cells follow.

@@ -29,3 +29,94 @@ metal_synth: $(METAL_SYNTH)
 $(METAL_SYNTH): private SOURCES := $(METAL_SOURCES)
 $(METAL_SYNTH): $(METAL)/synth/inputs.sha256
 	$(call synthesize,$(METAL)/synth,$(METAL)/synth/synth.log)
+
+# Start of the change
+# The change starts from release 1.2's routed layout, rebuilt from these
+# sources. Its DEF and GDS must match the checksums of a clean build of that
+# release, or the base layers would differ from the ones in the channel top.
+METAL_START_SUMS := eco/release12.sha256
+METAL_START_BAD := tests/cases/start_moved_cell.py
+
+.PHONY: metal_start metal_start_bad metal_start_file metal_patch metal metal_gds
+
+# $(call check_start,FILE,AS)
+define check_start
+@sum=$$(awk -v file=$(2) '$$2 == file { print $$1 }' $(METAL_START_SUMS)); \
+    test -n "$$sum" || { echo "FAIL start: no checksum of $(2) in $(METAL_START_SUMS)"; exit 1; }; \
+    test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$sum" || { echo "FAIL start: $(1) is not release 1.2's $(2)"; exit 1; }; \
+    echo "PASS start: $(1) is release 1.2's $(2)"
+endef
+
+metal_start: $(FINAL_DEF) $(FINAL_GDS)
+	$(call check_start,$(FINAL_DEF),$(FINAL_DEF))
+	$(call check_start,$(FINAL_GDS),$(FINAL_GDS))
+
+# A start with one cell moved by one site must fail.
+metal_start_bad: $(FINAL_DEF)
+	@mkdir -p $(METAL)/start_bad
+	python3 $(METAL_START_BAD) $(FINAL_DEF) $(METAL)/start_bad/$(TOP).def
+	@if $(MAKE) --no-print-directory -s metal_start_file START_FILE=$(METAL)/start_bad/$(TOP).def START_AS=$(FINAL_DEF); then \
+	    echo "metal_start passed a moved cell"; exit 1; fi
+	@echo "metal_start fails on a start with a moved cell, as it must"
+
+metal_start_file:
+	$(call check_start,$(START_FILE),$(START_AS))
+
+# Spare patch
+# The changed cones of the patched netlist, mapped onto the spare gates and
+# given the nearest free spares of the start.
+METAL_PATCH_DIR := $(METAL)/patch
+METAL_PATCH := $(METAL_PATCH_DIR)/patch.tcl
+SPARE_GATES := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
+    XOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L
+$(eval $(call stamp_rule,metal/patch,$(FINAL_DEF) $(METAL_SYNTH) eco/metal_patch.py eco/cone_patch.py tools/map_spares.tcl \
+    tools/tools.mk $(PNR_LIBS),$(SPARE_GATES)))
+metal_patch: $(METAL_PATCH)
+$(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256
+	python3 eco/metal_patch.py cone --base $(FINAL_DEF) --revised $(METAL_SYNTH) --liberty $(PNR_LIBS) \
+	    --exclude-port scan_out --out-dir $(METAL_PATCH_DIR) > $(METAL_PATCH_DIR)/cone.log 2>&1 \
+	    || { tail -20 $(METAL_PATCH_DIR)/cone.log; exit 1; }
+	@cat $(METAL_PATCH_DIR)/cone.log
+	$(call map_spares,$(METAL_PATCH_DIR)/cone.v,$(METAL_PATCH_DIR),$(METAL_PATCH_DIR)/map.log)
+	python3 eco/metal_patch.py assign --base $(FINAL_DEF) --liberty $(PNR_LIBS) --out-dir $(METAL_PATCH_DIR) \
+	    --mapped $(METAL_PATCH_DIR)/mapped.v --out $@ --report $(METAL_PATCH_DIR)/spares.txt > $(METAL_PATCH_DIR)/assign.log 2>&1 \
+	    || { tail -20 $(METAL_PATCH_DIR)/assign.log; exit 1; }
+	@cat $(METAL_PATCH_DIR)/assign.log
+
+# Layout
+# Spares joined, the changed nets routed alone in a scratch session, their
+# wiring spliced into the patched DEF, then the final views and timing.
+METAL_OUT := $(METAL)/layout
+METAL_FINAL := $(METAL)/final
+METAL_DB := $(METAL_FINAL)/$(TOP).odb
+METAL_DEF := $(METAL_FINAL)/$(TOP).def
+METAL_NETLIST := $(METAL_FINAL)/$(TOP).v
+METAL_SPEF := $(METAL_FINAL)/$(TOP).spef
+METAL_GDS := $(METAL_FINAL)/$(TOP).gds
+METAL_SCRIPTS := flow/metal_edit.tcl flow/metal_route.tcl flow/splice_def.py flow/metal_final.tcl
+$(eval $(call stamp_rule,metal/layout,$(FINAL_DB) $(METAL_PATCH) $(METAL_SCRIPTS) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
+    $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS)))
+metal: $(METAL_DB) $(METAL_GDS)
+$(METAL_DB) $(METAL_DEF) $(METAL_NETLIST) $(METAL_SPEF) &: $(METAL)/layout/inputs.sha256
+	$(call check_start,$(FINAL_DEF),$(FINAL_DEF))
+	$(call check_start,$(FINAL_GDS),$(FINAL_GDS))
+	@rm -f $(METAL_DB)
+	env FLOW_INPUT=$(FINAL_DB) FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) \
+	    $(call layout,flow/metal_edit.tcl,$(METAL_OUT)/edit.log)
+	@grep "^metal:" $(METAL_OUT)/edit.log
+	env FLOW_METAL_OUT=$(METAL_OUT) $(call layout,flow/metal_route.tcl,$(METAL_OUT)/route.log)
+	@grep "^metal:" $(METAL_OUT)/route.log
+	python3 flow/splice_def.py --patched $(METAL_OUT)/patched.def --routed $(METAL_OUT)/routed.def \
+	    --changed $(METAL_OUT)/changed_nets.txt --out $(METAL_OUT)/spliced.def
+	env FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_FINAL=$(METAL_FINAL) \
+	    FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 $(call layout,flow/metal_final.tcl,$(METAL_OUT)/final.log)
+	@grep "^metal:\|^timing" $(METAL_OUT)/final.log
+	@test -s $(METAL_DB)
+
+metal_gds: $(METAL_GDS)
+$(METAL_GDS): $(METAL_DEF) flow/merge_gds.py
+	$(LAYOUT_VIEWER) -zz -r flow/merge_gds.py -rd def_file=$(METAL_DEF) -rd lef_files='$(PNR_LEFS)' \
+	    -rd cell_files='$(CELL_GDS)' -rd tech_file=$(GDS_TECH) -rd top_cell=$(TOP) \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd gds_file=$@ > $(METAL)/gds.log 2>&1 \
+	    || { tail -20 $(METAL)/gds.log; exit 1; }
+	@tail -1 $(METAL)/gds.log

@@ -1,0 +1,391 @@
+#!/usr/bin/env python3
+"""Metal-only patch: the changed cones of a revised netlist, mapped onto spare cells.
+
+"cone" finds the changed ends and their cones as eco/cone_patch.py does and
+writes them as one module of plain expressions, for synthesis onto the spare
+masters alone. A new register becomes a spare flop on the ungated clock,
+whose data input holds its value while its clock gate's enable is low.
+"assign" reads the mapped module back, takes for each cell the free spare of
+its master nearest to the pins that it joins, and writes the connections as
+Tcl data for flow/metal_eco.tcl.
+"""
+
+import argparse
+import collections
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cone_patch  # noqa: E402
+
+SPARE = re.compile(r"^spare_c(\d+)_(\d+)$")
+TIE_NET = "spare_c{:02d}_tie_lo"
+
+
+def verilog_name(net):
+    return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+
+
+def verilog_function(text, arguments):
+    """A Liberty function as a Verilog expression over the given wires."""
+    def token(match):
+        word = match[0]
+        if word in arguments:
+            return arguments[word]
+        return {"!": "~", "*": "&", "+": "|", "^": "^", "(": "(", ")": ")", "0": "1'b0", "1": "1'b1"}.get(word, word)
+    if "'" in text:
+        raise ValueError(f"postfix negation in {text} is not read")
+    return re.sub(r"[A-Za-z_][\w\[\]]*|[01]|[!*+^()]", token, text)
+
+
+# Cone
+
+def write_cone(options):
+    patch = cone_patch.find_patch(options)
+    cells, base, revised = patch.cells, patch.base, patch.revised
+    ports = {}
+    inputs, outputs, wires, lines = [], [], set(), []
+
+    def base_port(net):
+        name = verilog_name(net)
+        if name not in ports:
+            ports[name] = {"kind": "base", "net": net}
+            inputs.append(name)
+        return name
+
+    def value(net):
+        kind, target = patch.mapped[net]
+        if kind == "base":
+            return base_port(target)
+        wires.add(verilog_name(target))
+        return verilog_name(target)
+
+    # Registers
+    # The revised register is clocked behind a gate; its spare runs on the
+    # free clock and takes the gate's enable as a hold select. The spare
+    # holds the register's value, so its QN is the revised QN.
+    registers = []
+    for index, name in enumerate(patch.new_registers):
+        instance = revised.instances[name]
+        cell = cells[instance.master]
+        clock_net = instance.pins[next(iter(cell.clocks))]
+        driver = revised.driver.get(clock_net)
+        enable = None
+        if driver and driver[0] != "port":
+            gate = driver[0]
+            if not cells[gate.master].state:
+                raise ValueError(f"{name} is clocked by {gate.name}, which is no clock gate")
+            base_gate = base.instances.get(gate.name)
+            if base_gate is None:
+                raise ValueError(f"the base has no clock gate {gate.name} for {name}")
+            enable = base_port(base_gate.pins["ENA"])
+        q_port = f"q_{index}"
+        d_port = f"d_{index}"
+        ports[q_port] = {"kind": "spare_q", "register": name}
+        ports[d_port] = {"kind": "spare_d", "register": name}
+        inputs.append(q_port)
+        outputs.append(d_port)
+        for pin, net in instance.pins.items():
+            if net in patch.mapped and patch.mapped[net][0] == "new" and pin in cell.outputs:
+                function = cell.outputs[pin] or ""
+                inverted = function.strip().startswith("!") or pin.startswith("QN")
+                wire = verilog_name(patch.mapped[net][1])
+                wires.add(wire)
+                lines.append(f"  assign {wire} = {'' if inverted else '~'}{q_port};")
+        data = value(instance.pins["D"])
+        if enable:
+            lines.append(f"  assign {d_port} = {enable} ? {data} : ~{q_port};")
+        else:
+            lines.append(f"  assign {d_port} = {data};")
+        registers.append({"name": name, "enable": enable and ports[enable]["net"],
+                          "gate": gate.name if enable else None})
+
+    # Gates
+    for name, instance in sorted(patch.added.items()):
+        cell = cells[instance.master]
+        if cell.state:
+            continue
+        arguments = {}
+        for pin in cell.inputs:
+            net = instance.pins.get(pin)
+            if net in ("<0>", "<1>"):
+                arguments[pin] = "1'b0" if net == "<0>" else "1'b1"
+            elif net is None:
+                raise ValueError(f"{name}/{pin} is open")
+            else:
+                arguments[pin] = value(net)
+        for pin, function in cell.outputs.items():
+            net = instance.pins.get(pin)
+            if net is None or net not in patch.mapped:
+                continue
+            wire = verilog_name(patch.mapped[net][1])
+            wires.add(wire)
+            lines.append(f"  assign {wire} = {verilog_function(function, arguments)};")
+
+    # Ends
+    rewire = []
+    for end_instance, end_pin, (kind, target), (name, pin) in patch.rewire:
+        if kind == "base":
+            rewire.append({"instance": end_instance, "pin": end_pin, "port": None, "net": target, "end": f"{name}/{pin}"})
+            continue
+        port = f"o_{len(outputs)}"
+        outputs.append(port)
+        ports[port] = {"kind": "end", "net": target}
+        lines.append(f"  assign {port} = {verilog_name(target)};")
+        rewire.append({"instance": end_instance, "pin": end_pin, "port": port, "net": target, "end": f"{name}/{pin}"})
+
+    os.makedirs(options.out_dir, exist_ok=True)
+    with open(os.path.join(options.out_dir, "cone.v"), "w") as handle:
+        handle.write("// Generated by eco/metal_patch.py: the changed cones, for mapping onto spare cells\n")
+        handle.write(f"module metal_cone ({', '.join(inputs + outputs)});\n")
+        for port in inputs:
+            handle.write(f"  input {port};\n")
+        for port in outputs:
+            handle.write(f"  output {port};\n")
+        for wire in sorted(wires - set(inputs) - set(outputs)):
+            handle.write(f"  wire {wire};\n")
+        handle.write("\n".join(lines) + "\n")
+        handle.write("endmodule\n")
+    state = {"ports": ports, "registers": registers, "rewire": rewire,
+             "changed": [f"{name}/{pin}" for name, pin in patch.changed]}
+    with open(os.path.join(options.out_dir, "cone.json"), "w") as handle:
+        json.dump(state, handle, indent=1, sort_keys=True)
+    print(f"metal: {len(patch.changed)} changed ends, {len(registers)} new registers, "
+          f"{sum(1 for i in patch.added.values() if not cells[i.master].state)} revised gates in the cones, "
+          f"{len(rewire)} base pins to rewire")
+    return 0
+
+
+# Assignment
+
+def read_mapped(path):
+    """Cells and port connections of the mapped module."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    assigns = dict(re.findall(r"\bassign\s+(\S+)\s*=\s*([^;]+?)\s*;", text))
+    text = re.sub(r"\bassign\b[^;]*;", "", text)
+    cells = []
+    for master, name, body in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\?\S+)\s*\((.*?)\)\s*;", text, re.M | re.S):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body)}
+        cells.append((name, master, pins))
+    return cells, assigns
+
+
+def assign_spares(options):
+    state = json.load(open(os.path.join(options.out_dir, "cone.json")))
+    ports = state["ports"]
+    cells, assigns = read_mapped(options.mapped)
+    base = cone_patch.read_def(options.base)
+    liberty = cone_patch.read_liberty(options.liberty)
+    base.drivers_and_loads(liberty)
+
+    # Free spares
+    # A spare is free when every input that a change may take is on its
+    # cluster's tie net and no output drives anything.
+    free = collections.defaultdict(list)
+    for name, instance in base.instances.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        cell = liberty[instance.master]
+        tie = TIE_NET.format(int(match[1]))
+        data_inputs = [pin for pin in cell.inputs if pin not in cell.clocks and pin not in ("SE", "SI")]
+        if any(instance.pins.get(pin) != tie for pin in data_inputs):
+            continue
+        if not cell.state and any(instance.pins.get(pin) for pin in cell.outputs):
+            continue
+        free[instance.master].append(instance)
+
+    def take(master, point):
+        if not free[master]:
+            raise ValueError(f"no free spare {master} left")
+        best = min(free[master], key=lambda spare: (abs(spare.place[0] - point[0]) + abs(spare.place[1] - point[1]), spare.name))
+        free[master].remove(best)
+        return best
+
+    def driver_place(net):
+        driver = base.driver.get(net)
+        if driver and driver[0] != "port" and driver[0].place:
+            return driver[0].place
+        return None
+
+    # Spare flops, each nearest to its clock gate
+    flop_master = options.flop
+    register_spares = {}
+    for index, register in enumerate(state["registers"]):
+        anchor = base.instances[register["gate"]].place if register["gate"] else None
+        if anchor is None:
+            raise ValueError(f"no place to anchor the spare flop of {register['name']}")
+        spare = take(flop_master, anchor)
+        register_spares[index] = spare
+        register["spare"] = spare.name
+        register["spare_place"] = spare.place
+        register["q_net"] = spare.pins.get("QN")
+        if not register["q_net"]:
+            raise ValueError(f"spare flop {spare.name} has no net on QN")
+
+    # Nets of the mapped module's ports in the layout
+    port_net = {}
+    for port, entry in ports.items():
+        if entry["kind"] == "base":
+            port_net[port] = ("base", entry["net"])
+        elif entry["kind"] == "spare_q":
+            index = int(port.split("_")[1])
+            port_net[port] = ("base", state["registers"][index]["q_net"])
+        elif entry["kind"] == "spare_d":
+            index = int(port.split("_")[1])
+            port_net[port] = ("new", f"metal_{register_spares[index].name}_d")
+        else:
+            port_net[port] = ("new", "metal_" + re.sub(r"[^A-Za-z0-9_]", "_", entry["net"]).strip("_"))
+
+    def net_of(value):
+        value = value.strip()
+        if value in ("1'b0", "1'h0"):
+            raise ValueError("the mapped cone drives a constant 0; tie cells are not mapped")
+        if value in port_net:
+            return port_net[value]
+        return ("new", "metal_" + re.sub(r"[^A-Za-z0-9_]", "_", value).strip("_"))
+
+    # An output that synthesis joined straight to another net
+    for left, right in assigns.items():
+        if left not in port_net or port_net[left][0] != "new":
+            raise ValueError(f"cannot take assign {left} = {right}")
+        port_net[left] = net_of(right)
+
+    # Anchors: the layout places of the base pins that each cell joins,
+    # then the places of its neighbours, repeated
+    loads_of = collections.defaultdict(list)
+    for entry in state["rewire"]:
+        if entry["port"]:
+            loads_of[port_net[entry["port"]]].append(base.instances[entry["instance"]].place)
+    for index, spare in register_spares.items():
+        loads_of[port_net[f"d_{index}"]].append(spare.place)
+
+    mapped = []
+    for name, master, pins in cells:
+        connections = {}
+        for pin, value in pins.items():
+            connections[pin] = net_of(value)
+        mapped.append({"name": name, "master": master, "pins": connections})
+    cell_lib = {cell["master"]: liberty[cell["master"]] for cell in mapped}
+    driven_by = {}
+    for cell in mapped:
+        for pin, net in cell["pins"].items():
+            if pin in cell_lib[cell["master"]].outputs:
+                driven_by[net] = cell["name"]
+
+    fixed = {}
+    for cell in mapped:
+        points = []
+        for pin, (kind, net) in cell["pins"].items():
+            if kind == "base":
+                place = driver_place(net)
+                if place:
+                    points.append(place)
+            points += [place for place in loads_of.get((kind, net), []) if place]
+        fixed[cell["name"]] = points
+    place = {cell["name"]: None for cell in mapped}
+    for cell in mapped:
+        points = fixed[cell["name"]]
+        if points:
+            place[cell["name"]] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    for _ in range(30):
+        for cell in mapped:
+            points = list(fixed[cell["name"]])
+            for pin, key in cell["pins"].items():
+                for other in mapped:
+                    if other is cell:
+                        continue
+                    if key in other["pins"].values() and place[other["name"]]:
+                        points.append(place[other["name"]])
+            if points:
+                place[cell["name"]] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # Spares, cells with most fixed pins first
+    order = sorted(mapped, key=lambda cell: (-len(fixed[cell["name"]]), cell["name"]))
+    for cell in order:
+        if place[cell["name"]] is None:
+            raise ValueError(f"{cell['name']} has no anchor")
+        spare = take(cell["master"], place[cell["name"]])
+        cell["spare"] = spare.name
+        cell["spare_place"] = spare.place
+        cell["distance"] = abs(spare.place[0] - place[cell["name"]][0]) + abs(spare.place[1] - place[cell["name"]][1])
+
+    # Tcl data for the layout script
+    def quote(text):
+        return "{" + text + "}"
+
+    new_nets = sorted({net for cell in mapped for kind, net in cell["pins"].values() if kind == "new"}
+                      | {port_net[f"d_{index}"][1] for index in register_spares})
+    with open(options.out, "w") as out:
+        out.write("# Generated by eco/metal_patch.py\n")
+        out.write(f"set metal_new_nets {{{' '.join(quote(net) for net in new_nets)}}}\n")
+        out.write("set metal_cells {\n")
+        for cell in sorted(mapped, key=lambda cell: cell["spare"]):
+            connections = " ".join(f"{pin} {quote(net)}" for pin, (kind, net) in sorted(cell["pins"].items()))
+            out.write(f"    {{{cell['spare']} {cell['master']} {{{connections}}}}}\n")
+        out.write("}\n")
+        out.write("set metal_registers {\n")
+        for index, register in enumerate(state["registers"]):
+            out.write(f"    {{{register['spare']} {quote(port_net[f'd_{index}'][1])} {quote(register['name'])}}}\n")
+        out.write("}\n")
+        out.write("set metal_rewire {\n")
+        for entry in state["rewire"]:
+            net = port_net[entry["port"]][1] if entry["port"] else entry["net"]
+            out.write(f"    {{{quote(entry['instance'])} {entry['pin']} {quote(net)}}}\n")
+        out.write("}\n")
+
+    microns = options.dbu
+    with open(options.report, "w") as report:
+        report.write(f"changed ends ({len(state['changed'])}):\n")
+        for end in state["changed"]:
+            report.write(f"  {end}\n")
+        report.write(f"registers on spare flops ({len(state['registers'])}):\n")
+        for register in state["registers"]:
+            x, y = register["spare_place"]
+            report.write(f"  {register['name']} -> {register['spare']} at ({x / microns:.1f}, {y / microns:.1f}) um, "
+                         f"hold select {register['enable']}\n")
+        report.write(f"gates on spares ({len(mapped)}):\n")
+        for cell in sorted(mapped, key=lambda cell: cell["spare"]):
+            x, y = cell["spare_place"]
+            report.write(f"  {cell['spare']} {cell['master']} at ({x / microns:.1f}, {y / microns:.1f}) um, "
+                         f"{cell['distance'] / microns:.1f} um from its anchor\n")
+        report.write(f"rewired base pins ({len(state['rewire'])}):\n")
+        for entry in state["rewire"]:
+            net = port_net[entry["port"]][1] if entry["port"] else entry["net"]
+            report.write(f"  {entry['instance']}/{entry['pin']} -> {net} (for {entry['end']})\n")
+    by_master = collections.Counter(cell["master"] for cell in mapped)
+    print(f"metal: {len(register_spares)} spare flops and {len(mapped)} spare gates "
+          f"({', '.join(f'{count} {master}' for master, count in sorted(by_master.items()))}), "
+          f"{len(state['rewire'])} base pins rewired")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("step", choices=["cone", "assign"])
+    parser.add_argument("--base", required=True, help="routed base layout, DEF")
+    parser.add_argument("--revised", help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--exclude-port", nargs="*", default=[])
+    parser.add_argument("--zero-port", nargs="*", default=["scan_en"])
+    parser.add_argument("--layout-only", nargs="*", default=["spare_*"])
+    parser.add_argument("--out-dir", required=True)
+    parser.add_argument("--mapped", help="the cone mapped onto spare masters")
+    parser.add_argument("--flop", default="SDFHx1_ASAP7_75t_L")
+    parser.add_argument("--dbu", type=int, default=1000)
+    parser.add_argument("--out", help="Tcl data for the layout script")
+    parser.add_argument("--report")
+    options = parser.parse_args()
+    if options.step == "cone":
+        return write_cone(options)
+    return assign_spares(options)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
