@@ -93,18 +93,20 @@ METAL_DEF := $(METAL_FINAL)/$(TOP).def
 METAL_NETLIST := $(METAL_FINAL)/$(TOP).v
 METAL_SPEF := $(METAL_FINAL)/$(TOP).spef
 METAL_GDS := $(METAL_FINAL)/$(TOP).gds
+METAL_KEEP_WIRES ?= 1
+METAL_LAYERS ?= M2-M5
 METAL_SCRIPTS := flow/metal_edit.tcl flow/metal_route.tcl flow/splice_def.py flow/metal_final.tcl
 $(eval $(call stamp_rule,metal/layout,$(FINAL_DB) $(METAL_PATCH) $(METAL_SCRIPTS) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
-    $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS)))
+    $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS) $(METAL_KEEP_WIRES) $(METAL_LAYERS)))
 metal: $(METAL_DB) $(METAL_GDS)
 $(METAL_DB) $(METAL_DEF) $(METAL_NETLIST) $(METAL_SPEF) &: $(METAL)/layout/inputs.sha256
 	$(call check_start,$(FINAL_DEF),$(FINAL_DEF))
 	$(call check_start,$(FINAL_GDS),$(FINAL_GDS))
 	@rm -f $(METAL_DB)
-	env FLOW_INPUT=$(FINAL_DB) FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) \
+	env FLOW_INPUT=$(FINAL_DB) FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_KEEP_WIRES=$(METAL_KEEP_WIRES) \
 	    $(call layout,flow/metal_edit.tcl,$(METAL_OUT)/edit.log)
 	@grep "^metal:" $(METAL_OUT)/edit.log
-	env FLOW_METAL_OUT=$(METAL_OUT) $(call layout,flow/metal_route.tcl,$(METAL_OUT)/route.log)
+	env FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/metal_route.tcl,$(METAL_OUT)/route.log)
 	@grep "^metal:" $(METAL_OUT)/route.log
 	python3 flow/splice_def.py --patched $(METAL_OUT)/patched.def --routed $(METAL_OUT)/routed.def \
 	    --changed $(METAL_OUT)/changed_nets.txt --out $(METAL_OUT)/spliced.def

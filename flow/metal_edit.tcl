@@ -11,6 +11,7 @@ set block [flow_block]
 
 # Nets whose pins change are routed again; every other wire stays.
 set changed [dict create]
+set lost [dict create]
 proc change {net} {
     if {$net ne "NULL"} { dict set ::changed [$net getName] $net }
 }
@@ -30,6 +31,7 @@ proc join_pin {inst pin net_name} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         change $old
+        dict set ::lost [$old getName] 1
         set old_held [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -95,10 +97,18 @@ foreach entry $metal_rewire {
 
 if {[cell_table] ne $cells_before} { flow_fail "the cells changed" }
 
-# Changed nets lose their wires
+# Changed nets
+# A net that lost a pin loses its wires. A net that only gained pins keeps
+# them, and the router adds the branches to its new pins.
+set kept 0
 foreach {name net} $changed {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {[dict exists $lost $name] || !$env(FLOW_METAL_KEEP_WIRES)} {
+        odb::dbWire_destroy $wire
+    } else {
+        incr kept
+    }
 }
 set handle [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] { puts $handle $name }
@@ -108,4 +118,4 @@ foreach name [lsort $used] { puts $handle $name }
 close $handle
 
 write_def $out/patched.def
-puts "metal: [llength $used] spares used, [dict size $changed] nets to route"
+puts "metal: [llength $used] spares used, [dict size $changed] nets to route, $kept of them keep their wires"

@@ -47,7 +47,7 @@ foreach net [$block getNets] {
 puts "metal: $held nets held with $held_shapes shapes, [dict size $changed] nets to route"
 
 # Routing
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_routing_layers -signal $env(FLOW_METAL_LAYERS) -clock $route_clock_layers
 global_route -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 

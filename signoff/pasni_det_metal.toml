@@ -9,12 +9,13 @@ def = "build/metal/final/pasni_det.def"
 gds = "build/metal/final/pasni_det.gds"
 
 # The change cuts spare inputs from their tie nets and routes the changed nets
-# on M2 to M5 alone, so every cell, the fill, the pins, the outline, the
-# clock tree and the masks below stay as in release 1.2.
+# on M2 to M5, where a new branch may join a kept wire on M6 by a V5 via. So
+# every cell, the fill, the pins, the outline, the clock tree and the masks
+# from V6 up stay as in release 1.2.
 [frozen]
 start = "build/flow/final/pasni_det.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells: the base layers and the upper masks are those of release 1.2"
 
 [[mode]]
