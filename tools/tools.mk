@@ -82,3 +82,13 @@ cd $(2) && $(LEC_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.lo
 @grep -o "Verdict: .*" $(2)/check.log
 endef
 comma := ,
+
+# Mapping onto spare gates
+# A changed cone of a metal-only change, synthesized onto the spare masters
+# alone.
+# $(call map_spares,CONE,OUT_DIR,LOG)
+define map_spares
+env SPARE_LIBS='$(SYNTH_LIBS)' SPARE_GATES='$(SPARE_GATES)' SPARE_TOP=metal_cone SPARE_CONE='$(1)' \
+    SPARE_REPORT='$(2)/cells.txt' SPARE_NETLIST='$(2)/mapped.v' \
+    $(SYNTH_TOOL) tools/map_spares.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
