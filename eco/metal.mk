@@ -122,3 +122,61 @@ $(METAL_GDS): $(METAL_DEF) flow/merge_gds.py
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd gds_file=$@ > $(METAL)/gds.log 2>&1 \
 	    || { tail -20 $(METAL)/gds.log; exit 1; }
 	@tail -1 $(METAL)/gds.log
+
+# Layer XOR against the start
+# Every GDS layer is compared with release 1.2's; those that the plan holds
+# must not differ.
+METAL_HELD_LAYERS := 65/0 70/0 75/0 80/0 85/0 90/0
+metal_xor: $(METAL_GDS) $(FINAL_GDS) scripts/layer_xor.py
+	$(LAYOUT_VIEWER) -zz -r scripts/layer_xor.py -rd before=$(FINAL_GDS) -rd after=$(METAL_GDS) -rd tech_file=$(GDS_TECH) \
+	    -rd report=$(METAL)/layer_xor.csv -rd unchanged='$(METAL_HELD_LAYERS)' > $(METAL)/layer_xor.log 2>&1 \
+	    || { tail -20 $(METAL)/layer_xor.log; exit 1; }
+	@tail -1 $(METAL)/layer_xor.log
+
+# Equivalence of the changed netlist with the patched RTL
+METAL_EQUIVALENCE_DIR := $(shell realpath -m $(METAL))/equivalence
+metal_equivalence: private SOURCES := $(METAL_SOURCES)
+metal_equivalence: private BUILD := $(METAL)
+metal_equivalence: private EQUIVALENCE_WALL_S := 3600
+metal_equivalence: $(METAL_NETLIST) $(METAL_SYNTH) $(METAL_SOURCES)
+	$(call prove_equivalence,$(METAL_NETLIST),$(METAL_EQUIVALENCE_DIR))
+
+# The project's own checks on the changed layout
+metal_fourstate: $(METAL_SOURCES) $(METAL_BENCH)
+	$(MAKE) --no-print-directory fourstate SOURCES='$(METAL_SOURCES)' BENCH_FILES='$(METAL_BENCH)' SIM_DIR=$(METAL)/verif
+
+metal_scan_shift: $(METAL_DEF)
+	$(MAKE) --no-print-directory scan_shift SCAN_LAYOUT=$(METAL_DEF) SCAN_DEF=$(METAL_DEF) SCAN_DIR=$(METAL)/verif/scan
+
+metal_targets: $(METAL_DB) $(METAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
+	env FLOW_INPUT=$(METAL_DB) FLOW_SPEF=$(METAL_SPEF) FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 \
+	    $(call layout,scripts/check_targets.tcl,$(METAL)/targets.log)
+	@sed -n '/^PASS\|^FAIL\|^check_targets/p' $(METAL)/targets.log
+
+metal_floorplan: $(METAL_DB) scripts/check_floorplan.tcl $(FLOW_COMMON)
+	env FLOW_STAGE=check FLOW_INPUT=$(METAL_DB) $(call layout,scripts/check_floorplan.tcl,$(METAL)/check_floorplan.log)
+	@sed -n '/^PASS\|^FAIL\|^check_floorplan/p' $(METAL)/check_floorplan.log
+
+metal_spare_map: $(METAL_DB) scripts/spare_map.tcl $(FLOW_COMMON)
+	env FLOW_INPUT=$(METAL_DB) SPARE_MAP_CSV=$(METAL)/spares.csv $(call layout,scripts/spare_map.tcl,$(METAL)/spare_map.log)
+	@grep "^PASS\|^FAIL\|^spare\|^tie" $(METAL)/spare_map.log
+
+metal_hold_census: $(METAL_DB) scripts/hold_census.tcl $(FLOW_COMMON)
+	env FLOW_INPUT=$(METAL_DB) HOLD_CENSUS_CSV=$(METAL)/hold_census.csv \
+	    $(call layout,scripts/hold_census.tcl,$(METAL)/hold_census.log)
+	@sed -n '/^hold census/,$$p' $(METAL)/hold_census.log
+
+# Sign-off of the changed layout
+METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
+METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
+signoff_metal_run: $(METAL_GDS) $(METAL_DEF) $(METAL_SYNTH) $(METAL_SOURCES) $(METAL_BENCH) \
+    $(addprefix $(HANDOFF)/$(METAL_REVISION)/,$(COMMITTED_VIEWS))
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/metal
+
+METAL_CHECKS := metal_start metal_xor metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan \
+    metal_spare_map metal_hold_census
+.PHONY: metal_xor metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan metal_spare_map \
+    metal_hold_census signoff_metal_run signoff_metal signoff_metal_950
+signoff_metal: signoff_metal_run $(METAL_CHECKS)
+signoff_metal_950:
+	$(MAKE) --no-print-directory GRADE=950 signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'

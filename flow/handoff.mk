@@ -1,9 +1,10 @@
-# Hand-off of the base and ECO revisions and the 950 MHz grade; the Makefile includes this file.
+# Hand-off of the base and ECO revisions, the 950 MHz grade and the metal-only change of both grades; the
+# Makefile includes this file.
 
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := base eco 950
+REVISIONS := base eco 950 metal 950_metal
 
-.PHONY: handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
+.PHONY: metal_abstract handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
     compare_views compare_views_bad $(foreach revision,$(REVISIONS),handoff_$(revision) compare_views_$(revision))
 
 # Sources of each revision
@@ -20,6 +21,14 @@ eco_FUNC_SDC := constraints/func.sdc
 950_REPORTS := build/950/signoff/$(TOP)
 950_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950 FLOW_REVISION_LABEL='950 MHz grade'
 950_FUNC_SDC := constraints/func_950.sdc
+metal_FINAL := build/metal/final
+metal_REPORTS := build/signoff/metal
+metal_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=metal FLOW_REVISION_LABEL='metal-only change'
+metal_FUNC_SDC := constraints/func.sdc
+950_metal_FINAL := build/950/metal/final
+950_metal_REPORTS := build/950/signoff/metal
+950_metal_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950_metal FLOW_REVISION_LABEL='950 MHz grade, metal-only change'
+950_metal_FUNC_SDC := constraints/func_950.sdc
 
 HANDOFF_FILES := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
     $(COMMITTED_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc
@@ -108,7 +117,14 @@ handoff: handoff_views handoff_summary handoff_checks
 # Read-back of the views as the channel top reads them, each check with the
 # bad input that it must reject
 handoff_checks: check_abstract check_abstract_bad check_sdc check_sdc_bad compare_views compare_views_bad \
-    handoff_summary_bad
+    handoff_summary_bad metal_abstract
+
+# A metal-only change leaves the abstract of its start as it was, but for
+# the header line, which names the revision.
+metal_abstract: $(HANDOFF)/metal/$(TOP).lef $(HANDOFF)/950_metal/$(TOP).lef
+	cmp <(tail -n +2 $(HANDOFF)/metal/$(TOP).lef) <(tail -n +2 views/base/$(TOP).lef)
+	cmp <(tail -n +2 $(HANDOFF)/950_metal/$(TOP).lef) <(tail -n +2 views/950/$(TOP).lef)
+	@echo "metal_abstract: both changed layouts give release 1.2's abstract below its header line"
 
 # A summary of reports with one missing must fail, not leave it out.
 handoff_summary_bad:
