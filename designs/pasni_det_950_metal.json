@@ -70,9 +70,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=fourstate +seed=10",
-      "+test=lowrel_levels +seed=13",
-      "+test=lowrel_change +seed=14",
-      "+test=lowrel_reset +seed=15"
+      "+test=lowrel +seed=13"
     ]
   },
   "spec": "build/950/metal/src/doc/plan.rst",

@@ -401,6 +401,36 @@ def find_patch(options):
     base_named = {register_name(name): instance for name, instance in base.instances.items()}
     revised_named = {register_name(name): instance for name, instance in revised.instances.items()}
     new_registers = sorted({revised_named[name].name for name, pin in changed if name != "port" and name not in base_named})
+
+    # Random values rarely show a difference that needs several rare signals
+    # at once (a clearing write in the cycle of a new event, say). With
+    # reach_new set, every end and net whose cone reaches a new register
+    # counts as changed, and no such net is cut onto a net of the base.
+    new_outputs = set()
+    reaches = {}
+    if getattr(options, "reach_new", False):
+        new_outputs = {net for name in new_registers for pin, net in revised.instances[name].pins.items()
+                       if pin in cells[revised.instances[name].master].outputs}
+
+    def reaches_new(net):
+        if net in reaches:
+            return reaches[net]
+        reaches[net] = False
+        driver = revised.driver.get(net)
+        found = net in new_outputs
+        if not found and driver and driver[0] != "port":
+            instance, _ = driver
+            cell = cells[instance.master]
+            if not cell.state and all(function is not None for function in cell.outputs.values()):
+                found = any(reaches_new(instance.pins[pin]) for pin in cell.inputs if pin in instance.pins)
+        reaches[net] = found
+        return found
+
+    if new_outputs:
+        for key, net in sorted(revised_ends.items()):
+            if key not in changed and reaches_new(net):
+                changed.append(key)
+        changed.sort()
     gone = sorted(name for name, _ in base_ends if name != "port" and name not in revised_named)
     if gone:
         raise ValueError(f"the revised netlist lacks base registers {gone[:5]}, which this patch cannot remove")
@@ -430,6 +460,8 @@ def find_patch(options):
             return mapped[net]
         value = revised_values[net]
         candidates = by_signal.get(value, [])
+        if getattr(options, "reach_new", False) and reaches_new(net):
+            candidates = []
         if value in (0, MASK):
             candidates = [candidate for candidate in candidates if tied(candidate)]
         elif min(bin(value).count("1"), WIDTH - bin(value).count("1")) < RARE:

@@ -31,7 +31,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  Table word ``i`` is context ``i >> 2`` at coarse point ``i & 3`` (level ``2 * (i & 3)``).
  The tables and the working set are unknown after power-up, and software loads all 32 words of both tables before the first sector.
 -CTRL fields take effect at their next use: INIT_OFFSET in cycle 3 of a start sample, REL_SHIFT in cycle 5 of a slot, ADAPT and STEP in the adaptation's table read.
-+CTRL fields take effect at their next use: INIT_OFFSET in cycle 3 of a start sample, REL_SHIFT in cycle 5 of a slot, ADAPT and STEP in the adaptation's table read, and LOWREL_LEVEL in the cycle in which a record counts, which is the cycle after the record is taken.
++CTRL fields take effect at their next use: INIT_OFFSET in cycle 3 of a start sample, REL_SHIFT in cycle 5 of a slot, ADAPT and STEP in the adaptation's table read, and LOWREL_LEVEL in the cycle in which a record counts, the cycle after the record register loads.
  
  AXI slave
  ---------
@@ -39,7 +39,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
       - the bit stays set
     * - CTRL written while a sector runs
       - each field takes effect at its next use
-+   * - CTRL write that completes in the cycle in which a record counts
++   * - CTRL write that the core takes in the cycle in which a record counts
 +     - that record is compared with the old LOWREL_LEVEL; the next record with the new one
     * - sector start in mid-sector, in cycle 0 of a slot
       - the new sector starts in that slot; the old sector's last sample keeps its tentative decision and history row
@@ -52,7 +52,7 @@ diff -ru a/doc/plan.rst b/doc/plan.rst
  A table is adapted only when its CTRL.ADAPT bit is set.
  When an AXI table access has taken that table's port in this slot, the adaptation of that table is skipped and counted in SKIP_COUNT.
 -A non-padding record with reliability 0 counts in LOWREL_COUNT.
-+A non-padding record with reliability at most CTRL.LOWREL_LEVEL counts in LOWREL_COUNT, compared in the cycle after the record is taken, in which it counts.
++A non-padding record with reliability at most CTRL.LOWREL_LEVEL counts in LOWREL_COUNT, compared in the cycle after the record register loads, in which it counts.
 +At the reset level 0 only reliability 0 counts.
  
  Interpolation

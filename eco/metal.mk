@@ -109,7 +109,7 @@ $(METAL_DB) $(METAL_DEF) $(METAL_NETLIST) $(METAL_SPEF) &: $(METAL)/layout/input
 	env FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/metal_route.tcl,$(METAL_OUT)/route.log)
 	@grep "^metal:" $(METAL_OUT)/route.log
 	python3 flow/splice_def.py --patched $(METAL_OUT)/patched.def --routed $(METAL_OUT)/routed.def \
-	    --changed $(METAL_OUT)/changed_nets.txt --out $(METAL_OUT)/spliced.def
+	    --changed $(METAL_OUT)/changed_nets.txt --port-order $(METAL_OUT)/port_order.txt --out $(METAL_OUT)/spliced.def
 	env FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_FINAL=$(METAL_FINAL) \
 	    FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 $(call layout,flow/metal_final.tcl,$(METAL_OUT)/final.log)
 	@grep "^metal:\|^timing" $(METAL_OUT)/final.log

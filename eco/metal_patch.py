@@ -43,6 +43,7 @@ def verilog_function(text, arguments):
 # Cone
 
 def write_cone(options):
+    options.reach_new = True
     patch = cone_patch.find_patch(options)
     cells, base, revised = patch.cells, patch.base, patch.revised
     ports = {}
@@ -58,6 +59,9 @@ def write_cone(options):
     def value(net):
         kind, target = patch.mapped[net]
         if kind == "base":
+            driver = base.driver.get(target)
+            if driver and driver[0] != "port" and cells[driver[0].master].outputs.get(driver[1]) in ("0", "1"):
+                return "1'b" + cells[driver[0].master].outputs[driver[1]]
             return base_port(target)
         wires.add(verilog_name(target))
         return verilog_name(target)

@@ -119,24 +119,20 @@ handoff: handoff_views handoff_summary handoff_checks
 handoff_checks: check_abstract check_abstract_bad check_sdc check_sdc_bad compare_views compare_views_bad \
     handoff_summary_bad metal_abstract
 
-# A metal-only change leaves the abstract of its start as it was, but for
-# the header line, which names the revision.
-metal_abstract: $(HANDOFF)/metal/$(TOP).lef $(HANDOFF)/950_metal/$(TOP).lef
-	cmp <(tail -n +2 $(HANDOFF)/metal/$(TOP).lef) <(tail -n +2 views/base/$(TOP).lef)
-	cmp <(tail -n +2 $(HANDOFF)/950_metal/$(TOP).lef) <(tail -n +2 views/950/$(TOP).lef)
-	@echo "metal_abstract: both changed layouts give release 1.2's abstract below its header line"
-
-# A summary of reports with one missing must fail, not leave it out.
-handoff_summary_bad:
-	@rm -rf $(HANDOFF_WORK)/summary_bad && mkdir -p $(HANDOFF_WORK)/summary_bad
-	cp -r $(base_REPORTS)/report.json $(base_REPORTS)/ir $(HANDOFF_WORK)/summary_bad/
-	rm $(HANDOFF_WORK)/summary_bad/ir/VSS.voltage.csv
-	@if python3 scripts/handoff_summary.py --revision base --reports $(HANDOFF_WORK)/summary_bad \
-	    --spef-slow $(HANDOFF)/base/$(TOP)_ss.spef --spef-fast $(HANDOFF)/base/$(TOP)_ff.spef \
-	    --out $(HANDOFF_WORK)/summary_bad/results.txt > $(HANDOFF_WORK)/summary_bad/summary.log 2>&1; then \
-	    echo "handoff_summary passed without ir/VSS.voltage.csv"; exit 1; fi
-	@grep "VSS.voltage.csv" $(HANDOFF_WORK)/summary_bad/summary.log
-	@echo "handoff_summary fails without ir/VSS.voltage.csv, as it must"
+# A metal-only change leaves the abstract of its start as it was: size,
+# pins and every obstruction but those of the layers that its new wires use.
+# The abstract of the other grade, whose base layers differ, must fail.
+METAL_ROUTED_LAYERS := M2 M3 M4 M5 M6
+metal_abstract: $(HANDOFF)/metal/$(TOP).lef $(HANDOFF)/950_metal/$(TOP).lef scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py --start views/base/$(TOP).lef --changed $(HANDOFF)/metal/$(TOP).lef \
+	    --layers $(METAL_ROUTED_LAYERS) | tee $(HANDOFF_WORK)/metal_abstract.log
+	python3 scripts/compare_abstract.py --start views/950/$(TOP).lef --changed $(HANDOFF)/950_metal/$(TOP).lef \
+	    --layers $(METAL_ROUTED_LAYERS) | tee $(HANDOFF_WORK)/950_metal_abstract.log
+	@if python3 scripts/compare_abstract.py --start views/base/$(TOP).lef --changed views/950/$(TOP).lef \
+	    --layers $(METAL_ROUTED_LAYERS) > $(HANDOFF_WORK)/metal_abstract_bad.log; then \
+	    echo "metal_abstract passed the other grade's abstract"; exit 1; fi
+	@grep -m2 "^FAIL" $(HANDOFF_WORK)/metal_abstract_bad.log
+	@echo "metal_abstract fails on the other grade's abstract, as it must"
 
 # Abstract read back
 # The abstract is placed alone in a small die with the technology LEF: every

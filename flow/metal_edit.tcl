@@ -38,7 +38,10 @@ proc join_pin {inst pin net_name} {
         $old setDoNotTouch $old_held
     }
     set net [find_net $net_name]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     change $net
     $inst setDoNotTouch $held
 }
@@ -113,9 +116,15 @@ foreach {name net} $changed {
 set handle [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] { puts $handle $name }
 close $handle
+# Port order of the database, which the final database must keep, since the
+# abstract lists its pins in that order
+set handle [open $out/port_order.txt w]
+foreach bterm [$block getBTerms] { puts $handle [$bterm getName] }
+close $handle
 set handle [open $out/used_spares.txt w]
 foreach name [lsort $used] { puts $handle $name }
 close $handle
 
 write_def $out/patched.def
+write_db $out/patched.odb
 puts "metal: [llength $used] spares used, [dict size $changed] nets to route, $kept of them keep their wires"

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--changed", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("--port-order", help="port names, one a line, in the order of the start database")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -79,6 +80,16 @@ def main():
         spliced += 1
 
     text = patched[:start + 1] + [patched_nets[name] for name in order] + patched[end:]
+
+    # Ports in the start database's order, which a database read from the
+    # DEF takes over
+    if options.port_order:
+        ports = [line.strip() for line in open(options.port_order) if line.strip()]
+        pin_start, pin_end = sections(text, "PINS")
+        pins, _ = statements(text, pin_start, pin_end)
+        if sorted(pins) != sorted(ports):
+            raise ValueError("the ports of the DEF and of the start database differ")
+        text = text[:pin_start + 1] + [pins[name] for name in ports] + text[pin_end:]
     if new_vias:
         via_start, via_end = sections(text, "VIAS")
         count = int(text[via_start].split()[1]) + len(new_vias)
