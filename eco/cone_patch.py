@@ -296,10 +296,22 @@ def source(*key):
     return value & MASK
 
 
-def simulate(netlist, cells, functions, zero_ports):
+def biased(key, bias):
+    """A random word, with ones as likely as zeros, or made rarer or likelier by an and or an or of several."""
+    if bias is None:
+        return source(*key)
+    kind, depth = bias
+    value = source(*key, kind, 0)
+    for index in range(1, depth):
+        word = source(*key, kind, index)
+        value = value & word if kind == "and" else value | word
+    return value
+
+
+def simulate(netlist, cells, functions, zero_ports, bias=None):
     values = {"<0>": 0, "<1>": MASK}
     for port, net in netlist.inputs.items():
-        values[net] = 0 if port in zero_ports else source("port", port)
+        values[net] = 0 if port in zero_ports else biased(("port", port), bias)
     pending = collections.defaultdict(int)
     waiting = collections.defaultdict(list)
     ready = []
@@ -310,7 +322,7 @@ def simulate(netlist, cells, functions, zero_ports):
         outputs = [pin for pin in cell.outputs if pin in instance.pins]
         if cell.state or any(cell.outputs[pin] is None for pin in outputs):
             for pin in outputs:
-                values[instance.pins[pin]] = source("state", register_name(instance.name), pin)
+                values[instance.pins[pin]] = biased(("state", register_name(instance.name), pin), bias)
             continue
         needed = {instance.pins.get(pin) for pin in cell.inputs} - {None}
         for net in needed:
@@ -379,8 +391,23 @@ def find_patch(options):
         if missing:
             raise ValueError(f"no Liberty view for {sorted(missing)}")
         netlist.drivers_and_loads(cells)
-    base_values = simulate(base, cells, functions, set(options.zero_port))
-    revised_values = simulate(revised, cells, functions, set(options.zero_port))
+    # With reach_new, runs whose ones are rare or likely join the even one, so
+    # that a wide and or or is no longer near a constant and can be a cut.
+    biases = [None]
+    if getattr(options, "reach_new", False):
+        biases += [("and", 3), ("or", 3), ("and", 5), ("or", 5)]
+    full = (1 << (WIDTH * len(biases))) - 1
+
+    def combined(netlist):
+        runs = [simulate(netlist, cells, functions, set(options.zero_port), bias) for bias in biases]
+        return {net: sum(run[net] << (index * WIDTH) for index, run in enumerate(runs)) for net in runs[0]}
+
+    def rare(value):
+        words = [(value >> (index * WIDTH)) & MASK for index in range(len(biases))]
+        return all(min(bin(word).count("1"), WIDTH - bin(word).count("1")) < RARE for word in words)
+
+    base_values = combined(base)
+    revised_values = combined(revised)
 
     # Nets of the base by signal
     by_signal = collections.defaultdict(list)
@@ -462,9 +489,9 @@ def find_patch(options):
         candidates = by_signal.get(value, [])
         if getattr(options, "reach_new", False) and reaches_new(net):
             candidates = []
-        if value in (0, MASK):
+        if value in (0, full):
             candidates = [candidate for candidate in candidates if tied(candidate)]
-        elif min(bin(value).count("1"), WIDTH - bin(value).count("1")) < RARE:
+        elif rare(value):
             candidates = []
         driver = revised.driver.get(net)
         if candidates:
