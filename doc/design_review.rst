@@ -169,3 +169,91 @@ Runs are recorded in ``runs/release12.rst`` and ``runs/release.rst``.
      - minor
      - Each cluster holds a ``TIEHIx1`` as a spare. The plan's figures were corrected.
      - spare map
+
+Metal-only change
+-----------------
+
+The plan's section on the metal-only change of release 1.3 was reviewed from the requirements and the plan alone, by working cases through it.
+The review found the hold multiplexer's logic, the reset and power-up cases, scan shift and capture, the old cones' cells and the cell count sound.
+Each row is a case that it raised, with what changed and the check or run that covers it.
+Runs are recorded in ``runs/metal_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The sign-off's frozen check counts a new V1 via as a change of M1, so its list of kept masks starts at V6, and the base layers below would rest on a check outside the sign-off.
+     - serious
+     - The plan now says what each check holds. ``[frozen]`` keeps ``base_layers`` (every cell with its master, place and orientation, and the fill), ports, pins, pin order, outline and clock tree, and the masks V6 to M9. ``make metal_xor`` compares every GDS layer with release 1.2's and fails if any layer but V1 to V5 and M2 to M6 differs; ``make signoff`` runs it for both grades, and ``make metal_xor_bad`` shows it failing on a layout with added cells.
+     - sign-off ``frozen`` of both changed layouts; ``make metal_xor``, ``make metal_xor_bad``
+   * - 29
+     - Rerouting a net that lost a pin can change M1, V6 or M7, and a net that only gained pins could be routed a second time beside its old wires.
+     - moderate
+     - The plan states what the router does: a gained-pin net keeps its wires, and the router adds only the branch to the new pin, which may join a kept M6 segment through a V5 via. The spliced net holds its old wires and the branch. The XOR shows M1 and V6 to M9 unchanged.
+     - ``make metal_xor``; sign-off ``frozen``, ``routing`` and ``lvs``
+   * - 30
+     - The outcome of a CTRL write in the cycle in which a record counts is not given.
+     - moderate
+     - ``doc/interface.rst`` (patched) gives it: a record is compared with the level that CTRL holds in the cycle in which it counts, the cycle after the record register loads, and a write taken in that cycle applies from the next record.
+     - ``test=lowrel`` (writes aimed at the counting cycle and the cycle before)
+   * - 31
+     - The plan names no test of the new function, so a level stuck at 0, swapped bits or ``<`` for ``<=`` could survive.
+     - moderate
+     - The plan lists the bench's new checks (each level against the model over decisions of reliability 0 to 3, read-back and ID, writes while decisions stream, core resets in mid-traffic), written from the specification alone and shown failing on wrong RTL. The flush length is untouched, since no cone of a west output changes.
+     - ``test=lowrel``; sign-off ``bench``, ``coverage``, ``mutants``
+   * - 32
+     - The register proof's pairing of the free-running spare flops with the gated CTRL register is asserted, not shown.
+     - moderate
+     - The plan says that both proofs read the netlist written from the final database, that an undecided or unmatched register fails, and how the proof starts (``runs/metal_eco.rst``).
+     - sign-off ``equiv`` and ``rtl``; ``make metal_equivalence``
+   * - 33
+     - A GDS carries dates, so a byte checksum of the rebuilt start could never match.
+     - moderate
+     - The flow writes no dates into the GDS (since release 1.1), and the rebuilt release 1.2 layouts match the checksums of its release run byte for byte at 8 threads.
+     - ``make metal_start``, ``make metal_start_bad``
+   * - 34
+     - After the change the AXI group has three free spare flops within 30 um, which the reach rule of release 1.2 would fail.
+     - moderate
+     - The reach verdict counts the spares placed in the base layers, which no metal change alters, and the spare map now gives the free ones beside them; the shortfall for a second change is stated in the plan.
+     - ``make metal_spare_map``
+   * - 35
+     - The reserve for a second fix is counted in total gates, though a gated bit needs particular cells.
+     - moderate
+     - The spare map gives the free spares by cell within the reach of each group, and the plan gives the AXI group's (no free ``INVx2``, ``NAND2x1`` or ``AOI22x1`` left within 30 um).
+     - ``make metal_spare_map``
+   * - 36
+     - Hold into the new flops misses their own ``QN`` feedback and the reset input, and five of the changed ends are not argued.
+     - minor
+     - Every changed end is timed, setup at SS and hold at FF, and listed; the sign-off times every path in both modes.
+     - ``runs/metal_eco.rst``; sign-off ``slack``
+   * - 37
+     - "Within a picosecond of release 1.2" is not shown for the paths through the cut nets.
+     - minor
+     - The block's worst setup and hold and the worst path of every class are given beside release 1.2's.
+     - ``make closure``; ``runs/metal_eco.rst``
+   * - 38
+     - An antenna repair could add diode cells.
+     - minor
+     - The change adds no cell; the routed layout must pass the router's antenna check without repair, and ``[frozen]`` fails on any added cell.
+     - metal layout stage; sign-off ``frozen``
+   * - 39
+     - The IDs and CTRL fields of every shipped layout are not given.
+     - minor
+     - ``doc/integration.rst`` lists each revision's ID and fields; the threshold ECO keeps 0x50440001 and CTRL[19:16], which do not overlap CTRL[21:20].
+     - ``test=lowrel`` (ID); sign-off ``equiv``
+   * - 40
+     - The plan does not name the sign-off configurations and the project's checks of the changed layouts.
+     - minor
+     - The plan names ``signoff/pasni_det_metal.toml`` and ``signoff/pasni_det_950_metal.toml`` and the checks that ``make signoff`` runs on each.
+     - ``make signoff``
+   * - 41
+     - A cut on a port net would change the port's load and its view.
+     - minor
+     - The patch stops if a cut lands on a port net; the abstract is compared with release 1.2's.
+     - ``make metal_patch``; ``make metal_abstract``

@@ -904,17 +904,23 @@ Metal-only change
 Release 1.3 adds a level to the low-reliability count.
 At the usual REL_SHIFT a reliability of exactly 0 is rare, so LOWREL_COUNT says little about the detector's margin.
 CTRL[21:20] becomes LOWREL_LEVEL (read-write, reset 0), and LOWREL_COUNT counts every final decision but padding whose reliability is at most that level, so at level 0 it counts as before.
-ID reads 0x50440002, so that software can tell the changed layouts from release 1.2.
+A record is compared with the level that CTRL holds in the cycle in which it counts, the cycle after the record register loads, so a CTRL write that the core takes in that cycle applies from the next record.
+ID reads 0x50440002, so that software can tell the changed layouts from release 1.2 (0x50440001).
+The threshold ECO revision is not changed: it keeps ID 0x50440001 and its THRESHOLD field in CTRL[19:16], which does not overlap the new field.
+
 The base layers of the 850 MHz block and of the 950 MHz grade are already in the channel top, so the change is made in metal alone on the spare cells of their release 1.2 layouts.
 Every cell keeps its master, place and orientation, and the fill, taps, pins, outline and clock tree stay as they are.
 The RTL and testbench stay frozen, and the change is a set of patches in ``eco/`` (``lowrel_rtl.patch``, ``lowrel_bench.patch``, ``lowrel_doc.patch``) that make applies to a copy, as for the threshold ECO.
-The threshold ECO revision is not changed and keeps its ID.
+The bench patch is written from the patched specification alone.
+Its run ``test=lowrel`` sets each level from 0 to 3 over sectors in which reliabilities 0 to 3 all occur and checks the count against the model and against the decisions seen at the east port, reads the field back beside the other CTRL fields and reads ID, writes the level about 400 times while decisions stream (some writes taken in the counting cycle, some in the cycle before), and resets the core in mid-traffic with the field set.
+No cone of a west output changes, so the flush length stays at 6 cycles.
 
 The start
 ^^^^^^^^^
 
 The change starts from the routed database that the release 1.2 flow rebuilds from the committed sources.
-``eco/release12.sha256`` holds the checksums of release 1.2's routed DEF and GDS of both grades, from the clean build of its release run, and the change stops when the rebuilt start differs (``make metal_start``; a start with one cell moved by one site fails, ``make metal_start_bad``).
+``eco/release12.sha256`` holds the checksums of release 1.2's routed DEF and GDS of both grades, from the clean build of its release run.
+The flow writes no date into the GDS and runs at a fixed 8 threads, so a rebuild matches byte for byte, and the change stops when it does not (``make metal_start``; a start with one cell moved by one site fails, ``make metal_start_bad``).
 
 The patch
 ^^^^^^^^^
@@ -922,11 +928,14 @@ The patch
 We synthesize the patched RTL as usual.
 Its netlist is the reference for the sign-off's register proof, and it gives the changed cones.
 As for the threshold ECO, both netlists are simulated on the same random register, memory and input values, every register input, memory pin and output whose value differs is an end of the patch, and each end's cone is copied from the new netlist back to the first nets that the layout already drives with the same value (``eco/cone_patch.py``).
+Random values rarely show a difference that needs several rare signals at once, such as a clearing write of LOWREL_COUNT in the cycle of a new event.
+So for this change every end and net whose cone reaches a new register counts as changed and is never cut onto a net of the layout, and runs with ones rarer or likelier than zeros join the even run, so that a wide AND, such as the count's saturation, can still be a cut.
+A cut never lands on a port net, whose load the views would then change.
 
-The change has seven ends: the two new register bits, the enable of LOWREL_COUNT's clock gate, read-back bits 20 and 21, and read-back bits 0 and 1, which carry the new ID.
-Their cones hold 22 gates of the new netlist (21 in the grade), cut at 44 nets of the layout.
-``eco/metal_patch.py`` writes these cones as one module of plain expressions, and synthesis maps it onto the spare gate masters alone (``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and, as the mapper needs a buffer, ``BUFx4``), for area.
-The result is 48 gates in the base (12 ``INVx2``, 21 ``NAND2x1``, 4 ``NOR2x1``, 8 ``AOI22x1``, 3 ``OAI22x1``) and 46 in the grade.
+The change has eight ends: the two new register bits, the enable of LOWREL_COUNT's clock gate and the data input of its bit 0 (a clearing write loads the event), read-back bits 20 and 21, and read-back bits 0 and 1, which carry the new ID.
+Their cones hold 26 gates of the new netlist (25 in the grade), cut at about 45 nets of the layout.
+``eco/metal_patch.py`` writes these cones as one module of plain expressions, with constant inputs folded in, and synthesis maps it onto the spare gate masters alone (``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and, as the mapper needs a buffer, ``BUFx4``), for area.
+The result is 55 gates in the base (16 ``INVx2``, 19 ``NAND2x1``, 7 ``NOR2x1``, 10 ``AOI22x1``, 3 ``OAI22x1``) and 52 in the grade, with the two flops 57 and 54 cells, under the ECO limit of 150.
 
 New bits on spare flops
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -937,22 +946,23 @@ A spare flop is a sink of the ungated core clock, and a metal change cannot move
 * ``D = EN ? (rst_n & request_data[20 + i]) : LOWREL_LEVEL[i]``, with ``EN`` the CTRL gate's enable net.
 
 ``EN`` is high during a core reset, and the reset term then loads 0, as the gated register does.
+``metal_patch.py`` writes the multiplexer for every new register whose register in the new netlist sits behind a clock gate, and takes ``EN`` from that gate's enable pin in the layout.
 The spare flop (``SDFHx1``) has only ``QN``, so it holds the bit itself and ``QN`` gives its inverse, exactly as the synthesized register's ``QN`` does, and its loads join ``QN`` unchanged.
 The multiplexer with the reset term maps to one ``OAI22x1`` and one ``INVx2`` a bit, and one ``NAND2x1`` that both bits share.
 Each new bit takes the free spare flop nearest to the CTRL gate: ``spare_c21_11`` (a grid cluster) and ``spare_c24_11`` (an AXI register cluster), in both grades.
 The flops keep their clock, scan enable and scan input, so they stay in their chains and the shift test reaches them.
-The sign-off's register proof and our own proof compare the free-running flop with its multiplexer against the gated register, which they take as a register with an enable.
+In shift both the gated register and the spare flop take their scan input; in capture the gate and the multiplexer follow the same enable.
 
 Spare assignment
 ^^^^^^^^^^^^^^^^
 
 Each gate gets a point: the mean place of the layout's drivers of its input nets and the loads of its output net, then the mean with its neighbours in the cone, repeated until it settles.
 Gates with the most pins on layout nets come first, and each takes the free spare of its master nearest its point.
-In the base the gates draw on 14 clusters: 22 of them on the four clusters at the AXI registers and slot control (``spare_c24``, ``c25``, ``c30``, ``c31``), the rest on grid clusters between the adaptation and the registers (``c15`` to ``c23``, ``c27``, ``c28``).
-The grade draws on 11.
+In the base the gates draw on 12 clusters: 28 of them on the four clusters at the AXI registers and slot control (``spare_c24``, ``c25``, ``c30``, ``c31``), the rest on grid clusters between the adaptation and the registers (``c15`` to ``c23``, ``c27``, ``c28``).
+The grade draws on 10 clusters.
 
-A second fix near the AXI registers then finds fewer spares.
-Within 30 um of each control group's registers the base keeps:
+The spare map counts, for each control group, the spares within 30 um of its registers' centre, cell by cell, and the reach rule of release 1.2 (the threshold ECO's 4 flops and 24 gates) still holds for the spares placed in the base layers, which no metal change alters.
+What a second fix finds is the free ones, and in the base:
 
 .. list-table::
    :header-rows: 1
@@ -962,47 +972,52 @@ Within 30 um of each control group's registers the base keeps:
      - spare gates, placed / free
    * - AXI register file
      - 5 / 3
-     - 66 / 32
+     - 66 / 28
    * - table write enables
      - 4 / 4
      - 46 / 39
    * - decision output
      - 4 / 4
-     - 44 / 40
+     - 44 / 39
    * - slot control
      - 6 / 4
-     - 66 / 32
+     - 66 / 28
 
-A second change at the AXI registers of the threshold ECO's size (4 flops, 24 gates) would take its fourth flop from farther than 30 um.
-``make metal_spare_map`` marks every spare in use and gives the inputs left on each tie net.
+A cell counts when its own place lies within the reach.
+The AXI register file and slot control keep no free ``INVx2``, ``NAND2x1`` or ``AOI22x1`` within 30 um, so a second change there takes those cells, and its fourth flop, from the clusters beyond (``make metal_spare_map`` prints the free cells by master, with the inputs left on each tie net).
+A new bit behind a gate needs an and-or cell and an inverter of its own besides its logic, so a change of the threshold ECO's size (4 flops, 24 gates) there needs about 33 gates, 4 of them and-or cells.
 
 Hold and long nets
 ^^^^^^^^^^^^^^^^^^
 
-The new flops' data comes from the CTRL write decode and ``request_data``, which are launched by flops of the same clock, through two or three spare gates, so hold into them is at least one gate delay and some wire.
-A spare ``HB4xp67`` goes in front of a flop whose hold at FF stays under the repairs' 15 ps margin, and a spare ``BUFx4`` splits a new net whose slew or setup misses.
-The routed layouts need neither: hold into the new flops is 43 and 44 ps at FF in the base and 34 and 40 ps in the grade, and their setup keeps more than 125 ps at SS (``runs/metal_eco.rst``).
-The longest new connections run about 40 um, from the reliability bits at the adaptation to the count gate at the registers.
+The new flops' data comes from the CTRL write decode and ``request_data``, through two or three spare gates, and from their own ``QN`` through one ``OAI22x1``.
+A spare ``HB4xp67`` goes in front of an end whose hold at FF stays under the repairs' 15 ps margin, and a spare ``BUFx4`` splits a new net whose slew or setup misses.
+The routed layouts need neither: every changed end keeps at least 34 ps of hold at FF and 90 ps of setup at SS in both grades (``runs/metal_eco.rst``).
+The change adds no cell, so no antenna diode either, and the layout stage fails on a net over the antenna rules.
 
 Routing
 ^^^^^^^
 
-``flow/metal_edit.tcl`` cuts each used spare input from its cluster's tie net, joins it to its net and moves the five ends onto the new cones.
+``flow/metal_edit.tcl`` cuts each used spare input from its cluster's tie net, joins it to its net and moves the six ends onto the new cones.
 The old cones keep their cells, which a metal change cannot remove, and lose those loads.
-A net that lost a pin (a tie net or an old end's net) loses its wires, and a net that only gained pins keeps them.
-A scratch session then reads the patched DEF (the database crashes the router's ECO path), makes every other net special, with its wires as special shapes, and routes the 110 changed nets (103 in the grade) on M2 to M5, so that the router neither rips up nor moves any held wire.
-The routed changed nets are spliced into the patched DEF (``flow/splice_def.py``), which becomes the final database.
+A net that lost a pin (a tie net or an old end's net) loses its wires.
+A net that only gained pins keeps them, and the router adds the branch to the new pin alone.
+A scratch session then reads the patched DEF (the database crashes the router's ECO path), makes every other net special, with its wires as special shapes, and routes the 122 changed nets (116 in the grade) on M2 to M5, so that the router neither rips up nor moves any held wire.
+A branch may still start on a kept wire's M6 segment through a V5 via.
+The routed changed nets, each with its kept wires and new branches, are spliced into the patched DEF (``flow/splice_def.py``), with the ports in the start's order, and that DEF becomes the final database.
 
-A new branch may start on a kept wire's M6 segment through a V5 via.
 So the masks that change are V1 to V5 and M2 to M6.
-The base layers (wells, fins, gates, active, local interconnect, V0 and M1) and V6 to M9 stay exactly as in release 1.2.
-The V1 vias of the new pins land inside M1 pin shapes, so the M1 mask does not change either, though the sign-off's frozen check counts each new V1 via as a change of M1, so its list of kept masks starts at V6.
-A layer-by-layer XOR of each changed GDS against release 1.2's lists the masks that the change costs (``make metal_xor``), and fails if a kept one differs.
+The base layers (wells, fins, gates, active, local interconnect and V0), M1 and V6 to M9 stay exactly as in release 1.2.
+``make metal_xor`` compares every GDS layer with release 1.2's and fails if any other layer differs; ``make metal_xor_bad`` shows it failing on the threshold ECO's layout, which adds cells.
+The sign-off's ``[frozen]`` check keeps ``base_layers`` (every cell with its master, place and orientation, and the fill), ports, pins, pin order, outline and clock tree, and the masks V6 to M9.
+It counts each new V1 via as a change of M1 as well, though its M1 enclosure lies inside the pin shape, so M1 stays off its list and rests on the XOR.
 
 Timing and equivalence
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The changed nets are a hundred of 60,000, so the block's worst setup and hold should stay within a picosecond of release 1.2's.
-Each changed layout is extracted and timed with the block's constraints, the new paths are listed at SS and FF, and the whole sign-off runs at its grade's limits with ``[frozen]`` holding base layers, ports, pins, pin order, outline and clock tree to release 1.2's routed layout.
-Our own proof shows each routed changed netlist equal to the patched RTL from any power-up state, as for the base, and the sign-off's register proof compares it with the synthesized patched netlist.
-The abstract must equal release 1.2's below its header line (``make metal_abstract``), and the timing views are renewed.
+The changed nets are about 120 of 60,000, so the block's worst setup and hold should stay within a picosecond of release 1.2's.
+Each changed layout is extracted and timed with the block's constraints, every changed end is listed at SS and FF, the worst path of every class is compared with release 1.2's (``make closure``), and the whole sign-off runs at its grade's limits (``signoff/pasni_det_metal.toml``, ``signoff/pasni_det_950_metal.toml``).
+Our own proof shows each routed changed netlist equal to the patched RTL, and the sign-off's register proof compares it with the synthesized patched netlist and its rtl check with the patched RTL; an unmatched or undecided register fails both.
+Both proofs and LVS read the netlist and GDS written from the final database.
+``make signoff`` also runs, on each changed layout, the XOR, the scan shift through every chain, the four-state run of the patched RTL and bench, the targets, the floorplan and edge-row checks, the spare map and the hold census.
+The abstract must equal release 1.2's but for the obstructions on M2 to M6 (``make metal_abstract``, which fails on the other grade's abstract), and the timing views, netlist and parasitics are renewed.

@@ -124,12 +124,12 @@ $(METAL_GDS): $(METAL_DEF) flow/merge_gds.py
 	@tail -1 $(METAL)/gds.log
 
 # Layer XOR against the start
-# Every GDS layer is compared with release 1.2's; those that the plan holds
-# must not differ.
-METAL_HELD_LAYERS := 65/0 70/0 75/0 80/0 85/0 90/0
+# Every GDS layer is compared with release 1.2's. Only V1 to V5 and M2 to M6
+# may differ; the base layers, M1 and V6 to M9 must not.
+METAL_CHANGEABLE_LAYERS := 21/0 20/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0
 metal_xor: $(METAL_GDS) $(FINAL_GDS) scripts/layer_xor.py
 	$(LAYOUT_VIEWER) -zz -r scripts/layer_xor.py -rd before=$(FINAL_GDS) -rd after=$(METAL_GDS) -rd tech_file=$(GDS_TECH) \
-	    -rd report=$(METAL)/layer_xor.csv -rd unchanged='$(METAL_HELD_LAYERS)' > $(METAL)/layer_xor.log 2>&1 \
+	    -rd report=$(METAL)/layer_xor.csv -rd changeable='$(METAL_CHANGEABLE_LAYERS)' > $(METAL)/layer_xor.log 2>&1 \
 	    || { tail -20 $(METAL)/layer_xor.log; exit 1; }
 	@tail -1 $(METAL)/layer_xor.log
 
@@ -175,8 +175,19 @@ signoff_metal_run: $(METAL_GDS) $(METAL_DEF) $(METAL_SYNTH) $(METAL_SOURCES) $(M
 
 METAL_CHECKS := metal_start metal_xor metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan \
     metal_spare_map metal_hold_census
-.PHONY: metal_xor metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan metal_spare_map \
+.PHONY: metal_xor metal_xor_bad metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan metal_spare_map \
     metal_hold_census signoff_metal_run signoff_metal signoff_metal_950
 signoff_metal: signoff_metal_run $(METAL_CHECKS)
 signoff_metal_950:
 	$(MAKE) --no-print-directory GRADE=950 signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+
+# The threshold ECO's layout adds cells to the same start, so its XOR must
+# fail on the base layers.
+metal_xor_bad: $(ECO_GDS) $(FINAL_GDS) scripts/layer_xor.py
+	@test "$(GRADE)" = 850 || { echo "metal_xor_bad compares the threshold ECO with its start, so it runs with GRADE=850"; exit 1; }
+	@if $(LAYOUT_VIEWER) -zz -r scripts/layer_xor.py -rd before=$(FINAL_GDS) -rd after=$(ECO_GDS) -rd tech_file=$(GDS_TECH) \
+	    -rd report=$(METAL)/layer_xor_bad.csv -rd changeable='$(METAL_CHANGEABLE_LAYERS)' > $(METAL)/layer_xor_bad.log 2>&1; then \
+	    echo "metal_xor passed a layout with added cells"; exit 1; fi
+	@grep "FAIL" $(METAL)/layer_xor_bad.log
+	@grep -q "FAIL.* 7/0" $(METAL)/layer_xor_bad.log || { echo "metal_xor_bad did not fail on the gate layer"; exit 1; }
+	@echo "metal_xor fails on the threshold ECO's layout, as it must"

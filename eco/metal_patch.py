@@ -49,7 +49,11 @@ def write_cone(options):
     ports = {}
     inputs, outputs, wires, lines = [], [], set(), []
 
+    port_nets = set(base.inputs.values()) | set(base.outputs.values())
+
     def base_port(net):
+        if net in port_nets:
+            raise ValueError(f"a cut lands on the port net {net}, whose load the abstract and views would change")
         name = verilog_name(net)
         if name not in ports:
             ports[name] = {"kind": "base", "net": net}

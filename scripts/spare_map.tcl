@@ -137,6 +137,7 @@ foreach {group patterns} $spare_control {
     set gates 0
     set free_flops 0
     set free_gates 0
+    set free_cells [dict create]
     foreach name $spares {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
@@ -147,10 +148,12 @@ foreach {group patterns} $spare_control {
         if {[[$inst getMaster] isSequential]} { incr flops } else { incr gates }
         if {$name ni $used} {
             if {[[$inst getMaster] isSequential]} { incr free_flops } else { incr free_gates }
+            dict incr free_cells [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
         }
     }
     puts [format "spare reach: %-20s %2d flops, %3d gates within %.0f um; %2d flops, %3d gates of them free" \
         $group $flops $gates $spare_reach $free_flops $free_gates]
+    puts "spare reach: $group, free by cell: [join [lmap {cell count} [lsort -stride 2 -index 0 $free_cells] { format {%s %d} $cell $count }] {, }]"
     if {$flops < $flops_needed || $gates < $gates_needed} {
         lappend faults "$group has $flops spare flops and $gates gates within $spare_reach um, a change needs $flops_needed and $gates_needed"
     }
