@@ -559,11 +559,52 @@ For the channel top:
 * each hand-off carries a spare-cell map (``spares.csv``) for metal-only changes
 * hold at FF is +14.2 ps in the base and the ECO and +14.6 ps in the grade, against +13.7 and +13.0 ps in release 1.1
 
+Release 1.3 for the channel top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 changes the 850 MHz block and the 950 MHz grade in metal alone, on the spare cells of their release 1.2 layouts (``doc/plan.rst``, Metal-only change).
+For the channel top:
+
+* every cell, the fill, the taps, the clock tree, the die, the pins and the M9 supply pins are those of release 1.2, so the base layers already in the channel top serve both changed layouts
+* the masks V1 to V5 and M2 to M6 change; the base layers, M1 and V6 to M9 do not (``runs/metal_eco.rst`` gives the layer-by-layer XOR)
+* ID reads 0x50440002, and CTRL[21:20] is the new field LOWREL_LEVEL (``doc/interface.rst`` of the patched copy)
+* the abstracts equal release 1.2's but for obstructions on M2 to M6 under the routing blockage that the top puts over the block, so the floorplan and pin assignment stay
+* the timing views, netlists and parasitics are new, so each instance must be timed with the views of its own configuration from this release, and test patterns generated again from the hand-off netlists (the chains keep their order and lengths)
+* the threshold ECO revision is not part of this release: it stays as released in 1.2, lacks LOWREL_LEVEL and reads 0x50440001
+
+.. list-table:: Revisions, their IDs and CTRL fields
+   :header-rows: 1
+
+   * - configuration
+     - release
+     - ID
+     - CTRL fields beyond release 1.0's
+   * - ``pasni_det`` (850 MHz)
+     - 1.2
+     - 0x50440001
+     - none
+   * - ``pasni_det-eco`` (threshold ECO, 850 MHz)
+     - 1.2
+     - 0x50440001
+     - [19:16] THRESHOLD
+   * - ``pasni_det_950`` (950 MHz)
+     - 1.2
+     - 0x50440001
+     - none
+   * - ``pasni_det_metal`` (850 MHz)
+     - 1.3
+     - 0x50440002
+     - [21:20] LOWREL_LEVEL
+   * - ``pasni_det_950_metal`` (950 MHz)
+     - 1.3
+     - 0x50440002
+     - [21:20] LOWREL_LEVEL
+
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/`` and, for the 950 MHz grade, ``build/handoff/950/``.
-The abstract, both Liberty views and the spare-cell map of each are committed in ``views/base/``, ``views/eco/`` and ``views/950/``.
+``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/950/`` for the 950 MHz grade, and ``build/handoff/metal/`` and ``build/handoff/950_metal/`` for the metal-only change of each grade.
+The abstract, both Liberty views and the spare-cell map of each are committed in ``views/`` under the same names.
 
 .. list-table::
    :header-rows: 1
