@@ -135,11 +135,12 @@ metal_xor: $(METAL_GDS) $(FINAL_GDS) scripts/layer_xor.py
 
 # Equivalence of the changed netlist with the patched RTL
 METAL_EQUIVALENCE_DIR := $(shell realpath -m $(METAL))/equivalence
+METAL_EQUIVALENCE_START ?=
 metal_equivalence: private SOURCES := $(METAL_SOURCES)
 metal_equivalence: private BUILD := $(METAL)
 metal_equivalence: private EQUIVALENCE_WALL_S := 3600
 metal_equivalence: $(METAL_NETLIST) $(METAL_SYNTH) $(METAL_SOURCES)
-	$(call prove_equivalence,$(METAL_NETLIST),$(METAL_EQUIVALENCE_DIR))
+	$(call prove_equivalence,$(METAL_NETLIST),$(METAL_EQUIVALENCE_DIR),$(METAL_EQUIVALENCE_START))
 
 # The project's own checks on the changed layout
 metal_fourstate: $(METAL_SOURCES) $(METAL_BENCH)
@@ -173,9 +174,9 @@ signoff_metal_run: $(METAL_GDS) $(METAL_DEF) $(METAL_SYNTH) $(METAL_SOURCES) $(M
     $(addprefix $(HANDOFF)/$(METAL_REVISION)/,$(COMMITTED_VIEWS))
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/metal
 
-METAL_CHECKS := metal_start metal_xor metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan \
+METAL_CHECKS := metal_start metal_xor metal_nets metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan \
     metal_spare_map metal_hold_census
-.PHONY: metal_xor metal_xor_bad metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan metal_spare_map \
+.PHONY: metal_xor metal_xor_bad metal_nets metal_nets_bad metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan metal_spare_map \
     metal_hold_census signoff_metal_run signoff_metal signoff_metal_950
 signoff_metal: signoff_metal_run $(METAL_CHECKS)
 signoff_metal_950:
@@ -191,3 +192,14 @@ metal_xor_bad: $(ECO_GDS) $(FINAL_GDS) scripts/layer_xor.py
 	@grep "FAIL" $(METAL)/layer_xor_bad.log
 	@grep -q "FAIL.* 7/0" $(METAL)/layer_xor_bad.log || { echo "metal_xor_bad did not fail on the gate layer"; exit 1; }
 	@echo "metal_xor fails on the threshold ECO's layout, as it must"
+
+# Nets against the start: only the changed nets may differ, wire for wire.
+# The threshold ECO's layout, which reroutes other nets, must fail.
+metal_nets: $(METAL_DEF) $(FINAL_DEF) scripts/rerouted_nets.py
+	python3 scripts/rerouted_nets.py --start $(FINAL_DEF) --changed $(METAL_DEF) --allowed $(METAL_OUT)/changed_nets.txt
+
+metal_nets_bad: $(ECO_DEF) $(FINAL_DEF) $(METAL_DEF) scripts/rerouted_nets.py
+	@if python3 scripts/rerouted_nets.py --start $(FINAL_DEF) --changed $(ECO_DEF) --allowed $(METAL_OUT)/changed_nets.txt \
+	    > $(METAL)/nets_bad.log; then echo "metal_nets passed the threshold ECO's layout"; exit 1; fi
+	@grep "^FAIL" $(METAL)/nets_bad.log | cut -c1-120
+	@echo "metal_nets fails on the threshold ECO's layout, as it must"
