@@ -53,14 +53,21 @@ endef
 # it runs in a real folder with the inputs in in/. Exit 0 alone passes.
 EQUIVALENCE_WALL_S ?= 1800
 
-# A third argument adds job lines, such as a reset that the proof starts from.
-# $(call prove_equivalence,NETLIST,FOLDER[,JOB_LINES])
+# The checker gives up the stages' ladder if one flip-flop that it names is
+# missing, and its search without the ladder finds no relation from power-up
+# beside the spare flops. An ECO layout keeps the base's names, whose cell
+# kind can differ from the new synthesis (SDFF, DFF), so the copy takes them.
+# A metal-only change moves new registers onto spare flops, which a map of
+# register and spare names gives the ladder. A third argument adds job lines,
+# such as a reset that the proof starts from.
+# $(call prove_equivalence,NETLIST,FOLDER[,JOB_LINES[,REGISTER_MAP]])
 define prove_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(PNR_LIBS),--lib $(lib)) --remove-port scan_out \
     --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(SOURCES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 python3 tools/drop_port.py $(1) scan_out $(2)/in/net.v
 cp -r $(BUILD)/synth/stages $(2)/in/stages
+python3 tools/ladder_names.py $(2)/in/stages/ladder.txt $(2)/in/net.v $(4)
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -80,6 +87,7 @@ cp -r $(BUILD)/synth/stages $(2)/in/stages
   echo "report_json: 'report.json'"; } > $(2)/job.yaml
 cd $(2) && $(LEC_TOOL) --config job.yaml > check.log 2>&1 || { tail -20 check.log; echo "equivalence: FAIL"; exit 1; }
 @grep -o "Verdict: .*" $(2)/check.log
+@grep -o "ladder: [a-z -]*" $(2)/report.json || true
 endef
 comma := ,
 
