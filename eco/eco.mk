@@ -72,18 +72,13 @@ $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 	    || { tail -20 $(ECO)/gds.log; exit 1; }
 	@tail -1 $(ECO)/gds.log
 
-# Equivalence of the ECO netlist with the patched RTL, as for the base
-# From any power-up state the search found no relation between the two
-# netlists' registers once the spare flops were in, so this proof starts both
-# from four core cycles of both resets, as the block always starts. Its
-# search took from 13 to over 25 minutes, so it gets an hour.
+# Equivalence of the ECO netlist with the patched RTL, from any power-up
+# state as for the base
 ECO_EQUIVALENCE_DIR := $(shell realpath -m $(ECO))/equivalence
-ECO_EQUIVALENCE_RESET := 'reset: {rst_n: 0$(comma) axi_rst_n: 0}' 'reset_cycles: 4'
 eco_equivalence: private SOURCES := $(ECO_SOURCES)
 eco_equivalence: private BUILD := $(ECO)
-eco_equivalence: private EQUIVALENCE_WALL_S := 3600
 eco_equivalence: $(ECO_NETLIST) $(ECO_SYNTH) $(ECO_SOURCES)
-	$(call prove_equivalence,$(ECO_NETLIST),$(ECO_EQUIVALENCE_DIR),$(ECO_EQUIVALENCE_RESET))
+	$(call prove_equivalence,$(ECO_NETLIST),$(ECO_EQUIVALENCE_DIR))
 
 # The project's own simulations on the ECO: the four-state run of the patched
 # RTL and bench, and the shift through every chain of the ECO layout, which

@@ -1,6 +1,6 @@
-diff -ru a/rtl/adaptation.sv b/rtl/adaptation.sv
---- a/rtl/adaptation.sv	2026-12-25 19:38:35.283248452 +0000
-+++ b/rtl/adaptation.sv	2026-12-25 19:38:39.343190731 +0000
+diff -ruN a/rtl/adaptation.sv b/rtl/adaptation.sv
+--- a/rtl/adaptation.sv
++++ b/rtl/adaptation.sv
 @@ -16,6 +16,7 @@
    input  logic [3:0]  step,
    input  logic        adapt_a,
@@ -19,9 +19,9 @@ diff -ru a/rtl/adaptation.sv b/rtl/adaptation.sv
  
    // Table word of the record: context, then coarse point
    assign adaptation_address = {record_first ? 2'b00 : {context_older, context_newer}, record_bit, record_point};
-diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
---- a/rtl/core_registers.sv	2026-12-25 19:38:35.283566839 +0000
-+++ b/rtl/core_registers.sv	2026-12-25 19:38:39.342718004 +0000
+diff -ruN a/rtl/core_registers.sv b/rtl/core_registers.sv
+--- a/rtl/core_registers.sv
++++ b/rtl/core_registers.sv
 @@ -38,10 +38,11 @@
    output logic [3:0]  rel_shift,
    output logic [3:0]  step,
@@ -36,22 +36,23 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
  
    localparam int ID = 0;
    localparam int CTRL = 1;
-@@ -146,12 +147,14 @@
-       init_offset <= 3'd4;
-       rel_shift <= 4'd4;
-       step <= 4'd6;
-+      lowrel_level <= 2'd0;
-     end else begin
-       adapt_a <= request_data[0];
-       adapt_b <= request_data[1];
-       init_offset <= request_data[6:4];
-       rel_shift <= request_data[11:8];
-       step <= request_data[15:12];
-+      lowrel_level <= request_data[21:20];
+@@ -155,6 +156,15 @@
      end
    end
  
-@@ -208,6 +211,7 @@
++  // LOWREL_LEVEL
++  // Loaded with the CTRL gate's enable as a hold select on the free-running clock, the form that
++  // the field takes on a spare flop of the routed block.
++  always_ff @(posedge clk) begin
++    if (write_strobe[CTRL] | ~rst_n) begin
++      lowrel_level <= rst_n ? request_data[21:20] : 2'd0;
++    end
++  end
++
+   // STATUS
+   // An event in the cycle of a write-one-to-clear keeps the bit set.
+   always_ff @(posedge clk) begin
+@@ -208,6 +218,7 @@
        read_data[6:4] = init_offset;
        read_data[11:8] = rel_shift;
        read_data[15:12] = step;
@@ -59,9 +60,9 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
      end
      if (select[STATUS]) begin
        read_data[2:0] = {framing, overflow, idle};
-diff -ru a/rtl/detector_back.sv b/rtl/detector_back.sv
---- a/rtl/detector_back.sv	2026-12-25 19:38:35.283667238 +0000
-+++ b/rtl/detector_back.sv	2026-12-25 19:38:39.343643771 +0000
+diff -ruN a/rtl/detector_back.sv b/rtl/detector_back.sv
+--- a/rtl/detector_back.sv
++++ b/rtl/detector_back.sv
 @@ -52,7 +52,8 @@
    // CTRL fields
    input  logic [3:0]  step,
@@ -80,9 +81,9 @@ diff -ru a/rtl/detector_back.sv b/rtl/detector_back.sv
      .table_request      (table_request),
      .table_write        (table_write),
      .table_select       (table_select),
-diff -ru a/rtl/pasni_det.sv b/rtl/pasni_det.sv
---- a/rtl/pasni_det.sv	2026-12-25 19:38:35.284008968 +0000
-+++ b/rtl/pasni_det.sv	2026-12-25 19:38:39.344115264 +0000
+diff -ruN a/rtl/pasni_det.sv b/rtl/pasni_det.sv
+--- a/rtl/pasni_det.sv
++++ b/rtl/pasni_det.sv
 @@ -95,6 +95,7 @@
    logic [3:0]  step;
    logic        adapt_a;

@@ -138,9 +138,8 @@ METAL_EQUIVALENCE_DIR := $(shell realpath -m $(METAL))/equivalence
 METAL_EQUIVALENCE_START ?=
 metal_equivalence: private SOURCES := $(METAL_SOURCES)
 metal_equivalence: private BUILD := $(METAL)
-metal_equivalence: private EQUIVALENCE_WALL_S := 3600
 metal_equivalence: $(METAL_NETLIST) $(METAL_SYNTH) $(METAL_SOURCES)
-	$(call prove_equivalence,$(METAL_NETLIST),$(METAL_EQUIVALENCE_DIR),$(METAL_EQUIVALENCE_START))
+	$(call prove_equivalence,$(METAL_NETLIST),$(METAL_EQUIVALENCE_DIR),$(METAL_EQUIVALENCE_START),$(METAL_PATCH_DIR)/registers.tsv)
 
 # The project's own checks on the changed layout
 metal_fourstate: $(METAL_SOURCES) $(METAL_BENCH)

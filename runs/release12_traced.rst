@@ -233,6 +233,78 @@ Stamps and the grade's parasitics
 
 Not checked: a whole ``make handoff`` or ``make signoff`` with the change, and the base and ECO revisions, whose stamps the change does not touch.
 
+The threshold ECO's proof
+-------------------------
+
+Since release 1.2 the proof of the routed ECO netlist against the patched RTL (``make eco_equivalence``) started both designs from four cycles of both resets, because from any power-up state it ended undecided.
+From reset it took 12 and 13 minutes on eight threads, and one run ran out of its 30-minute budget.
+The base's proof of the same kind decides from power-up in about 20 seconds.
+All runs below are on release 1.2's netlists, references and synthesis stages, with four checker threads, one proof at a time, on a machine that carried other work.
+
+Cause
+^^^^^
+
+The checker follows the synthesis stages from the RTL down to the netlist, and pairs each register of the last stage with a flip-flop of the netlist by name.
+The ECO layout keeps the base's flip-flop names, which end in the cell kind that the base's synthesis gave them.
+The synthesis of the patched RTL gives three of them another kind (``acknowledge_data[16]``, ``[17]`` and ``[19]``, since ``read_data[19:16]`` now carries THRESHOLD and those bits no longer load 0 while no table read is pending), so three names of the stages are missing from the netlist.
+One missing name is enough for the checker to give up the stages and search for a relation between the registers on its own, and that search finds none from power-up once the 32 spare flops, which have no partner in the RTL, are in.
+From reset the same search decides, slowly and unevenly.
+The report lines are in ``tools/logs/eco_proof.txt``.
+
+.. list-table:: Each candidate cause on its own, from power-up unless stated
+   :header-rows: 1
+
+   * - netlist and hints
+     - verdict
+     - stages followed
+     - time
+   * - ECO, patched stages
+     - undecided
+     - no
+     - 88 s
+   * - the same on two threads
+     - undecided
+     - no
+     - 112 s
+   * - ECO, the base's stages
+     - undecided
+     - no
+     - 84 s
+   * - ECO, patched stages, from four cycles of both resets
+     - equivalent
+     - no
+     - 880 s
+   * - ECO with its spare flops made buffers
+     - equivalent
+     - no
+     - 313 s
+   * - ECO, two of the three names given to the stages
+     - undecided
+     - no
+     - 104 s
+   * - ECO, all three names given to the stages
+     - equivalent
+     - yes
+     - 75 s
+   * - the patched synthesis's own netlist
+     - equivalent
+     - yes
+     - 18 s
+
+Fix
+^^^
+
+``prove_equivalence`` now renames, in its copy of the stages, every flip-flop that is missing from the netlist where exactly one flip-flop of the netlist has the same name but another cell kind (``tools/ladder_names.py``).
+The checker takes nothing in its hints on trust, so a wrong name could only cost time.
+The base's, the placed netlists' and the grade's stages come out unchanged (0 of 5,316 renamed).
+The ECO's proof starts again from any power-up state, with the default budget of 1,800 s, and decided in 78, 62, 56 and 79 s over four runs (880 s from reset before), with its peak memory down from 6 GB to 2.3 GB.
+The proof prints whether the checker followed the stages, since a name lost in some later change would show only as a slow or undecided proof.
+
+The same finding shapes the proofs of release 1.3.
+Its metal-only change moves the new registers onto spare flops, whose names the stages cannot have, so the metal patch writes a map of each new register to its spare flop that the proof gives the stages as well.
+In a copy of the ECO with THRESHOLD moved onto four spare flops, the proof from power-up decided in 59 s with that map and the register on the free clock with an enable, as THRESHOLD's RTL has it, and stayed undecided in every variant with the register behind the CTRL clock gate (from reset it took 17 minutes).
+So LOWREL_LEVEL's RTL loads the field on the free clock with the CTRL gate's enable as a hold select, the form it takes on its spare flops.
+
 Corrections to the release 1.2 record
 -------------------------------------
 
