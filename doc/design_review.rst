@@ -210,7 +210,7 @@ Runs are recorded in ``runs/metal_eco.rst``.
    * - 32
      - The register proof's pairing of the free-running spare flops with the gated CTRL register is asserted, not shown.
      - moderate
-     - The plan says that both proofs read the netlist written from the final database, that an undecided or unmatched register fails, and how the proof starts (``runs/metal_eco.rst``).
+     - The RTL now loads the new field on the free clock with the CTRL gate's enable as a hold select, the form of its spare flops, and the patch gives the proof a map of each new register to its spare flop; with the gated form the proof stayed undecided from power-up (``runs/release12_traced.rst``). Both proofs read the netlist written from the final database, and an undecided or unmatched register fails them.
      - sign-off ``equiv`` and ``rtl``; ``make metal_equivalence``
    * - 33
      - A GDS carries dates, so a byte checksum of the rebuilt start could never match.

@@ -933,33 +933,34 @@ So for this change every end and net whose cone reaches a new register counts as
 A cut never lands on a port net, whose load the views would then change.
 
 The change has eight ends: the two new register bits, the enable of LOWREL_COUNT's clock gate and the data input of its bit 0 (a clearing write loads the event), read-back bits 20 and 21, and read-back bits 0 and 1, which carry the new ID.
-Their cones hold 26 gates of the new netlist (25 in the grade), cut at about 45 nets of the layout.
+Their cones hold 23 gates of the new netlist (22 in the grade), cut at 48 nets of the layout (47 in the grade).
 ``eco/metal_patch.py`` writes these cones as one module of plain expressions, with constant inputs folded in, and synthesis maps it onto the spare gate masters alone (``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and, as the mapper needs a buffer, ``BUFx4``), for area.
-The result is 55 gates in the base (16 ``INVx2``, 19 ``NAND2x1``, 7 ``NOR2x1``, 10 ``AOI22x1``, 3 ``OAI22x1``) and 52 in the grade, with the two flops 57 and 54 cells, under the ECO limit of 150.
+The result is 55 gates in the base (12 ``INVx2``, 22 ``NAND2x1``, 9 ``NOR2x1``, 9 ``AOI22x1``, 3 ``OAI22x1``) and 52 in the grade, with the two flops 57 and 54 cells, under the ECO limit of 150.
 
 New bits on spare flops
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-In the RTL the two bits join CTRL behind its clock gate, whose enable is ``write_strobe[CTRL] | ~rst_n``.
-A spare flop is a sink of the ungated core clock, and a metal change cannot move it behind the gate, so the gate becomes a hold multiplexer on its data input:
+A spare flop is a sink of the ungated core clock, and a metal change cannot move it behind CTRL's clock gate, so the new bits cannot join the gated CTRL register.
+The RTL therefore loads LOWREL_LEVEL on the free-running clock, with the CTRL gate's enable as a hold select and a reset term:
 
-* ``D = EN ? (rst_n & request_data[20 + i]) : LOWREL_LEVEL[i]``, with ``EN`` the CTRL gate's enable net.
+* ``if (write_strobe[CTRL] | ~rst_n) LOWREL_LEVEL <= rst_n ? request_data[21:20] : 0``
 
-``EN`` is high during a core reset, and the reset term then loads 0, as the gated register does.
-``metal_patch.py`` writes the multiplexer for every new register whose register in the new netlist sits behind a clock gate, and takes ``EN`` from that gate's enable pin in the layout.
+This loads on exactly the edges on which the gated CTRL fields load, and the enable is high during a core reset, so the reset loads 0.
+The RTL says what the layout holds, so synthesis gives the multiplexer and the reset term as part of each bit's cone, the patch maps them onto spares like any other logic, and the proof can pair the spare flop with its register from any power-up state.
+A new register behind a gate in the RTL would need the multiplexer added by the patch (``metal_patch.py`` writes it from the gate's enable pin), but its proof then stays undecided from power-up (``runs/release12_traced.rst``, The threshold ECO's proof).
 The spare flop (``SDFHx1``) has only ``QN``, so it holds the bit itself and ``QN`` gives its inverse, exactly as the synthesized register's ``QN`` does, and its loads join ``QN`` unchanged.
-The multiplexer with the reset term maps to one ``OAI22x1`` and one ``INVx2`` a bit, and one ``NAND2x1`` that both bits share.
-Each new bit takes the free spare flop nearest to the CTRL gate: ``spare_c21_11`` (a grid cluster) and ``spare_c24_11`` (an AXI register cluster), in both grades.
+Each new bit takes the free spare flop nearest to the centre of its module's registers, the two flops of the AXI register clusters (``spare_c24_11`` and ``spare_c25_11``) in both grades.
 The flops keep their clock, scan enable and scan input, so they stay in their chains and the shift test reaches them.
-In shift both the gated register and the spare flop take their scan input; in capture the gate and the multiplexer follow the same enable.
+In shift the spare flop takes its scan input as every flop does; in capture the multiplexer follows the same enable as the CTRL gate.
+The patch writes a map of each new register to its spare flop (``build/metal/patch/registers.tsv``), which the proof's copy of the synthesis stages takes.
 
 Spare assignment
 ^^^^^^^^^^^^^^^^
 
 Each gate gets a point: the mean place of the layout's drivers of its input nets and the loads of its output net, then the mean with its neighbours in the cone, repeated until it settles.
 Gates with the most pins on layout nets come first, and each takes the free spare of its master nearest its point.
-In the base the gates draw on 12 clusters: 28 of them on the four clusters at the AXI registers and slot control (``spare_c24``, ``c25``, ``c30``, ``c31``), the rest on grid clusters between the adaptation and the registers (``c15`` to ``c23``, ``c27``, ``c28``).
-The grade draws on 10 clusters.
+In the base the gates draw on 13 clusters: 28 of them on the four clusters at the AXI registers and slot control (``spare_c24``, ``c25``, ``c30``, ``c31``), the rest on grid clusters between the adaptation and the registers (``c15`` to ``c23``) and on the table write enable and decision output clusters (``c26`` to ``c28``).
+The grade draws on the same 13 clusters, 26 of its gates at the AXI registers and slot control.
 
 The spare map counts, for each control group, the spares within 30 um of its registers' centre, cell by cell, and the reach rule of release 1.2 (the threshold ECO's 4 flops and 24 gates) still holds for the spares placed in the base layers, which no metal change alters.
 What a second fix finds is the free ones, and in the base:
@@ -972,27 +973,27 @@ What a second fix finds is the free ones, and in the base:
      - spare gates, placed / free
    * - AXI register file
      - 5 / 3
-     - 66 / 28
+     - 66 / 27
    * - table write enables
      - 4 / 4
-     - 46 / 39
+     - 46 / 38
    * - decision output
      - 4 / 4
      - 44 / 39
    * - slot control
      - 6 / 4
-     - 66 / 28
+     - 66 / 27
 
 A cell counts when its own place lies within the reach.
-The AXI register file and slot control keep no free ``INVx2``, ``NAND2x1`` or ``AOI22x1`` within 30 um, so a second change there takes those cells, and its fourth flop, from the clusters beyond (``make metal_spare_map`` prints the free cells by master, with the inputs left on each tie net).
+The AXI register file and slot control keep one free ``INVx2`` and no free ``NAND2x1`` or ``AOI22x1`` within 30 um, so a second change there takes those cells, and its fourth flop, from the clusters beyond (``make metal_spare_map`` prints the free cells by master, with the inputs left on each tie net).
 A new bit behind a gate needs an and-or cell and an inverter of its own besides its logic, so a change of the threshold ECO's size (4 flops, 24 gates) there needs about 33 gates, 4 of them and-or cells.
 
 Hold and long nets
 ^^^^^^^^^^^^^^^^^^
 
-The new flops' data comes from the CTRL write decode and ``request_data``, through two or three spare gates, and from their own ``QN`` through one ``OAI22x1``.
+The new flops' data comes from the CTRL write decode and ``request_data`` through a few spare gates, and from their own ``QN`` through the hold multiplexer.
 A spare ``HB4xp67`` goes in front of an end whose hold at FF stays under the repairs' 15 ps margin, and a spare ``BUFx4`` splits a new net whose slew or setup misses.
-The routed layouts need neither: every changed end keeps at least 34 ps of hold at FF and 90 ps of setup at SS in both grades (``runs/metal_eco.rst``).
+The routed layouts need neither: every changed end keeps at least 34 ps of hold at FF and 80 ps of setup at SS in both grades (``runs/metal_eco.rst``).
 The change adds no cell, so no antenna diode either, and the layout stage fails on a net over the antenna rules.
 
 Routing
@@ -1002,7 +1003,7 @@ Routing
 The old cones keep their cells, which a metal change cannot remove, and lose those loads.
 A net that lost a pin (a tie net or an old end's net) loses its wires.
 A net that only gained pins keeps them, and the router adds the branch to the new pin alone.
-A scratch session then reads the patched DEF (the database crashes the router's ECO path), makes every other net special, with its wires as special shapes, and routes the 122 changed nets (116 in the grade) on M2 to M5, so that the router neither rips up nor moves any held wire.
+A scratch session then reads the patched DEF (the database crashes the router's ECO path), makes every other net special, with its wires as special shapes, and routes the 124 changed nets (120 in the grade) on M2 to M5, so that the router neither rips up nor moves any held wire.
 A branch may still start on a kept wire's M6 segment through a V5 via.
 The routed changed nets, each with its kept wires and new branches, are spliced into the patched DEF (``flow/splice_def.py``), with the ports in the start's order, and that DEF becomes the final database.
 
