@@ -42,3 +42,17 @@ pasni_det_950,setup_slack_ns,0.050116
 pasni_det_950,synth_cells,50252
 pasni_det_950,timed_endpoints,28216
 pasni_det_950,wire_length_um,442405
+pasni_det_metal,bench_cycles_per_bit,2
+pasni_det_metal,bench_tentative_latency,6
+pasni_det_metal,cell_area_um2,7884.35
+pasni_det_metal,core_area_um2,18642.7
+pasni_det_metal,die_area_um2,19562.8
+pasni_det_metal,excepted_endpoints,0
+pasni_det_metal,exceptions,1
+pasni_det_metal,hold_slack_ns,0.014221
+pasni_det_metal,period_ns,1.1764
+pasni_det_metal,power_mw,55.6538
+pasni_det_metal,setup_slack_ns,0.051404
+pasni_det_metal,synth_cells,52782
+pasni_det_metal,timed_endpoints,28220
+pasni_det_metal,wire_length_um,437990
