@@ -42,6 +42,20 @@ pasni_det_950,setup_slack_ns,0.050116
 pasni_det_950,synth_cells,50252
 pasni_det_950,timed_endpoints,28216
 pasni_det_950,wire_length_um,442405
+pasni_det_950_metal,bench_cycles_per_bit,2
+pasni_det_950_metal,bench_tentative_latency,6
+pasni_det_950_metal,cell_area_um2,7654.43
+pasni_det_950_metal,core_area_um2,18642.7
+pasni_det_950_metal,die_area_um2,19562.8
+pasni_det_950_metal,excepted_endpoints,0
+pasni_det_950_metal,exceptions,1
+pasni_det_950_metal,hold_slack_ns,0.014623
+pasni_det_950_metal,period_ns,1.0526
+pasni_det_950_metal,power_mw,60.9827
+pasni_det_950_metal,setup_slack_ns,0.04959
+pasni_det_950_metal,synth_cells,49492
+pasni_det_950_metal,timed_endpoints,28220
+pasni_det_950_metal,wire_length_um,444545
 pasni_det_metal,bench_cycles_per_bit,2
 pasni_det_metal,bench_tentative_latency,6
 pasni_det_metal,cell_area_um2,7884.35
