@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds LOWREL_LEVEL (CTRL[21:20]), a level for LOWREL_COUNT, and the ID 0x50440002 to the 850 MHz block and the 950 MHz grade, in metal alone on the spare cells of their release 1.2 layouts.
+Every cell, the fill, the clock tree, the outline and the pins are those of release 1.2, and the masks V1 to V5 and M2 to M6 change (``doc/plan.rst``, Metal-only change; ``runs/metal_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what changed
+     - sign-off
+   * - 850 MHz, metal-only change
+     - 2 spare flops and 55 spare gates joined, 124 nets routed
+     - ``signoff/pasni_det_metal.toml``
+   * - 950 MHz, metal-only change
+     - 2 spare flops and 52 spare gates joined, 120 nets routed
+     - ``signoff/pasni_det_950_metal.toml``
+   * - base, threshold ECO, 950 MHz grade
+     - nothing; they rebuild byte for byte as released in 1.2
+     - as in release 1.2
+
+New in this release:
+
+* the metal-only change as a flow stage (``flow/metal_edit.tcl``, ``flow/metal_route.tcl``, ``flow/metal_final.tcl``) from the changed cones, mapped onto spare gates, with every other wire held
+* the start checked against release 1.2's checksums, the masks by a layer XOR and the nets net by net, each with a failing case
+* the proof of the threshold ECO's routed netlist from any power-up state again, in under two minutes (``runs/release12_traced.rst``)
+
+Which of this release's records stand and which are still to run is stated in the README.
+
 Release 1.2
 -----------
 

@@ -11,6 +11,20 @@ The routed base block of release 1.2 (commit 99739e2), before fill and with its 
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 
+## Release 1.3
+
+Release 1.3 adds LOWREL_LEVEL (CTRL[21:20]), a level for LOWREL_COUNT, and the ID 0x50440002 to the 850 MHz block and the 950 MHz grade, as a change in metal alone on the spare cells of their release 1.2 layouts, whose base layers are already in the channel top (`doc/plan.rst`, Metal-only change; `runs/metal_eco.rst`):
+
+* the RTL stays at d1a3375 and the testbench locked; the change is `eco/lowrel_rtl.patch`, `eco/lowrel_bench.patch` and `eco/lowrel_doc.patch`, applied to a copy
+* the changed cones of the patched netlist, mapped onto spare gates, are joined to the nearest free spares of the release 1.2 routed layout, and only the changed nets are routed, with every other wire held: 57 spares and 124 nets in the 850 MHz block, 54 spares and 120 nets in the grade
+* every cell, the fill, the clock tree, the outline and the pins stay as in release 1.2 (rebuilt byte for byte and checked against the checksums in `eco/release12.sha256`), and ten masks change, V1 to V5 and M2 to M6 (layer XOR)
+* both changed layouts gave SIGNOFF PASS at their grade's locked limits, recorded with `--record` (`signoff/pasni_det_metal.toml`, `signoff/pasni_det_950_metal.toml`), and the project's proof shows each routed netlist equal to the patched RTL from any power-up state
+* the threshold ECO revision is not part of this release; it stays as released in 1.2, without LOWREL_LEVEL and with ID 0x50440001
+
+The figures of this release come from the working build at commit COMMIT_FIGURES, one sign-off at a time, not from a release run.
+The release run that release 1.3 still needs, a clean clone with one `make signoff` over all five configurations, `make handoff` and `signoff run --release` on all five, has not been run, so release 1.3 has no release commit yet, and its views are those of the working build (Open and unchecked).
+The three findings of release 1.2 are traced in `runs/release12_traced.rst`: the east inputs' hold cells, the grade's stamp on the base's abstract and the threshold ECO's proof, which now decides from any power-up state again.
+
 ## Release 1.2
 
 Release 1.2 is commit 99739e2, the block's last base-layer revision before the channel top tapes out.
