@@ -21,7 +21,7 @@ Release 1.3 adds LOWREL_LEVEL (CTRL[21:20]), a level for LOWREL_COUNT, and the I
 * both changed layouts gave SIGNOFF PASS at their grade's locked limits, recorded with `--record` (`signoff/pasni_det_metal.toml`, `signoff/pasni_det_950_metal.toml`), and the project's proof shows each routed netlist equal to the patched RTL from any power-up state
 * the threshold ECO revision is not part of this release; it stays as released in 1.2, without LOWREL_LEVEL and with ID 0x50440001
 
-The figures of this release come from the working build at commit COMMIT_FIGURES, one sign-off at a time, not from a release run.
+The figures of this release come from the working build at commit eab78a0 (the last commit that changes a layout; later commits change records and documents only), one sign-off at a time, not from a release run.
 The release run that release 1.3 still needs, a clean clone with one `make signoff` over all five configurations, `make handoff` and `signoff run --release` on all five, has not been run, so release 1.3 has no release commit yet, and its views are those of the working build (Open and unchecked).
 The three findings of release 1.2 are traced in `runs/release12_traced.rst`: the east inputs' hold cells, the grade's stamp on the base's abstract and the threshold ECO's proof, which now decides from any power-up state again.
 
@@ -64,33 +64,34 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
+The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
+The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts in the working build at commit eab78a0 (`runs/metal_eco.rst`), not from a release run.
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
-| target | specification | base | ECO | 950 MHz grade | source |
-| --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | sign-off, `func` |
-| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | sign-off clocks |
-| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | bench, every run |
-| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | sign-off placement and frozen, `make targets` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | sign-off size and placement, `make hold_census` |
-| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | `make spare_map` |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | `make targets`, the ECO's layout log |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | sign-off routing and drc |
-| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
-| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | `make handoff` |
+| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | sign-off, `func` |
+| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
+| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | sign-off clocks |
+| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | bench, every run |
+| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | sign-off placement and frozen, `make targets` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | sign-off routing |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | sign-off size and placement, `make hold_census` |
+| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | `make spare_map` |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | `make targets`, the ECO's layout log |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed | | sign-off goals, frozen |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | sign-off routing and drc |
+| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | sign-off lvs |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | `make handoff` |
 
 ## Open and unchecked
 
@@ -100,12 +101,15 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
   Release 1.1's grade also had 22 markers of GATE.S.1 in its core's top row; release 1.2 keeps cells out of the edge rows, and its windows show no GATE.S.1 marker in any layout, which the sampling cannot make a proof (`runs/release12.rst`, Edge rows).
-* The spare cells have not been used yet: no metal-only change has been made from them, so their use is checked only by the spare map's tie and reach verdicts (`make spare_map`).
+* Release 1.3 is not yet released: the clean-clone release run (one `make signoff` over all five configurations, `make handoff` with its read-back of every revision, `signoff run --release` on all five) has not been run. Its figures come from one `--record` sign-off of each changed layout and the project's checks in the working build, and `views/metal/` and `views/950_metal/` were written there. The three release 1.2 configurations were not signed off again; their layouts rebuild byte for byte.
+* The metal-only change used 57 spares in the 850 MHz block and 54 in the grade. Near the AXI registers and the slot control a second change finds no free NAND2 or AOI22 and only three or four free flops within 30 um, so it would draw on clusters farther out (`runs/metal_eco.rst`). No second change was tried.
+* A net that lost a pin in the change is routed again in whole, and a new branch may join a kept M6 wire, so ten masks change (V1 to V5, M2 to M6); a change routed only at the cut pins could keep more masks. The abstracts differ from release 1.2's in their M2 to M5 obstructions, under the routing blockage that the channel top puts over the block.
+* The bench does not saturate LOWREL_COUNT at a level above 0, and an AXI reset that leaves LOWREL_LEVEL alone is checked only within the random AXI-reset run.
 * The last hold stage keeps input paths to 19 ps in our timer, because the sign-off reads them up to 4 ps worse; the cause of that difference was not found.
 * The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
-  Since release 1.2 the ECO's proof starts both netlists from four cycles of both resets, because from any power-up state its search found no relation once the spare flops were in; the base's and the grade's proofs still hold from any power-up state.
+  Every proof holds from any power-up state: the ECO's again since its copy of the synthesis stages takes the netlist's flip-flop names (`runs/release12_traced.rst`), and the metal-only layouts' with their new registers mapped to their spare flops (`make metal_equivalence`). The proof does not fail when the checker gives up the stages; it prints whether it followed them.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
   `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
@@ -122,8 +126,9 @@ The test command is
     make ci
 
 It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions and the 950 MHz grade and runs the three whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes).
-`make handoff` writes the views and spare-cell maps of both revisions and of the grade and reads them back, and `make views` renews the committed copies in `views/`.
+`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade and the metal-only change of both grades, and runs the five whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, and for the metal-only layouts the start's checksums, the layer XOR and the net-by-net comparison, each with a failing case).
+`make metal` (and `make GRADE=950 metal`) builds the metal-only layout alone from the release 1.2 layout that the flow rebuilds.
+`make handoff` writes the views and spare-cell maps of every revision and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
 
 The build needs the machine's tools: the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit of OpenROAD-flow-scripts.
@@ -138,10 +143,10 @@ Results go to `build/`.
 | `tb/` | reference model, testbench, scan shift testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, and the 950 MHz grade's period and budgets |
 | `flow/` | layout scripts, one per stage, and the hand-off |
-| `eco/` | the threshold ECO as patches and a script |
+| `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's layouts |
 | `scripts/` | the project's own checks and measurements of the layout |
 | `formal/` | the proof about the surviving mutant |
-| `views/` | the committed abstract, timing views and spare-cell map of both revisions and of the 950 MHz grade |
+| `views/` | the committed abstract, timing views and spare-cell map of every revision |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table and run records |
