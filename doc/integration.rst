@@ -444,6 +444,9 @@ It hangs on the core clock ahead of every clock gate, so a new bit behind a gate
 Spare names stay the same from one layout to the next (``spare_c`` with the cluster number, then the cell's index in the cluster).
 With their inputs tied, the spares are invisible to the equivalence proofs, which hold ``scan_en`` at 0, and they add 0.27 points of utilization and a little leakage.
 
+Release 1.3's metal-only change took 57 spares in the 850 MHz block and 54 in the grade, the two new bits on ``spare_c24_11`` and ``spare_c25_11`` at the AXI register file.
+Their maps (``views/metal/spares.csv``, ``views/950_metal/spares.csv``) mark each spare in use with the kind ``used`` and give its new nets; ``make metal_spare_map`` prints the inputs left on each tie net and the free spares by cell near each control group (``runs/metal_eco.rst``).
+
 Revisions
 ---------
 
