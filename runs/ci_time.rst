@@ -119,3 +119,19 @@ covers them.
    * - commit 6066521
      - loaded by the grade's ``--release`` run of release 1.2
      - 6 min 42 s
+
+Release 1.3
+-----------
+
+Release 1.3 adds nothing to CI: the metal-only layouts start from routed layouts, which CI does not build, and their checks run in ``make signoff``.
+The proofs in CI now print whether the checker followed the synthesis stages (``ladder_names``: 0 registers renamed for the base and the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit 3337fa9
+     - loaded by a whole sign-off of the base
+     - 5 min 40 s
