@@ -189,7 +189,7 @@ metal_xor_bad: $(ECO_GDS) $(FINAL_GDS) scripts/layer_xor.py
 	    -rd report=$(METAL)/layer_xor_bad.csv -rd changeable='$(METAL_CHANGEABLE_LAYERS)' > $(METAL)/layer_xor_bad.log 2>&1; then \
 	    echo "metal_xor passed a layout with added cells"; exit 1; fi
 	@grep "FAIL" $(METAL)/layer_xor_bad.log
-	@grep -q "FAIL.* 7/0" $(METAL)/layer_xor_bad.log || { echo "metal_xor_bad did not fail on the gate layer"; exit 1; }
+	@grep -q "FAIL.* 11/0" $(METAL)/layer_xor_bad.log || { echo "metal_xor_bad did not fail on the active layer"; exit 1; }
 	@echo "metal_xor fails on the threshold ECO's layout, as it must"
 
 # Nets against the start: only the changed nets may differ, wire for wire.

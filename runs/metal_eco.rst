@@ -195,7 +195,7 @@ The router left no violation in either grade, and its check of the final layout 
 
 So the change costs ten masks, V1 to V5 and M2 to M6, in each grade.
 V5 and M6 change only where a branch joins a kept wire on M6.
-``make metal_xor_bad`` runs the same XOR on the threshold ECO's layout, which adds cells, and fails on the gate layer among others.
+``make metal_xor_bad`` runs the same XOR on the threshold ECO's layout, which adds cells, and fails on the active, local interconnect, V0 and M1 layers among others.
 
 New paths
 ---------
