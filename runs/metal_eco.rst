@@ -2,7 +2,7 @@ Release 1.3: metal-only change on the spare cells
 =================================================
 
 Release 1.3 adds LOWREL_LEVEL (CTRL[21:20]) and the ID 0x50440002 to the 850 MHz block and the 950 MHz grade by a change in metal alone, on the spare cells of their release 1.2 layouts (``doc/plan.rst``, Metal-only change).
-This record covers the layouts built in the working build at 8 threads from the commits of this release, their sign-offs and the project's own checks.
+This record covers the layouts built in the working build at 8 threads from the commits of this release, their sign-offs and the project's own checks; the release run of a clean clone built the same layouts byte for byte and passed the same checks (``runs/release.rst``).
 Figures marked "sign-off" come from the ``--record`` runs in ``runs/signoff.csv``, the others from our own extraction and scripts.
 
 The start
@@ -378,6 +378,5 @@ What went wrong on the way
 Not checked
 -----------
 
-* The release run from a clean clone (one ``make signoff`` over all five configurations, ``make handoff``, ``signoff run --release`` on all five) was not run; these figures come from the working build.
-* The three configurations of release 1.2 were not signed off again; their layouts rebuild byte for byte (base, ECO and grade), and the threshold ECO's proof was rerun from power-up (98 s).
+* The release run of release 1.3 (``runs/release.rst``) did not run ``make signoff`` in one pass, and did not sign off the three configurations of release 1.2 with ``--release``; their layouts rebuild byte for byte and passed with ``--record``.
 * No second change on the remaining spares was tried.

@@ -1,6 +1,55 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3's release run took a clean clone of 3337fa9 with an empty build folder, on 8 layout threads, and ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``.
+It rebuilt the three layouts of release 1.2 and recorded the base, the threshold ECO and the 950 MHz grade with SIGNOFF PASS, with every own check of those three passing, the threshold ECO's proof now from any power-up state.
+It then stopped after 55 minutes at ``metal_xor_bad``: the XOR of the threshold ECO's layout against its start failed, as it must, but not on the gate layer that the target looked for, since added cells leave the gate stripes of the rows as the fill had them (``layer_xor: FAIL, layers that must not change differ: 10/0 11/0 16/0 17/0 18/0 19/0 65/0 70/0 88/0``).
+Commit 67a22cf makes the target look for the active layer, and the run went on in the same clone, pulled to that commit, with nothing of release 1.2 rebuilt, by the targets of ``make signoff`` that had not run:
+
+.. code-block:: text
+
+   make THREADS=8 SIGNOFF_OPTIONS=--record metal_xor_bad metal_nets_bad signoff_metal signoff_metal_950
+   make THREADS=8 closure
+   make THREADS=4 handoff
+   signoff run signoff/pasni_det_metal.toml --release --out build/signoff/release_pasni_det_metal
+   signoff run signoff/pasni_det_950_metal.toml --release --out build/signoff/release_pasni_det_950_metal
+
+So release 1.3 is not yet recorded from one pass of ``make signoff``, and the ``--release`` runs of the three configurations of release 1.2 were not made again; their layouts rebuilt byte for byte and their sign-offs passed with ``--record`` above, with the figures of release 1.2 unchanged in ``runs/signoff.csv``.
+
+Verdicts
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make signoff``, base
+     - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, threshold ECO
+     - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz grade
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - continuation, 850 MHz metal-only
+     - ``SIGNOFF PASS pasni_det_metal: 30 passed; not applicable: antenna, levels, faults, record``
+   * - continuation, 950 MHz metal-only
+     - ``SIGNOFF PASS pasni_det_950_metal: 30 passed; not applicable: antenna, levels, faults, record``
+   * - metal targets of the continuation
+     - 2,881 s, all passed
+   * - ``make closure``, ``make handoff``
+     - 49 s and 94 s; five hand-offs written, every read-back check passes and fails on its bad input, the views agree with their routed blocks within the 1.5 ps and 4 ps tolerances, and both changed abstracts equal release 1.2's but for obstructions on M2 to M6
+   * - ``--release``, 850 MHz metal-only
+     - RELEASE_METAL
+   * - ``--release``, 950 MHz metal-only
+     - RELEASE_950_METAL
+
+The project's own checks passed on every layout: the scan shift through all five chains, the four-state runs of the RTL and of both patched copies, targets, floorplan and edge rows, the spare maps, the hold census (1,030 and 701 hold cells in each grade, with or without the change), and the failing cases of utilization, spare map, start, layer XOR and nets.
+Each routed netlist was proved equal to its RTL from any power-up state, with the checker following the synthesis stages: base 16 s, grade 17 s, threshold ECO 55 s, the 850 MHz metal-only layout 55 s and the 950 MHz one 270 s, on 8 threads.
+The metal-only layouts of the run equal those of the working build byte for byte (DEF and GDS), and the three layouts of release 1.2 equal release 1.2's; the recorded figures of all five are those of ``runs/signoff.csv``, which the run left unchanged.
+
 Release 1.2
 -----------
 
