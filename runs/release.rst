@@ -42,7 +42,7 @@ Verdicts
    * - ``make closure``, ``make handoff``
      - 49 s and 94 s; five hand-offs written, every read-back check passes and fails on its bad input, the views agree with their routed blocks within the 1.5 ps and 4 ps tolerances, and both changed abstracts equal release 1.2's but for obstructions on M2 to M6
    * - ``--release``, 850 MHz metal-only
-     - RELEASE_METAL
+     - ``SIGNOFF PASS pasni_det_metal: 31 passed; not applicable: antenna, levels, faults`` (972 s)
    * - ``--release``, 950 MHz metal-only
      - RELEASE_950_METAL
 
