@@ -85,7 +85,7 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
 | size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | sign-off size and placement, `make hold_census` |
 | spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | `make spare_map` |
 | table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | `make targets`, the ECO's layout log |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed | | sign-off goals, frozen |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed | sign-off goals, frozen |
 | DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | sign-off routing and drc |
 | LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | sign-off lvs |
 | equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
