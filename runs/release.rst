@@ -44,7 +44,7 @@ Verdicts
    * - ``--release``, 850 MHz metal-only
      - ``SIGNOFF PASS pasni_det_metal: 31 passed; not applicable: antenna, levels, faults`` (972 s)
    * - ``--release``, 950 MHz metal-only
-     - RELEASE_950_METAL
+     - ``SIGNOFF PASS pasni_det_950_metal: 31 passed; not applicable: antenna, levels, faults`` (1,078 s)
 
 The project's own checks passed on every layout: the scan shift through all five chains, the four-state runs of the RTL and of both patched copies, targets, floorplan and edge rows, the spare maps, the hold census (1,030 and 701 hold cells in each grade, with or without the change), and the failing cases of utilization, spare map, start, layer XOR and nets.
 Each routed netlist was proved equal to its RTL from any power-up state, with the checker following the synthesis stages: base 16 s, grade 17 s, threshold ECO 55 s, the 850 MHz metal-only layout 55 s and the 950 MHz one 270 s, on 8 threads.
