@@ -29,7 +29,7 @@ New in this release:
 * the start checked against release 1.2's checksums, the masks by a layer XOR and the nets net by net, each with a failing case
 * the proof of the threshold ECO's routed netlist from any power-up state again, in under two minutes (``runs/release12_traced.rst``)
 
-Which of this release's records stand and which are still to run is stated in the README.
+Its release run from a clean clone of 9283cb9 rebuilt all five layouts in one pass of ``make signoff``, with every own check, wrote and read back the five hand-offs, and gave SIGNOFF PASS with the release bars on all five configurations (``runs/release.rst``).
 
 Release 1.2
 -----------

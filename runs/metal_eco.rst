@@ -378,5 +378,4 @@ What went wrong on the way
 Not checked
 -----------
 
-* The release run of release 1.3 (``runs/release.rst``) did not run ``make signoff`` in one pass, and did not sign off the three configurations of release 1.2 with ``--release``; their layouts rebuild byte for byte and passed with ``--record``.
 * No second change on the remaining spares was tried.

@@ -4,20 +4,19 @@ Release runs
 Release 1.3
 -----------
 
-Release 1.3's release run took a clean clone of 3337fa9 with an empty build folder, on 8 layout threads, and ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``.
-It rebuilt the three layouts of release 1.2 and recorded the base, the threshold ECO and the 950 MHz grade with SIGNOFF PASS, with every own check of those three passing, the threshold ECO's proof now from any power-up state.
-It then stopped after 55 minutes at ``metal_xor_bad``: the XOR of the threshold ECO's layout against its start failed, as it must, but not on the gate layer that the target looked for, since added cells leave the gate stripes of the rows as the fill had them (``layer_xor: FAIL, layers that must not change differ: 10/0 11/0 16/0 17/0 18/0 19/0 65/0 70/0 88/0``).
-Commit 67a22cf makes the target look for the active layer, and the run went on in the same clone, pulled to that commit, with nothing of release 1.2 rebuilt, by the targets of ``make signoff`` that had not run:
+Release 1.3's release run took a clean clone of 9283cb9 with an empty build folder and an empty HOME, on 8 layout threads, and ran in order, with no target run by hand:
 
 .. code-block:: text
 
-   make THREADS=8 SIGNOFF_OPTIONS=--record metal_xor_bad metal_nets_bad signoff_metal signoff_metal_950
-   make THREADS=8 closure
-   make THREADS=4 handoff
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
    signoff run signoff/pasni_det_metal.toml --release --out build/signoff/release_pasni_det_metal
    signoff run signoff/pasni_det_950_metal.toml --release --out build/signoff/release_pasni_det_950_metal
 
-So release 1.3 is not yet recorded from one pass of ``make signoff``, and the ``--release`` runs of the three configurations of release 1.2 were not made again; their layouts rebuilt byte for byte and their sign-offs passed with ``--record`` above, with the figures of release 1.2 unchanged in ``runs/signoff.csv``.
+A first release run, of commit 3337fa9, stopped in ``make signoff`` and is described under `First attempt of release 1.3`_.
 
 Verdicts
 ^^^^^^^^
@@ -26,29 +25,71 @@ Verdicts
    :header-rows: 1
 
    * - step
+     - time (s)
      - result
    * - ``make signoff``, base
+     - 6481 for all five, with the own checks, ``make closure`` and the failing cases
      - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
    * - ``make signoff``, threshold ECO
+     -
      - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
    * - ``make signoff``, 950 MHz grade
+     -
      - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
-   * - continuation, 850 MHz metal-only
+   * - ``make signoff``, 850 MHz metal-only
+     -
      - ``SIGNOFF PASS pasni_det_metal: 30 passed; not applicable: antenna, levels, faults, record``
-   * - continuation, 950 MHz metal-only
+   * - ``make signoff``, 950 MHz metal-only
+     -
      - ``SIGNOFF PASS pasni_det_950_metal: 30 passed; not applicable: antenna, levels, faults, record``
-   * - metal targets of the continuation
-     - 2,881 s, all passed
-   * - ``make closure``, ``make handoff``
-     - 49 s and 94 s; five hand-offs written, every read-back check passes and fails on its bad input, the views agree with their routed blocks within the 1.5 ps and 4 ps tolerances, and both changed abstracts equal release 1.2's but for obstructions on M2 to M6
+   * - ``make handoff``
+     - 81
+     - five hand-offs written, every read-back check passes and fails on its bad input; both changed abstracts equal release 1.2's but for obstructions on M2 to M6
+   * - ``--release``, base
+     - 797
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, threshold ECO
+     - 796
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 935
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
    * - ``--release``, 850 MHz metal-only
-     - ``SIGNOFF PASS pasni_det_metal: 31 passed; not applicable: antenna, levels, faults`` (972 s)
+     - 910
+     - ``SIGNOFF PASS pasni_det_metal: 31 passed; not applicable: antenna, levels, faults``
    * - ``--release``, 950 MHz metal-only
-     - ``SIGNOFF PASS pasni_det_950_metal: 31 passed; not applicable: antenna, levels, faults`` (1,078 s)
+     - 970
+     - ``SIGNOFF PASS pasni_det_950_metal: 31 passed; not applicable: antenna, levels, faults``
 
-The project's own checks passed on every layout: the scan shift through all five chains, the four-state runs of the RTL and of both patched copies, targets, floorplan and edge rows, the spare maps, the hold census (1,030 and 701 hold cells in each grade, with or without the change), and the failing cases of utilization, spare map, start, layer XOR and nets.
-Each routed netlist was proved equal to its RTL from any power-up state, with the checker following the synthesis stages: base 16 s, grade 17 s, threshold ECO 55 s, the 850 MHz metal-only layout 55 s and the 950 MHz one 270 s, on 8 threads.
-The metal-only layouts of the run equal those of the working build byte for byte (DEF and GDS), and the three layouts of release 1.2 equal release 1.2's; the recorded figures of all five are those of ``runs/signoff.csv``, which the run left unchanged.
+The ``record`` item of the two metal-only ``--release`` runs printed, in ns, mW and um:
+
+.. code-block:: text
+
+   pasni_det_metal:     synth_cells=52782 cell_area_um2=7884.4 wire_length_um=4.3799e+05 power_mw=55.654 period_ns=1.1764 setup_slack_ns=0.051404 hold_slack_ns=0.014221 timed_endpoints=28220
+   pasni_det_950_metal: synth_cells=49492 cell_area_um2=7654.4 wire_length_um=4.4455e+05 power_mw=60.983 period_ns=1.0526 setup_slack_ns=0.04959 hold_slack_ns=0.014623 timed_endpoints=28220
+
+Both runs noted, as before, that paths through the SRAMs are estimates from typical-only views and that the DRC deck ran on 44 of the die's 216 windows.
+
+``make signoff`` also ran the project's own checks, all of which passed, each failing case failing as it must:
+
+* the scan shift through all five chains of every layout, the used spare flops included, and the four-state runs of the RTL and of both patched copies
+* ``make targets`` and the floorplan and edge-row checks on every layout, with ``make targets_bad`` failing on utilization
+* the spare maps, with the used spares and the remaining tie nets of the metal-only layouts, and ``make spare_map_bad`` failing on a short spare list
+* the hold census of each layout
+* the start of both metal-only changes against ``eco/release12.sha256``, failing on a start with a moved cell; the layer XOR, failing on the threshold ECO's layout on the active layer; the rerouted nets, failing on the threshold ECO's layout with 80 nets outside the change
+* the proof of every routed netlist against its RTL from any power-up state, the checker following the synthesis stages each time (``ladder: it served``): base about 20 s, 950 MHz grade about 20 s, threshold ECO about 2 minutes, the 850 MHz metal-only layout about 1 minute and the 950 MHz one about 5 minutes (from the job file's and the log's times), on 8 threads
+* ``make closure``, the path classes of all five layouts, with the clock-tree script failing on the placed database
+
+``--record`` left ``runs/signoff.csv`` as it was: every figure of the five configurations equals the one recorded before.
+The run's layouts (DEF and GDS of all five) equal those of the working build byte for byte, and the three layouts of release 1.2 equal release 1.2's (``eco/release12.sha256``); the hand-off's abstracts, timing views and spare lists equal those committed in ``views/``.
+
+First attempt of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first release run took a clean clone of 3337fa9 and ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``.
+It rebuilt the three layouts of release 1.2 and recorded the base, the threshold ECO and the 950 MHz grade with SIGNOFF PASS, with every own check of those three passing, then stopped after 55 minutes at ``metal_xor_bad``: the XOR of the threshold ECO's layout against its start failed, as it must, but not on the gate layer that the target looked for, since added cells leave the gate stripes of the rows as the fill had them (``layer_xor: FAIL, layers that must not change differ: 10/0 11/0 16/0 17/0 18/0 19/0 65/0 70/0 88/0``).
+Commit 67a22cf makes the target look for the active layer.
+That run was finished by name in the same clone (both metal-only layouts gave SIGNOFF PASS with ``--record`` and then with ``--release``, in 972 s and 1,078 s), which is why a second run from a clean clone was made for the release.
 
 Release 1.2
 -----------

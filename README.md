@@ -21,8 +21,8 @@ Release 1.3 adds LOWREL_LEVEL (CTRL[21:20]), a level for LOWREL_COUNT, and the I
 * both changed layouts gave SIGNOFF PASS at their grade's locked limits, recorded with `--record` (`signoff/pasni_det_metal.toml`, `signoff/pasni_det_950_metal.toml`), and the project's proof shows each routed netlist equal to the patched RTL from any power-up state
 * the threshold ECO revision is not part of this release; it stays as released in 1.2, without LOWREL_LEVEL and with ID 0x50440001
 
-Release 1.3's release run took a clean clone of 3337fa9 (`runs/release.rst`). Its `make signoff` rebuilt and signed off the three configurations of release 1.2 with `--record` and stopped at the failing case of the layer XOR, whose test looked for the wrong layer; 67a22cf mends it, and the run went on in the same clone by the remaining targets, by name: both metal-only layouts gave SIGNOFF PASS with `--record` and every own check, `make handoff` read all five hand-offs back, and both metal-only layouts were signed off with `--release`.
-So release 1.3 is not yet recorded from one pass of `make signoff`, and has no release commit; the layouts of that run equal those of the working build byte for byte, and the figures below come from both.
+Release 1.3 is commit 9283cb9. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all five configurations with `--record` and every own check, `make handoff` wrote and read back all five hand-offs, and `signoff run --release` gave SIGNOFF PASS on all five.
+The layouts of that run equal those of the working build byte for byte, and the three of release 1.2 equal release 1.2's.
 The three findings of release 1.2 are traced in `runs/release12_traced.rst`: the east inputs' hold cells, the grade's stamp on the base's abstract and the threshold ECO's proof, which now decides from any power-up state again.
 
 ## Release 1.2
@@ -64,8 +64,8 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 ## Targets and results
 
-The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run.
-The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of 3337fa9 and 67a22cf, whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
+The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run; the release run of release 1.3 rebuilt those three layouts byte for byte and recorded the same figures.
+The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
 | target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | source |
@@ -101,7 +101,6 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
   Release 1.1's grade also had 22 markers of GATE.S.1 in its core's top row; release 1.2 keeps cells out of the edge rows, and its windows show no GATE.S.1 marker in any layout, which the sampling cannot make a proof (`runs/release12.rst`, Edge rows).
-* Release 1.3's `make signoff` did not run in one pass: it stopped at the layer XOR's failing case (a wrong layer in the test, mended in 67a22cf) and was finished by name in the same clone. The three configurations of release 1.2 were signed off again with `--record` but not with `--release` in that run; their layouts rebuild byte for byte as released.
 * The metal-only change used 57 spares in the 850 MHz block and 54 in the grade. Near the AXI registers and the slot control a second change finds no free NAND2 or AOI22 and only three or four free flops within 30 um, so it would draw on clusters farther out (`runs/metal_eco.rst`). No second change was tried.
 * A net that lost a pin in the change is routed again in whole, and a new branch may join a kept M6 wire, so ten masks change (V1 to V5, M2 to M6); a change routed only at the cut pins could keep more masks. The abstracts differ from release 1.2's in their M2 to M5 obstructions, under the routing blockage that the channel top puts over the block.
 * The bench does not saturate LOWREL_COUNT at a level above 0, and an AXI reset that leaves LOWREL_LEVEL alone is checked only within the random AXI-reset run.
