@@ -135,3 +135,6 @@ The proofs in CI now print whether the checker followed the synthesis stages (``
    * - commit 3337fa9
      - loaded by a whole sign-off of the base
      - 5 min 40 s
+   * - commit a05bb9d, which records release 1.3's release run
+     - idle
+     - 4 min 39 s
