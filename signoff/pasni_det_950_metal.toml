@@ -12,7 +12,7 @@ gds = "build/950/metal/final/pasni_det.gds"
 [frozen]
 start = "build/950/flow/final/pasni_det.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells: the base layers and the upper masks are those of release 1.2"
 
 [[mode]]
