@@ -4,9 +4,18 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 # Hold repair alone may take the hold cells, which drive weakly, so the
-# limits are repaired again behind it.
+# limits are repaired again behind it. Where the layout settings ask for a
+# setup floor, hold repair may not take setup below the worst slack that
+# setup repair left, because a hold cell on a net that short and long paths
+# share would otherwise make the long one critical.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin
+if {[info exists hold_setup_floor] && $hold_setup_floor} {
+    set setup_floor [expr {max($cts_setup_margin, [sta::worst_slack -max -scene slow])}]
+    puts [format "hold repair: setup floor %.1f ps" $setup_floor]
+    repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_floor
+} else {
+    repair_timing -hold -hold_margin $cts_hold_margin
+}
 set_dont_use $hold_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
