@@ -15,7 +15,25 @@ THREADS ?= 8
 # of the grade started from the block's make inherits the block's exported
 # FLOW_CONFIG and FLOW_SDC, which a conditional assignment would keep.
 GRADE ?= 850
-ifeq ($(GRADE),850)
+# Survivors
+# SURVIVORS=8 builds the eight-survivor derivative at 850 MHz, a base-layer
+# design of its own: the patched copy of m8/m8.mk, in build/m8, with its own
+# outline, layout settings and sign-off configuration.
+SURVIVORS ?= 6
+ifeq ($(SURVIVORS),8)
+ifneq ($(GRADE),850)
+$(error the eight-survivor derivative is built at 850 MHz alone, not GRADE=$(GRADE))
+endif
+BUILD := build/m8
+DESIGN_JSON := designs/pasni_det_m8.json
+FLOW_CONFIG := flow/config_m8.tcl
+FUNC_SDC := constraints/func.sdc
+GRADE_FILES := flow/config.tcl
+GRADE_REVISION := m8
+SIGNOFF_CONFIG := signoff/pasni_det_m8.toml
+else ifneq ($(SURVIVORS),6)
+$(error SURVIVORS is 6 or 8, not $(SURVIVORS))
+else ifeq ($(GRADE),850)
 BUILD := build
 DESIGN_JSON := design.json
 FLOW_CONFIG := flow/config.tcl
@@ -313,7 +331,7 @@ ci_950: grade_design grade_design_bad
 
 # The function checks need only the sources and take most of the time, so
 # they run beside the layout checks, which run one after another.
-CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad check_floorplan_edge_bad early equivalence ci_950
+CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad check_floorplan_edge_bad early equivalence ci_950 m8_ci
 ci_layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT_CHECKS)
 ci:
@@ -352,7 +370,8 @@ signoff_950:
 # The clock-tree figures and the path classes read the sign-off's
 # parasitics, so they run once every sign-off has finished.
 signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad check_floorplan_final spare_map \
-    spare_map_bad hold_census signoff_eco signoff_950 metal_start_bad metal_xor_bad metal_nets_bad signoff_metal signoff_metal_950
+    spare_map_bad hold_census signoff_eco signoff_950 metal_start_bad metal_xor_bad metal_nets_bad signoff_metal signoff_metal_950 \
+    signoff_m8
 	$(MAKE) --no-print-directory closure
 
 # The scan shift picks the newest layout when make starts, which in a clean
@@ -371,3 +390,4 @@ clean:
 -include scripts/hold.mk
 -include flow/handoff.mk
 -include formal/formal.mk
+-include m8/m8.mk

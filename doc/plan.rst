@@ -1010,8 +1010,9 @@ The routed changed nets, each with its kept wires and new branches, are spliced 
 So the masks that change are V1 to V5 and M2 to M6.
 The base layers (wells, fins, gates, active, local interconnect and V0), M1 and V6 to M9 stay exactly as in release 1.2.
 ``make metal_xor`` compares every GDS layer with release 1.2's and fails if any other layer differs; ``make metal_xor_bad`` shows it failing on the threshold ECO's layout, which adds cells.
-The sign-off's ``[frozen]`` check keeps ``base_layers`` (every cell with its master, place and orientation, and the fill), ports, pins, pin order, outline and clock tree, and the masks V6 to M9.
-It counts each new V1 via as a change of M1 as well, though its M1 enclosure lies inside the pin shape, so M1 stays off its list and rests on the XOR.
+The sign-off's ``[frozen]`` check keeps ``base_layers`` (every cell with its master, place and orientation, and the fill), ports, pins, pin order, outline and clock tree, and the masks M1 and V6 to M9.
+It counts the M1 enclosure of each new V1 via as a change of M1 (114 in the 850 MHz block and 111 in the grade), though the enclosure lies inside the cell's pin shape and the XOR finds the M1 mask unchanged.
+That item is listed in ``signoff/pending`` as a fault of the check, with the XOR standing in for M1, so the two changed layouts are open on that row alone.
 
 Timing and equivalence
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1022,3 +1023,151 @@ Our own proof shows each routed changed netlist equal to the patched RTL, and th
 Both proofs and LVS read the netlist and GDS written from the final database.
 ``make signoff`` also runs, on each changed layout, the XOR, the scan shift through every chain, the four-state run of the patched RTL and bench, the targets, the floorplan and edge-row checks, the spare map and the hold census.
 The abstract must equal release 1.2's but for the obstructions on M2 to M6 (``make metal_abstract``, which fails on the other grade's abstract), and the timing views, netlist and parasitics are renewed.
+
+Eight-survivor derivative
+-------------------------
+
+The architects accept M from 4 to 8, and eight survivors per detector keep more paths alive through a noisy stretch of a sector at the same data rate.
+The eight-survivor derivative is a base-layer design of its own: the RTL frozen at d1a3375 with M = 8 and the LOWREL_LEVEL change of release 1.3 in its source, laid out anew at 850 MHz in an outline of its own.
+Its ID is 0x50440003, so that software can tell it from the six-survivor block (0x50440001 before release 1.3, 0x50440002 after).
+Ports, clocks, modes, port budgets, uncertainty, corners, layers, the SLVT share and the static drop limit are those of the 850 MHz block.
+It has no threshold ECO revision.
+
+The changes to the frozen sources are patches that ``make`` applies to a copy in ``build/m8/src`` (``m8/m8.mk``): first ``eco/lowrel_rtl.patch``, ``eco/lowrel_bench.patch`` and ``eco/lowrel_doc.patch`` as released, then ``m8/rtl.patch`` (M = 8 as the top's default and the new ID), ``m8/bench.patch`` (the model's M and ID, and two directed cases) and ``m8/doc.patch``.
+``make SURVIVORS=8`` builds the derivative in ``build/m8`` with ``designs/pasni_det_m8.json``, ``flow/config_m8.tcl`` and ``signoff/pasni_det_m8.toml``, and the released configurations do not see it.
+
+Function at M = 8
+^^^^^^^^^^^^^^^^^
+
+The trellis, the slot and the pipeline are those described above with M = 8.
+Each bit expands eight survivors into 48 candidates, so the loop register holds 1,128 pairwise beat flags (630 at M = 6) and 252 equal-state flags (135), and the select ranks each live candidate by counting up to 47 flags.
+The rank still fits its 6 bits and a parent index its 3 bits, and a history row takes 7M + 6 = 62 of the bank's 64 bits, so no width in the RTL changes.
+The loop still closes over cycles 3 and 4 with one register stage in each, so the block still takes one bit every two core cycles and gives its tentative decision 6 cycles after the sample (at most 7 allowed).
+
+First synthesis
+^^^^^^^^^^^^^^^
+
+The same synthesis at SS gives 71,715 cells at M = 8, 10% under the estimate of 80,000 that was extrapolated from M = 4, 5 and 6.
+The growth is in the candidate network and the select alone, which grow with the square of the number of candidates.
+Logic is counted with the unit of the first register or macro that it feeds (``scripts/unit_sizes.py`` on ``build/synth/pasni_det.v`` and ``build/m8/synth/pasni_det.v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, M = 6
+     - cells, M = 8
+     - registers, M = 6
+     - registers, M = 8
+     - area, M = 6 (um2)
+     - area, M = 8 (um2)
+   * - candidate network
+     - 21,034
+     - 34,743
+     - 1,311
+     - 2,108
+     - 2,758.5
+     - 4,597.9
+   * - select
+     - 10,433
+     - 15,935
+     - 168
+     - 214
+     - 1,157.3
+     - 1,809.3
+   * - branch-metric array
+     - 14,635
+     - 14,574
+     - 1,536
+     - 1,536
+     - 1,947.0
+     - 1,948.5
+   * - working set and interpolator
+     - 2,680
+     - 2,722
+     - 1,536
+     - 1,536
+     - 600.4
+     - 604.8
+   * - back end (history, traceback, reversal, delay, adaptation, output)
+     - 2,077
+     - 2,095
+     - 422
+     - 422
+     - 288.1
+     - 289.6
+   * - AXI slave, registers, slot control, clock gates, capture and the rest
+     - 1,572
+     - 1,646
+     - 343
+     - 345
+     - 212.3
+     - 220.0
+   * - total
+     - 52,431
+     - 71,715
+     - 5,316
+     - 6,161
+     - 6,963.6
+     - 9,470.1
+
+Outline
+^^^^^^^
+
+The outline is sized as for the 850 MHz block, at 52% utilization with the macros counted and a 1.5:1 core (``build/m8/floorplan/reports/outline.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - cells as synthesized
+     - 9,470.1
+   * - placement growth (4%)
+     - 378.8
+   * - scan flops (6,161 swapped)
+     - 449.1
+   * - taps
+     - 136.2
+   * - macros
+     - 1,950.3
+   * - total
+     - 12,384.5
+
+The core is then 12,384.5 / 0.52 = 23,816 um2, which at 1.5:1 gives 189.0 x 126.0 um, rounded to 467 rows and 3,500 sites (189.000 x 126.090 um).
+With the same margins the die is 193.104 x 128.790 um (24,870 um2), 27% larger than the 850 MHz block's, so the derivative needs a slot of its own in the channel top.
+The final layout is held to the same window around 52% as the 850 MHz block (51.5% to 53.7%), since the tree and the hold repair add about the same share.
+
+Macros, pins and power
+^^^^^^^^^^^^^^^^^^^^^^
+
+The data still flows west to east, and the floorplan script places the macros by their roles from the outline, so the arrangement is that of the 850 MHz block stretched to the larger core.
+The band of west port registers runs along the west edge, the branch-metric array, candidate network and select fill the middle, where the candidate network's third more wires want the room, and the history banks and reversal buffers stand in the east with their pins facing west.
+The delay buffers stand at the north-west with their pin channels, and the response tables on the north edge between them and the history banks, with the adaptation logic and the ECO room between them.
+The pins keep their sides and layers (``fe_*`` west, ``dec_*`` east, ``s_axi_*`` north, clocks, resets and scan south), spread over the longer edges.
+
+The power grid keeps its layers, widths and pitches, so its straps simply cover more core.
+The derivative draws more power than the 850 MHz block in proportion to its candidate network and select, and the static drop is judged from its own power at SS.
+
+Clock tree, scan and spares
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock tree is built with the 850 MHz block's buffers, skew and slew targets, and the SRAMs keep their stronger leaf buffers.
+The five scan chains carry 6,197 flops with the spares (1,239 or 1,240 each), since the scan ports stay the same, so the derivative's specification allows about 1,250 flops a chain and ``flow/config_m8.tcl`` holds the chains to 1,250, against 1,200 for the 850 MHz block.
+The spare clusters follow the scheme of release 1.2 with the same cluster.
+The 6 by 4 grid stands about 32 um apart in the larger core, and the first layout left the table write enables three spare flops within 30 um, one short of a threshold-ECO-sized change.
+A 7 by 5 grid then left the decision output short in the same way, since a grid point can fall on either side of a group.
+So each control group has three clusters of its own instead of two, with the 6 by 4 grid (36 clusters, 468 spare cells).
+The reach rule (4 flops and 24 gates within 30 um of each control group) is checked on the final layout by ``make SURVIVORS=8 spare_map``.
+
+Hold repair keeps a setup floor in this layout (``hold_setup_floor`` in ``flow/config_m8.tcl``): behind the tree and on the global routes, hold repair may not take setup below the worst slack that setup repair left.
+A hold cell on a net that short and long paths share would otherwise make the long path critical.
+The released layouts keep their repair as it was.
+
+Survivor loop at M = 8
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each half of the loop has one core cycle.
+The candidate half adds the branch metric to each survivor's metric less slot 0's, compares all 1,128 candidate pairs and checks the 252 equal-state pairs, and the select half merges equal states, ranks every live candidate by counting the flags that beat it (a 47-input count against 35 at M = 6) and steers the winners into the eight slots.
+A larger count adds about one adder level, and the steering into a slot becomes a 48-way OR instead of 36, so we expected both halves to lose about 20 to 40 ps against the 850 MHz block's 54 and 61 ps of slack at SS, mostly in wire across the larger middle.
+The placed and routed figures are in ``runs/m8.rst``.

@@ -1,8 +1,8 @@
-# Hand-off of the base and ECO revisions, the 950 MHz grade and the metal-only change of both grades; the
-# Makefile includes this file.
+# Hand-off of the base and ECO revisions, the 950 MHz grade, the metal-only change of both grades and the
+# eight-survivor derivative; the Makefile includes this file.
 
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := base eco 950 metal 950_metal
+REVISIONS := base eco 950 metal 950_metal m8
 
 .PHONY: metal_abstract handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
     compare_views compare_views_bad $(foreach revision,$(REVISIONS),handoff_$(revision) compare_views_$(revision))
@@ -29,6 +29,10 @@ metal_FUNC_SDC := constraints/func.sdc
 950_metal_REPORTS := build/950/signoff/metal
 950_metal_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950_metal FLOW_REVISION_LABEL='950 MHz grade, metal-only change'
 950_metal_FUNC_SDC := constraints/func_950.sdc
+m8_FINAL := build/m8/flow/final
+m8_REPORTS := build/m8/signoff/$(TOP)
+m8_ENV := FLOW_CONFIG=flow/config_m8.tcl FLOW_REVISION=m8 FLOW_REVISION_LABEL='eight-survivor derivative'
+m8_FUNC_SDC := constraints/func.sdc
 
 HANDOFF_FILES := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
     $(COMMITTED_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc
