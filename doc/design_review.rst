@@ -257,3 +257,86 @@ Runs are recorded in ``runs/metal_eco.rst``.
      - minor
      - The patch stops if a cut lands on a port net; the abstract is compared with release 1.2's.
      - ``make metal_patch``; ``make metal_abstract``
+
+Eight-survivor derivative
+-------------------------
+
+The plan's section on the eight-survivor derivative was reviewed from the requirements and the plan alone, by one reviewer who had no part in it.
+The review found the widths at M = 8 (rank, parent index, the 62-bit history row), the flag and register counts, the synthesis tables, the outline arithmetic and the pipeline's latency and throughput sound.
+Each row is a case that it raised, with what changed and the check or run that covers it.
+Runs are recorded in ``runs/m8.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - The select half's loss is underestimated: a 47-input count takes one more adder level than a 35-input one, the 850 MHz figures predate the spares and chains of release 1.2, and the plan names no fallback if the loop misses.
+     - serious
+     - The plan now gives the loop's two halves from synthesis, placement and the routed layout, with their sum, and the fallbacks in order (SLVT on the loop cones, synthesis at a shorter period, then a change of the select in the derivative's RTL patch). None was needed.
+     - ``runs/m8.rst``; ``make closure`` (path classes of ``m8``); sign-off ``slack``
+   * - 43
+     - The clock offset between the loop register and the survivor register comes from a new tree over a larger candidate network, against margins of a few tens of picoseconds.
+     - minor
+     - The worst path of each half is given with its clock skew, and the two halves' slacks are given side by side.
+     - ``make closure``; ``runs/m8.rst``
+   * - 44
+     - M = 8 has not been simulated, and the history row's fields move (reliability to bits 59:56, first and padding flags to 60 and 61), so a hard-coded position would fail only at M = 8.
+     - serious
+     - The whole bench runs against the model at M = 8, with coverage and the mutant draw of the derivative's RTL, and the project's proof shows the placed and routed netlists equal to the patched RTL at M = 8.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``; ``make SURVIVORS=8 equivalence``, ``equivalence_routed``
+   * - 45
+     - The effect on the channel top is not argued: a larger die, new pin places, supply pins, insertion delay, west link and drop share.
+     - serious
+     - ``doc/integration.rst`` gives the derivative's outline, pins, supply pins, ID, clock arrival, power and drop share, and says that it needs a slot of its own.
+     - ``make handoff`` (views read back); ``doc/integration.rst``
+   * - 46
+     - The scan chain limit was raised to 1,600 without reason, against the specification's 1,200, and the flop count was stale.
+     - minor
+     - The derivative's specification allows about 1,250 flops a chain, the layout settings hold the chains to 1,250, and the counts are those of the final layout (6,197 flops, 1,239 or 1,240 a chain).
+     - ``make SURVIVORS=8 check_floorplan``; scan shift through every chain
+   * - 47
+     - The hold repair's setup floor follows the worst slack, so one short path lets hold repair pull every other loop path down to it.
+     - minor
+     - The floor is the larger of the stage's setup margin and the worst slack, so it never falls below the margin; both stages printed floors of 51.7 and 57.6 ps, above their margins.
+     - layout logs; ``runs/m8.rst``
+   * - 48
+     - The utilization window is asserted, not derived, and the spares and taps are not counted in the sizing.
+     - minor
+     - The final layout's content is given against the sizing, as for the 850 MHz block.
+     - ``make SURVIVORS=8 targets``, ``hold_census``; ``runs/m8.rst``
+   * - 49
+     - Congestion in the middle grows with 79% more candidate pairs, not a third.
+     - minor
+     - The plan's wording is corrected, and the congestion of the placed layout is recorded.
+     - ``make SURVIVORS=8 congestion``; ``runs/m8.rst``
+   * - 50
+     - Stretching the macro arrangement lengthens the table update and the history bank inputs.
+     - minor
+     - Both classes are timed at SS and FF on the routed layout.
+     - ``make closure``; ``runs/m8.rst``
+   * - 51
+     - The static drop is not estimated.
+     - minor
+     - The sign-off's static drop per rail at SS from the workload's activity at M = 8 is recorded with the power.
+     - sign-off ``power``, ``ir``
+   * - 52
+     - Three clusters per group give three flops of their own, and the fourth rests on a grid point.
+     - minor
+     - The spare map counts free cells by master within reach of each group, and fails when a group is short.
+     - ``make SURVIVORS=8 spare_map``, ``spare_map_bad`` on the base
+   * - 53
+     - The plan does not say what CTRL[19:16] does on the derivative.
+     - minor
+     - CTRL[19:16] is not a field of the derivative and reads 0, as every unlisted bit of CTRL does (``doc/interface.rst`` of the patched copy).
+     - bench ``test=random`` (CTRL written with random upper bits and read back against the model)
+   * - 54
+     - The cell count, 10% under the trend, is not explained.
+     - minor
+     - The select grew by 1.53 times against 1.79 times more pairs, because much of it (the merge and the steering into slots) grows with the candidates rather than the pairs; the loop timing is given from the layouts.
+     - ``runs/m8.rst``

@@ -1034,6 +1034,7 @@ Ports, clocks, modes, port budgets, uncertainty, corners, layers, the SLVT share
 It has no threshold ECO revision.
 
 The changes to the frozen sources are patches that ``make`` applies to a copy in ``build/m8/src`` (``m8/m8.mk``): first ``eco/lowrel_rtl.patch``, ``eco/lowrel_bench.patch`` and ``eco/lowrel_doc.patch`` as released, then ``m8/rtl.patch`` (M = 8 as the top's default and the new ID), ``m8/bench.patch`` (the model's M and ID, and two directed cases) and ``m8/doc.patch``.
+The bench keeps its twelve runs: ``test=lowrel`` ends by driving LOWREL_COUNT to its ceiling at LOWREL_LEVEL 3 and holding it there, and ``test=axi_reset`` ends with AXI resets alone in mid-traffic at levels 1 to 3, after each of which LOWREL_LEVEL must read back as it was and the count must still follow it.
 ``make SURVIVORS=8`` builds the derivative in ``build/m8`` with ``designs/pasni_det_m8.json``, ``flow/config_m8.tcl`` and ``signoff/pasni_det_m8.toml``, and the released configurations do not see it.
 
 Function at M = 8
@@ -1142,7 +1143,7 @@ Macros, pins and power
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The data still flows west to east, and the floorplan script places the macros by their roles from the outline, so the arrangement is that of the 850 MHz block stretched to the larger core.
-The band of west port registers runs along the west edge, the branch-metric array, candidate network and select fill the middle, where the candidate network's third more wires want the room, and the history banks and reversal buffers stand in the east with their pins facing west.
+The band of west port registers runs along the west edge, the branch-metric array, candidate network and select fill the middle, where the candidate network's 79% more comparators want the room, and the history banks and reversal buffers stand in the east with their pins facing west.
 The delay buffers stand at the north-west with their pin channels, and the response tables on the north edge between them and the history banks, with the adaptation logic and the ECO room between them.
 The pins keep their sides and layers (``fe_*`` west, ``dec_*`` east, ``s_axi_*`` north, clocks, resets and scan south), spread over the longer edges.
 
@@ -1168,6 +1169,11 @@ Survivor loop at M = 8
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Each half of the loop has one core cycle.
-The candidate half adds the branch metric to each survivor's metric less slot 0's, compares all 1,128 candidate pairs and checks the 252 equal-state pairs, and the select half merges equal states, ranks every live candidate by counting the flags that beat it (a 47-input count against 35 at M = 6) and steers the winners into the eight slots.
-A larger count adds about one adder level, and the steering into a slot becomes a 48-way OR instead of 36, so we expected both halves to lose about 20 to 40 ps against the 850 MHz block's 54 and 61 ps of slack at SS, mostly in wire across the larger middle.
-The placed and routed figures are in ``runs/m8.rst``.
+The candidate half adds the branch metric to each survivor's metric less slot 0's, compares all 1,128 candidate pairs and checks the 252 equal-state pairs, and the select half merges equal states, ranks every live candidate by counting the flags that beat it (47 inputs against 35 at M = 6) and steers the winners into the eight slots.
+The count takes one more adder level, each live flag fans out to 47 counts, and the steering into a slot becomes a 48-way OR instead of 36, so the select half is the one to watch.
+The candidate half grows mostly in width (79% more comparators side by side), which costs wire and fanout on the metric buses rather than depth.
+The select itself grows by 1.53 times in cells against 1.79 times more pairs, because the merge and the steering grow with the candidates rather than with the pairs.
+
+The sum of the two halves' slacks is fixed by the logic, and the clock tree can only move slack from one half to the other, so both are read together.
+Should the loop miss, the fixes are tried in order: SLVT on the loop's cones within the 32% share, synthesis of the derivative at a shorter period, and last a change of the select in the derivative's RTL patch (for example the count split over the two halves), with the model and bench unchanged and throughput and latency kept.
+The placed layout already had 62 ps of slack in each half at SS, and the routed one keeps about 52 ps in the select half, so none was needed; the figures by stage and class are in ``runs/m8.rst``.
