@@ -19,3 +19,9 @@ set hold_setup_floor 1
 # gets a third cluster of its own, so that a change the size of the
 # threshold ECO still finds its four flops within 30 um.
 set spare_control_clusters 3
+
+# Clock tree
+# The tree's root stands near the middle of the sinks, 77 um above the clock
+# pin, and the driven timing view then read the output ports 4.4 ps apart
+# from the block. The root moves next to the pin.
+set cts_root_at_port 1

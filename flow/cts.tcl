@@ -18,6 +18,27 @@ puts "clock tree: [llength $macro_clock_pins] SRAM clock pins set aside"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# Root beside the clock pin
+# The tree builder puts its root near the middle of the sinks, so in a tall
+# core the clock port drives a long wire, which the hand-off's timing view
+# can only take as a lumped pin load. Where the settings ask for it, the
+# root moves next to the pin, above the edge rows, and drives that wire
+# itself.
+if {[info exists cts_root_at_port] && $cts_root_at_port} {
+    set root ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+    }
+    if {$root eq "" || [llength [$clock_net getITerms]] != 1} { flow_fail "$clock_port does not drive one root buffer" }
+    lassign [[$block findBTerm $clock_port] getFirstPinLocation] found pin_x pin_y
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set root_x [expr {max([$core xMin], $pin_x - [[$root getMaster] getWidth] / 2)}]
+    set root_y [expr {$pin_y < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] + 2 * $row_height : [$core yMax] - 3 * $row_height}]
+    $root setLocation $root_x $root_y
+    puts "clock tree: root [$root getName] moved beside the $clock_port pin"
+}
+
 # Ungated tree
 # Nets of the tree that reach registers through buffers alone, found by a
 # walk from the clock port. Clock gates end the walk.
