@@ -303,7 +303,7 @@ Runs are recorded in ``runs/m8.rst``.
    * - 47
      - The hold repair's setup floor follows the worst slack, so one short path lets hold repair pull every other loop path down to it.
      - minor
-     - The floor is the larger of the stage's setup margin and the worst slack, so it never falls below the margin; both stages printed floors of 51.7 and 57.6 ps, above their margins.
+     - The floor is the larger of the stage's setup margin and the worst slack, so it never falls below the margin; both stages printed floors of 53.9 and 41.6 ps in the signed-off layout, above their margins.
      - layout logs; ``runs/m8.rst``
    * - 48
      - The utilization window is asserted, not derived, and the spares and taps are not counted in the sizing.

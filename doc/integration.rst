@@ -602,6 +602,62 @@ For the channel top:
      - 1.3
      - 0x50440002
      - [21:20] LOWREL_LEVEL
+   * - ``pasni_det_m8`` (eight survivors, 850 MHz)
+     - 1.4
+     - 0x50440003
+     - [21:20] LOWREL_LEVEL
+
+Eight-survivor derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The eight-survivor derivative (release 1.4) is a base-layer design of its own: the RTL of d1a3375 with M = 8 and release 1.3's LOWREL_LEVEL field, laid out anew at 850 MHz (``doc/plan.rst``, Eight-survivor derivative).
+Its die is 193.104 x 128.790 um, 27% larger than the 850 MHz block's, so it does not fit the slot of releases 1.0 to 1.3 and needs a slot of its own in the channel top.
+Its ports, their sides and layers (``fe_*`` on the west edge, ``dec_*`` on the east, ``s_axi_*`` on the north, clocks, resets and scan on the south, on M4 and M5), the port budgets, the clocks and the modes are those of the 850 MHz block, so the top's wiring and constraints carry over with new pin places.
+Its views are in ``views/m8/`` and ``build/handoff/m8/``.
+The figures below come from its whole sign-off and ``make closure`` (``runs/m8.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz block (base, release 1.2)
+     - eight-survivor derivative
+   * - die
+     - 171.288 x 114.210 um
+     - 193.104 x 128.790 um
+   * - ID, CTRL fields beyond release 1.0's
+     - 0x50440001, none
+     - 0x50440003, [21:20] LOWREL_LEVEL
+   * - supply pins
+     - VDD and VSS straps on M9, 1.6 um wide at a 10.8 um pitch, VDD from x = 6.452 um and VSS from x = 3.252 um
+     - the same widths, pitch and offsets, 18 straps each over the taller die
+   * - mean ``clk`` arrival at the registers, SS / FF
+     - 232.1 / 134.6 ps
+     - 224.4 / 137.8 ps
+   * - sign-off port skew at SS (limit 5% of the period)
+     - 14.6 ps (58.8)
+     - 31.7 ps (58.8)
+   * - total power at the workload, of which SRAMs (estimate)
+     - 55.6 mW, 42.8 mW
+     - 61.6 mW, 42.8 mW
+   * - static drop at SS, VDD / VSS
+     - 2.49% (15.7 mV) / 2.17% (13.7 mV)
+     - 2.26% (14.3 mV) / 2.07% (13.0 mV)
+   * - worst hold at FF
+     - +14.2 ps
+     - +14.5 ps
+   * - placed cells, SLVT share
+     - 56,806, 3.3%
+     - 79,259, 22.2%
+   * - scan chains
+     - 5, 1,069 or 1,070 flops
+     - 5, 1,239 or 1,240 flops
+
+The top's tree must reach a derivative's ``clk`` pin about 224 ps at SS (138 ps at FF) before its own port registers.
+The tree's root stands beside the ``clk`` pin, so the pin carries 2.4 fF, little more than the root's input.
+The drop keeps 0.74 points to the 3% limit on VDD, so the top has 0.74% (4.6 mV) of the chip's budget at the derivative's VDD pins.
+Six instances draw about 370 mW and take about 149,200 um2 of die, against 117,400 um2 for six of the 850 MHz block.
+Test patterns must be generated from its hand-off netlist, and its spare-cell map is ``views/m8/spares.csv`` (36 clusters).
 
 Hand-off views
 ^^^^^^^^^^^^^^

@@ -1154,6 +1154,8 @@ Clock tree, scan and spares
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The clock tree is built with the 850 MHz block's buffers, skew and slew targets, and the SRAMs keep their stronger leaf buffers.
+The tree builder puts its root near the middle of the sinks, which in the taller core is 77 um above the clock pin, and the hand-off's timing view takes that wire as a lumped load on the pin, which a driver at the channel top sees 4 ps slower than the real wire.
+So the root moves next to the clock pin once the tree stands (``cts_root_at_port`` in ``flow/config_m8.tcl``), and drives the long wire itself.
 The five scan chains carry 6,197 flops with the spares (1,239 or 1,240 each), since the scan ports stay the same, so the derivative's specification allows about 1,250 flops a chain and ``flow/config_m8.tcl`` holds the chains to 1,250, against 1,200 for the 850 MHz block.
 The spare clusters follow the scheme of release 1.2 with the same cluster.
 The 6 by 4 grid stands about 32 um apart in the larger core, and the first layout left the table write enables three spare flops within 30 um, one short of a threshold-ECO-sized change.
@@ -1176,4 +1178,5 @@ The select itself grows by 1.53 times in cells against 1.79 times more pairs, be
 
 The sum of the two halves' slacks is fixed by the logic, and the clock tree can only move slack from one half to the other, so both are read together.
 Should the loop miss, the fixes are tried in order: SLVT on the loop's cones within the 32% share, synthesis of the derivative at a shorter period, and last a change of the select in the derivative's RTL patch (for example the count split over the two halves), with the model and bench unchanged and throughput and latency kept.
-The placed layout already had 62 ps of slack in each half at SS, and the routed one keeps about 52 ps in the select half, so none was needed; the figures by stage and class are in ``runs/m8.rst``.
+The placed layout already had 62 ps of slack in each half at SS, and the routed one keeps about 73 ps in each half with the sign-off's parasitics, so none was needed.
+The figures by stage and class are in ``runs/m8.rst``.

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds the eight-survivor derivative (M = 8) at 850 MHz, a base-layer design of its own in an outline of its own, and leaves the five released configurations as they were.
+The derivative carries release 1.3's LOWREL_LEVEL field in its RTL and reads ID 0x50440003 (``doc/plan.rst``, Eight-survivor derivative; ``runs/m8.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what changed
+     - sign-off
+   * - eight-survivor derivative, 850 MHz
+     - new: 71,715 cells synthesized, 79,259 placed, die 193.1 x 128.8 um, 36 spare clusters
+     - ``signoff/pasni_det_m8.toml``
+   * - base, threshold ECO, 950 MHz grade
+     - nothing; they rebuild byte for byte as released in 1.2
+     - as in release 1.2
+   * - 850 MHz and 950 MHz metal-only changes
+     - nothing in their layouts; their frozen masks now include M1
+     - open on one row of ``signoff/pending``, below
+
+New in this release:
+
+* the derivative as patches on a copy of the frozen sources (``m8/``), built with ``make SURVIVORS=8`` in ``build/m8``, with its bench closing the two LOWREL gaps of release 1.3 (LOWREL_COUNT saturating at a level above 0, and an AXI reset alone keeping LOWREL_LEVEL)
+* a setup floor for hold repair, set in the derivative's layout settings alone
+* CI runs the derivative through placement with its floorplan and scan checks, the sign-off's early run and the proof of its placed netlist
+* the metal-only configurations keep M1 in their sign-off's frozen masks; the sign-off counts the M1 enclosure of each new V1 via as an M1 change, while the layer XOR shows the M1 mask unchanged, so that item stands in ``signoff/pending`` as a fault of the check, with ``make metal_xor`` standing in
+
+The derivative has no threshold ECO revision.
+
 Release 1.3
 -----------
 

@@ -1,0 +1,169 @@
+Eight-survivor derivative: first layouts and sign-off
+=====================================================
+
+The eight-survivor derivative is the RTL of d1a3375 with M = 8 and release 1.3's LOWREL_LEVEL change, laid out anew at 850 MHz in an outline of its own (``doc/plan.rst``, Eight-survivor derivative).
+The plan's open question was the survivor loop, whose select half ranks 48 candidates by counting 47 flags in one core cycle.
+It closed at the first layout, and the signed-off layout keeps about 73 ps in each half with the sign-off's parasitics, so no fallback was needed.
+What took four layouts was the reach of the spare cells and the clock pin's load in the hand-off's timing view.
+
+Runs
+----
+
+The runs used 8 threads in ``build/m8``.
+Layouts a to c differ only in the spare cells, and the layout rebuilt at commit e760038 (chains held to 1,250 flops, which is only a check) gave the same DEF as layout c.
+Layout d, of commit ea289a8, moves the clock tree's root next to the clock pin and is the one signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - result
+   * - ``make SURVIVORS=8 synth``
+     - first synthesis at 1176.4 ps
+     - 71,715 cells, 6,161 registers, 9,470.1 um2, met by its own estimate with 1 ps to spare, in 11 s
+   * - layout a (``make SURVIVORS=8 all``)
+     - the 850 MHz block's settings in the derivative's outline, 32 spare clusters
+     - setup +36.7 ps at SS, hold +15.0 ps at FF (our timer); ``spare_map`` failed, because the table write enables had 3 spare flops within 30 um and a change needs 4
+   * - layout b
+     - spare grid 7 by 5 (43 clusters)
+     - +54.0 ps, +15.0 ps; ``spare_map`` failed on the decision output, with 3 flops within reach
+   * - layout c
+     - three clusters at each control group with the 6 by 4 grid (36 clusters)
+     - +52.2 ps, +15.0 ps; every project check passed
+   * - ``signoff run signoff/pasni_det_m8.toml`` (``/var/cache/m8_full_1``, not kept)
+     - whole sign-off of layout c
+     - 29 checks passed, ``record`` failed because ``runs/signoff.csv`` had no row for the derivative yet
+   * - ``make handoff_m8 compare_views_m8``
+     - the views of layout c read back
+     - the ideal comparison agreed within 0.7 ps, the driven one put 70 output setup arcs at SS 4.2 to 4.4 ps apart, against the 4 ps allowed
+   * - layout d
+     - the tree's root beside the clock pin
+     - +42.5 ps, +15.0 ps (our timer); every project check passed, and the driven views agree within 1.3 ps
+   * - ``signoff run signoff/pasni_det_m8.toml --record``
+     - layout d, with the bench of commit 2a6a5c5
+     - SIGNOFF PASS, 29 checks passed, recorded in ``runs/signoff.csv`` (``build/m8/signoff/pasni_det``)
+
+The driven comparison drives every port of the view with a BUFx4, as the channel top would, and the view carries the clock pin's whole net as a lumped load (``runs/handoff.rst``).
+In layout c the tree builder put its root 77 um above the clock pin, near the middle of the sinks, so the pin carried 16.2 fF, against 14.5 fF in the 850 MHz block, and the lumped load made the clock reach the view 4 ps late.
+In layout d the root moves next to the pin right after the tree is built (``cts_root_at_port`` in ``flow/config_m8.tcl``), and the root drives the long wire itself.
+Every sink sees the move alike, and the registers' mean arrival at SS in the sign-off went from 242.8 ps in layout c to 224.4 ps, because the root's BUFx12f now drives the wire instead of the port.
+The released layouts do not set it and rebuild byte for byte.
+
+The grid of layout b moved a grid point away from the decision output as it moved one towards the table write enables, so a denser grid alone does not guarantee the reach of every group.
+Three clusters of its own give each group three flops within reach whatever the grid does, and the nearest grid cluster gives the fourth.
+The final map has 468 spare cells in 36 clusters, and each control group has 4 to 7 free flops and 45 to 67 free gates within 30 um (``make SURVIVORS=8 spare_map``).
+
+Worst setup at SS and hold at FF by stage of layout d, from each stage's own timing (ideal clocks before the tree, the flow's extraction after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - note
+   * - placement repair
+     - +62.4
+     -
+     - candidate half +62.4, select half +63.0
+   * - clock tree and its repair
+     - +53.9
+     - +15.0
+     - hold repair's setup floor 53.9 ps
+   * - global route and its repair
+     - +41.6
+     - +15.0
+     - setup floor 41.6 ps
+   * - detailed route, hold stages and fill
+     - +42.5
+     - +15.0
+     - worst end ``u_back.u_output.entry[4][6]``, from ``dec_ready``
+   * - sign-off
+     - +60.7
+     - +14.5
+     - ``dec_ready`` to ``u_back.u_output.entry[4][6]``; hold on a scan hop between two spare flops, +11.8 ps in ``shift``
+
+Layout c kept 52.2 ps in our timer with the select half worst.
+With the root beside the pin, the east inputs (``dec_ready`` into the output queue), which are the worst class of the 850 MHz block too, became the worst, and the setup floor held hold repair above the slack that setup repair left at each stage.
+The sign-off reads the routed layout better than our timer, as it does for the 850 MHz block, because the flow's extraction gives about 10% more wire capacitance.
+
+The loop
+--------
+
+Both halves met at placement with 62 to 63 ps, 5.3% of the period.
+With the sign-off's parasitics (``make closure``, ``build/closure/m8/paths_func_ss.txt``) the routed derivative keeps +72.8 ps in the candidate half (28 cells, 971.6 ps of cell delay) and +73.7 ps in the select half (31 cells, 1004.7 ps), against +77.9 and +69.7 ps in release 1.2's 850 MHz block (``runs/release12.rst``).
+So the select half is as close as the 850 MHz block's, in a netlist with 53% more select cells, and the loop needs no change to its RTL.
+Repair paid for it with SLVT: the derivative has 22.2% SLVT cells, against 3.3% in the 850 MHz block, within the 32% share.
+The clock skew on the worst path is -46.2 ps in the candidate half and -23.3 ps in the select half (capture less launch), so the tree moves about 23 ps from the candidate half to the select half, and their sum (146.5 ps) is what the logic leaves.
+
+.. code-block:: text
+
+   class                  check    slack    cells    n    wire    SRAM    skew external library
+   loop, candidate half   setup     72.8    971.6   28    32.6     0.0   -46.2     0.0   -18.1
+       u_front.u_survivor_select.survivor_newer[1]$_DFF_P_ -> u_front.u_candidate_network.cand_beat[712]$_DFF_P_/D
+   loop, select half      setup     73.7   1004.7   31    22.4     0.0   -23.3     0.0   -17.4
+       u_front.u_candidate_network.cand_step_valid[9]$_DFF_P_ -> u_front.u_survivor_select.survivor_metric[111]$_DFF_P_/D
+   east inputs            setup     68.7    504.8   13     7.6     0.0    -7.0   530.0   -23.3
+       dec_ready -> u_back.u_output.entry[3][2]$_DFFE_PP_/D
+
+Congestion
+----------
+
+The global route of the placed derivative (``make SURVIVORS=8 congestion``) ends with no overflow, at 26.8% of the routing resource against 18.2% in the 850 MHz block, and 886,135 um of estimated wire against 421,070 um.
+M4 is the fullest layer at 34.1%.
+The routed layout has 714,973 um of wire (sign-off ``routing``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - 850 MHz block (release 1.2)
+   * - die
+     - 193.104 x 128.790 um (24,870 um2)
+     - 171.288 x 114.210 um (19,563 um2)
+   * - utilization (cells, taps and macros over the core)
+     - 52.9% in 51.5% to 53.7%
+     - 53.2%
+   * - synthesized cells, placed cells
+     - 71,705 in the sign-off's count, 79,259
+     - 52,421, 56,806
+   * - SLVT share
+     - 22.2%
+     - 3.3%
+   * - hold cells
+     - 973
+     - 1,030
+   * - setup at SS, hold at FF (sign-off)
+     - +60.7 ps, +14.5 ps
+     - +51.4 ps, +14.2 ps
+   * - clock arrival at SS and FF, port skew at SS
+     - 224.4 ps, 137.8 ps, 31.7 ps (limit 58.8 ps)
+     - 232.1 ps, 134.6 ps, 14.6 ps
+   * - total power at the workload, of which SRAMs (estimate)
+     - 61.6 mW, 42.8 mW
+     - 55.6 mW, 42.8 mW
+   * - static drop at SS, VDD and VSS
+     - 2.26% (14.3 mV), 2.07% (13.0 mV)
+     - 2.49% (15.7 mV), 2.17% (13.7 mV)
+   * - coverage, mutants
+     - 100% of lines and branches, 29 of 30 and 19 of 20 caught
+     - 100%, 30 of 30 and 19 of 20
+   * - DRC
+     - 0 markers in judged rules, 61,744 in the 13 unjudged rules, 52 of 260 windows
+     - 0, 51,496, 44 of 216 windows
+
+The drop is lower than the 850 MHz block's, although the power is higher, because the larger core has more straps over the same ten SRAMs, which draw most of the current.
+
+What failed or was left
+-----------------------
+
+* Layouts a and b failed the spare reach, as above.
+* The mutant draw of the derivative's RTL leaves one mutant alive beside the known ``go_next`` reset mutant (``runs/mutant_proof.rst``): the validity terms of the equal-state flags stuck at 1 (``candidate_network.sv``, ``step_valid[3*i+d] & step_valid[3*h+e]``).
+  The select uses an equal flag only together with a beat flag of the same pair, and a beat flag is 0 whenever the beating candidate is invalid, while an invalid candidate is never alive, so the extra flags can never kill a live candidate.
+  We found no test that can tell the mutant apart at the ports, and this argument was not proved formally.
+* The sign-off's ``rtl`` check leaves 937 of 19,421 compare points (the branch-metric squares) to random cycles, as in the 850 MHz block; the project's proof shows the placed and routed netlists equal to the patched RTL from any power-up state (``make SURVIVORS=8 equivalence``, ``equivalence_routed``).

@@ -4,12 +4,28 @@ Pasni-DET is one of the six M-algorithm joint offset-and-data detectors of a two
 Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly with M = 6 survivors, gives a tentative decision 6 core cycles after the sample, and streams final decisions with a 4-bit reliability 196 bit times later while it adapts its two response tables.
 It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63 V, 100 C.
 A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six instances at 475 Mb/s.
+An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths through a noisy sector in an outline of its own.
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
 The routed base block of release 1.2 (commit 99739e2), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
+The eight-survivor derivative of release 1.4, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit ea289a8, layout d of `runs/m8.rst`); its die is 27% larger.
+
+## Release 1.4
+
+Release 1.4 adds the eight-survivor derivative (`pasni_det_m8`), a base-layer design of its own at 850 MHz, and leaves the five released configurations as they were (`doc/plan.rst`, Eight-survivor derivative; `runs/m8.rst`; `doc/release.rst`):
+
+* the RTL stays at d1a3375 and the testbench locked; the derivative is the LOWREL_LEVEL patches of release 1.3 and `m8/rtl.patch`, `m8/bench.patch` and `m8/doc.patch` (M = 8, ID 0x50440003, and the bench's two directed cases), applied to a copy, and `make SURVIVORS=8` builds it in `build/m8`
+* 71,715 cells synthesized and 79,259 placed in a die of 193.1 x 128.8 um, sized from its own first synthesis at 52% utilization and 1.5:1, with the macros, pins, power grid, clock tree, five scan chains and 36 spare clusters of the 850 MHz block's scheme
+* the survivor loop, a select of 8 from 48 candidates in one core cycle, closed at the first layout with no change to the RTL, with about 73 ps in each half; the sign-off gives +60.7 ps of setup at SS (on `dec_ready`, as in the 850 MHz block) and +14.5 ps of hold at FF
+* `signoff/pasni_det_m8.toml` gives SIGNOFF PASS at the derivative's locked limits, recorded with `--record`, and the project's proof shows its placed and routed netlists equal to the patched RTL from any power-up state
+* it needs a slot of its own in the channel top (`doc/integration.rst`, Eight-survivor derivative)
+
+The five configurations of releases 1.2 and 1.3 rebuild byte for byte.
+The two metal-only configurations now keep M1 in their sign-off's frozen masks, where the sign-off counts the M1 enclosure of each new V1 via as an M1 change while the layer XOR shows the M1 mask unchanged; that item is open in `signoff/pending` as a fault of the check (`tool:`), and `make metal_xor` stands in for it.
+The release run of release 1.4 has not been made yet.
 
 ## Release 1.3
 
@@ -68,30 +84,30 @@ The base, ECO and grade columns come from the release run of release 1.2, commit
 The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
-| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | sign-off, `func` |
-| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | sign-off clocks |
-| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | bench, every run |
-| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | sign-off placement and frozen, `make targets` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | sign-off size and placement, `make hold_census` |
-| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | `make spare_map` |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | `make targets`, the ECO's layout log |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | sign-off routing and drc |
-| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
-| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | `make handoff` |
+| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.4) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | +60.7 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | +14.5 ps | sign-off, `func` |
+| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
+| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | +4.41 ns setup, +11.8 ps hold | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | met, port skew 31.7 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | 224 ps insertion, 49.6 ps skew, 28 ps slew | sign-off clocks |
+| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | 6 | bench, every run |
+| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | its own: die 193.1 x 128.8 um (24,870 um2), core 1.499:1, 52.9% in its window of 51.5 to 53.7% | sign-off placement and frozen, `make targets` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | the same | sign-off routing |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | 22.2% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | 2.26% (14.3 mV) at 61.6 mW, estimates as for the base | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | 71,705 synthesized (ceiling 160,000), 79,259 placed, with 468 spare cells and 973 hold cells | sign-off size and placement, `make hold_census` |
+| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | 36 clusters, 4 to 7 flops and 45 to 67 gates within 30 um of each control group | `make spare_map` |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | 530, 538 ps | `make targets`, the ECO's layout log |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed |  | sign-off goals, frozen |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 61,744 markers in the same 13 rules, in 52 of 260 windows | sign-off routing and drc |
+| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | the same | sign-off lvs |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | placed and routed netlists proved equal to the patched RTL from any power-up state; the sign-off's rtl check leaves 937 of 19,421 points to random cycles | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; the survivor is listed below | sign-off |
+| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | within 0.7 ps of the routed block without port drivers, 1.3 ps with them | `make handoff` |
 
 ## Open and unchecked
 
@@ -103,7 +119,10 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
   Release 1.1's grade also had 22 markers of GATE.S.1 in its core's top row; release 1.2 keeps cells out of the edge rows, and its windows show no GATE.S.1 marker in any layout, which the sampling cannot make a proof (`runs/release12.rst`, Edge rows).
 * The metal-only change used 57 spares in the 850 MHz block and 54 in the grade. Near the AXI registers and the slot control a second change finds no free NAND2 or AOI22 and only three or four free flops within 30 um, so it would draw on clusters farther out (`runs/metal_eco.rst`). No second change was tried.
 * A net that lost a pin in the change is routed again in whole, and a new branch may join a kept M6 wire, so ten masks change (V1 to V5, M2 to M6); a change routed only at the cut pins could keep more masks. The abstracts differ from release 1.2's in their M2 to M5 obstructions, under the routing blockage that the channel top puts over the block.
-* The bench does not saturate LOWREL_COUNT at a level above 0, and an AXI reset that leaves LOWREL_LEVEL alone is checked only within the random AXI-reset run.
+* The bench of the two metal-only configurations does not saturate LOWREL_COUNT at a level above 0, and checks an AXI reset that leaves LOWREL_LEVEL alone only within the random AXI-reset run; the eight-survivor derivative's bench closes both gaps in directed cases (`runs/m8.rst`), and the released metal-only bench was left as it was signed off.
+* The metal-only configurations are open on one row each of `signoff/pending`: their sign-off's frozen check counts the M1 enclosure of each new V1 via as an M1 change (114 and 111 of them), while the layer XOR (`make metal_xor`) finds the M1 mask unchanged and stands in for that item.
+* The derivative's mutant draw leaves a second survivor beside the `go_next` one: the validity terms of the equal-state flags stuck at 1 in the candidate network. The select uses an equal flag only with a beat flag of the same pair, which is 0 for an invalid candidate, so no test can tell it apart at the ports; this argument was not proved formally (`runs/m8.rst`).
+* The derivative takes 22.2% SLVT cells (3.3% in the 850 MHz block) to close the larger select, within the 32% share, which raises its leakage to 2.9 mW.
 * The last hold stage keeps input paths to 19 ps in our timer, because the sign-off reads them up to 4 ps worse; the cause of that difference was not found.
 * The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
@@ -116,7 +135,7 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
 * Hold at FF is 14.2 ps (14.6 ps in the 950 MHz grade), and the channel top's flat timing must confirm it (`doc/integration.rst`).
 * The 950 MHz grade's static drop keeps 0.29 points to the 3% limit on VDD, so the top's own share at its pins is smaller than at 850 MHz (`doc/integration.rst`, 950 MHz grade).
 * The hand-off SPEF and views come from the flow's extraction, which gives about 10% more wire capacitance than the sign-off's, so the views are slightly pessimistic; they hold mode `func` only.
-* The flat timing of the channel top with six instances was not run.
+* The flat timing of the channel top with six instances was not run, and the derivative's larger die has no slot in the top yet.
 
 ## Use
 
@@ -124,8 +143,8 @@ The test command is
 
     make ci
 
-It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade and the metal-only change of both grades, and runs the five whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, and for the metal-only layouts the start's checksums, the layer XOR and the net-by-net comparison, each with a failing case).
+It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, the floorplan and scan checks, early run and placed-netlist proof of the eight-survivor derivative (`make SURVIVORS=8`), and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade, the metal-only change of both grades and the eight-survivor derivative, and runs the six whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, and for the metal-only layouts the start's checksums, the layer XOR and the net-by-net comparison, each with a failing case).
 `make metal` (and `make GRADE=950 metal`) builds the metal-only layout alone from the release 1.2 layout that the flow rebuilds.
 `make handoff` writes the views and spare-cell maps of every revision and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
@@ -143,6 +162,7 @@ Results go to `build/`.
 | `constraints/` | SDC for the `func` and `shift` modes, and the 950 MHz grade's period and budgets |
 | `flow/` | layout scripts, one per stage, and the hand-off |
 | `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's layouts |
+| `m8/` | the eight-survivor derivative's patches and its make include |
 | `scripts/` | the project's own checks and measurements of the layout |
 | `formal/` | the proof about the surviving mutant |
 | `views/` | the committed abstract, timing views and spare-cell map of every revision |
