@@ -138,3 +138,22 @@ The proofs in CI now print whether the checker followed the synthesis stages (``
    * - commit a05bb9d, which records release 1.3's release run
      - idle
      - 4 min 39 s
+
+Release 1.4
+-----------
+
+CI now also takes the eight-survivor derivative through placement, with its floorplan and scan checks, the sign-off's early run and the proof of its placed netlist (``make m8_ci``).
+Neither run below had the machine to itself, so the derivative's own share was not measured alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit e760038
+     - loaded by a whole sign-off of the derivative
+     - 12 min 15 s
+   * - commit a7a564b, at the lowest priority
+     - loaded by the release run of release 1.4
+     - 14 min 38 s

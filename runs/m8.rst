@@ -91,7 +91,7 @@ The sign-off reads the routed layout better than our timer, as it does for the 8
 The loop
 --------
 
-Both halves met at placement with 62 to 63 ps, 5.3% of the period.
+Both halves met at placement with 62 to 63 ps at SS, 5.3% of the period, timed with the scan flops and clock gates in, the 5% OCV derate and 35 ps of uncertainty, and ideal clocks.
 With the sign-off's parasitics (``make closure``, ``build/closure/m8/paths_func_ss.txt``) the routed derivative keeps +72.8 ps in the candidate half (28 cells, 971.6 ps of cell delay) and +73.7 ps in the select half (31 cells, 1004.7 ps), against +77.9 and +69.7 ps in release 1.2's 850 MHz block (``runs/release12.rst``).
 So the select half is as close as the 850 MHz block's, in a netlist with 53% more select cells, and the loop needs no change to its RTL.
 Repair paid for it with SLVT: the derivative has 22.2% SLVT cells, against 3.3% in the 850 MHz block, within the 32% share.
