@@ -82,6 +82,7 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run; the release run of release 1.3 rebuilt those three layouts byte for byte and recorded the same figures.
 The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
+The eight-survivor column comes from the derivative's `--record` sign-off and the project's checks of its layout d, in the working build at commit ea289a8 (`runs/m8.rst`).
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
 | target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.4) | source |
