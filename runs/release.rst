@@ -1,6 +1,85 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4's release run took a clean clone of a7a564b with an empty build folder and an empty HOME, on 8 layout threads, and ran in order, with no target run by hand:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+   signoff run signoff/pasni_det_m8.toml --release --out build/signoff/release_pasni_det_m8
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
+   signoff run signoff/pasni_det_metal.toml --release --out build/signoff/release_pasni_det_metal
+   signoff run signoff/pasni_det_950_metal.toml --release --out build/signoff/release_pasni_det_950_metal
+
+``make signoff`` ran in one pass.
+The first ``make handoff`` stopped after 19 s, because the machine's disk was full (the copy of the derivative's database into its hand-off failed with "No space left on device").
+Build folders of earlier runs outside the clone were removed, and ``make handoff`` then ran again by name in the same clone, with nothing else changed, and passed.
+The ``--release`` runs followed in the order above, the derivative's first.
+
+Verdicts
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``make signoff``, base
+     - 8,812 for all six, with the own checks, ``make closure`` and the failing cases
+     - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, threshold ECO
+     -
+     - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz grade
+     -
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 850 MHz metal-only
+     -
+     - ``SIGNOFF OPEN pasni_det_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz metal-only
+     -
+     - ``SIGNOFF OPEN pasni_det_950_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, eight-survivor derivative
+     -
+     - ``SIGNOFF PASS pasni_det_m8: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make handoff``
+     - 98
+     - six hand-offs written, every read-back check passes and fails on its bad input
+   * - ``--release``, base
+     - 900
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, threshold ECO
+     - 1,106
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 1,035
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 850 MHz metal-only
+     - 1,054
+     - ``SIGNOFF FAIL pasni_det_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults`` (``layer/M1`` alone)
+   * - ``--release``, 950 MHz metal-only
+     - not ended
+     - no verdict: the run had not ended when this record was written
+   * - ``--release``, eight-survivor derivative
+     - 1,263
+     - ``SIGNOFF PASS pasni_det_m8: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+The two metal-only configurations are open on the ``frozen`` item ``layer/M1`` alone, the row of ``signoff/pending`` whose reason starts with ``tool:``: the check counts the M1 enclosure of each new V1 via (114 and 111) as an M1 change, and ``make metal_xor``, which passed in the same run, finds the M1 mask unchanged.
+With ``--release`` nothing may be open, so the 850 MHz metal-only run failed on that row alone, and the 950 MHz one, whose ``make signoff`` run was open on the same row alone, had not ended.
+
+``make signoff`` also ran the project's own checks on all six layouts, all of which passed, each failing case failing as it must, as in release 1.3, and for the derivative the scan shift through its five chains, its four-state run, ``make targets``, the floorplan and edge-row checks, the spare map, the hold census and the proof of its routed netlist against the patched RTL from any power-up state (``ladder: it served``).
+``make closure`` gave the path classes of all six layouts.
+
+``--record`` left ``runs/signoff.csv`` as it was, the derivative's row included: every figure of the six configurations equals the one recorded before.
+The run's DEF and GDS of the five released configurations equal those of release 1.3's release run byte for byte (and so the three of release 1.2 equal release 1.2's, ``eco/release12.sha256``), the derivative's equal those of the working build, and the hand-off's abstracts, timing views and spare lists of all six equal those committed in ``views/``.
+
 Release 1.3
 -----------
 
