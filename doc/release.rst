@@ -32,7 +32,7 @@ New in this release:
 
 The derivative has no threshold ECO revision.
 
-Its release run from a clean clone of a7a564b rebuilt all six layouts in one pass of ``make signoff`` with every own check, wrote and read back the six hand-offs, and gave SIGNOFF PASS with the release bars on the derivative, the base, the threshold ECO and the 950 MHz grade (``runs/release.rst``); the metal-only configurations are open on the M1 row of ``signoff/pending`` alone, which fails the 850 MHz one's release bars, and the 950 MHz one's release run had not ended when it was recorded.
+Its release run from a clean clone of a7a564b rebuilt all six layouts in one pass of ``make signoff`` with every own check, wrote and read back the six hand-offs, and gave SIGNOFF PASS with the release bars on the derivative, the base, the threshold ECO and the 950 MHz grade (``runs/release.rst``); the metal-only configurations are open on the M1 row of ``signoff/pending`` alone, which fails both of their release bars, since those allow no open item.
 
 Release 1.3
 -----------

@@ -65,14 +65,18 @@ Verdicts
      - 1,054
      - ``SIGNOFF FAIL pasni_det_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults`` (``layer/M1`` alone)
    * - ``--release``, 950 MHz metal-only
-     - not ended
-     - no verdict: the run had not ended when this record was written
+     - 1,087
+     - ``SIGNOFF FAIL pasni_det_950_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults`` (``layer/M1`` alone, 111 changes); the second run, see below
    * - ``--release``, eight-survivor derivative
      - 1,263
      - ``SIGNOFF PASS pasni_det_m8: 30 passed; not applicable: frozen, antenna, levels, faults``
 
 The two metal-only configurations are open on the ``frozen`` item ``layer/M1`` alone, the row of ``signoff/pending`` whose reason starts with ``tool:``: the check counts the M1 enclosure of each new V1 via (114 and 111) as an M1 change, and ``make metal_xor``, which passed in the same run, finds the M1 mask unchanged.
-With ``--release`` nothing may be open, so the 850 MHz metal-only run failed on that row alone, and the 950 MHz one, whose ``make signoff`` run was open on the same row alone, had not ended.
+With ``--release`` nothing may be open, so both metal-only runs failed on that row alone; every other check of theirs passed.
+
+The first ``--release`` run of the 950 MHz metal-only configuration, the last of the six, started at 10:24:54 and ended with the working session before it gave a verdict; its log is kept beside the others as ``release_pasni_det_950_metal_killed.log`` and holds only its first three lines.
+That one command then ran again in the same clone, with its build folder as the steps above left it and nothing changed or rebuilt, from 10:34:59 to 10:53:06; the table gives that run.
+The sign-off command was the same version (1.6d) as in every other step, and its frozen check gave the same count of M1 changes (111) as in ``make signoff``.
 
 ``make signoff`` also ran the project's own checks on all six layouts, all of which passed, each failing case failing as it must, as in release 1.3, and for the derivative the scan shift through its five chains, its four-state run, ``make targets``, the floorplan and edge-row checks, the spare map, the hold census and the proof of its routed netlist against the patched RTL from any power-up state (``ladder: it served``).
 ``make closure`` gave the path classes of all six layouts.

@@ -25,7 +25,7 @@ Release 1.4 adds the eight-survivor derivative (`pasni_det_m8`), a base-layer de
 
 The five configurations of releases 1.2 and 1.3 rebuild byte for byte.
 The two metal-only configurations now keep M1 in their sign-off's frozen masks, where the sign-off counts the M1 enclosure of each new V1 via as an M1 change while the layer XOR shows the M1 mask unchanged; that item is open in `signoff/pending` as a fault of the check (`tool:`), and `make metal_xor` stands in for it.
-Release 1.4 is commit a7a564b. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all six configurations with `--record` and every own check (the two metal-only ones open on the M1 row alone), `make handoff`, run again by name after a full disk stopped its first attempt, wrote and read back all six hand-offs, and `signoff run --release` gave SIGNOFF PASS on the derivative, the base, the threshold ECO and the 950 MHz grade, while the 850 MHz metal-only configuration failed on the frozen item `layer/M1` alone, since the release bars allow no open item. The 950 MHz metal-only configuration's `--release` run had not ended when this was recorded, so its release verdict is missing; its `make signoff` run was open on the same row alone.
+Release 1.4 is commit a7a564b. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all six configurations with `--record` and every own check (the two metal-only ones open on the M1 row alone), `make handoff`, run again by name after a full disk stopped its first attempt, wrote and read back all six hand-offs, and `signoff run --release` gave SIGNOFF PASS on the derivative, the base, the threshold ECO and the 950 MHz grade, while both metal-only configurations failed on the frozen item `layer/M1` alone (the `tool:` row of `signoff/pending`), since the release bars allow no open item. The 950 MHz metal-only configuration's first `--release` run ended with the working session before its verdict and was run again by itself in the same clone, with nothing rebuilt.
 The five released layouts equal release 1.3's byte for byte, and the derivative's equals the working build's.
 
 ## Release 1.3
