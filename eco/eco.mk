@@ -1,9 +1,26 @@
 # Threshold ECO on the routed base database; the Makefile includes this file.
+#
+# SURVIVORS=8 makes the same ECO on the eight-survivor derivative's routed
+# database, in build/m8/eco: its sources are the frozen ones with the
+# derivative's patches as released, then the derivative ECO's own threshold
+# patches, since eco/threshold.patch and the LOWREL_LEVEL patches change the
+# same lines.
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
+ifeq ($(SURVIVORS),8)
+ECO_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch m8/rtl.patch m8/bench.patch m8/doc.patch \
+    m8/threshold_rtl.patch m8/threshold_bench.patch m8/threshold_doc.patch
+ECO_FROZEN_SOURCES := $(patsubst build/m8/src/%,%,$(SOURCES))
+ECO_SIGNOFF_CONFIG := signoff/pasni_det_m8_eco.toml
+ECO_REVISION := m8_eco
+else
 ECO_PATCHES := eco/threshold.patch eco/bench.patch eco/doc.patch
-ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
+ECO_FROZEN_SOURCES := $(SOURCES)
+ECO_SIGNOFF_CONFIG := signoff/pasni_det_eco.toml
+ECO_REVISION := eco
+endif
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(ECO_FROZEN_SOURCES))
 ECO_BENCH := $(ECO_SRC)/tb/pasni_det_model.sv $(ECO_SRC)/tb/pasni_det_tb.sv
 ECO_DOCS := $(ECO_SRC)/doc/plan.rst $(ECO_SRC)/doc/interface.rst
 ECO_SYNTH := $(ECO)/synth/$(TOP).v
@@ -13,14 +30,13 @@ ECO_DB := $(ECO_FINAL)/$(TOP).odb
 ECO_DEF := $(ECO_FINAL)/$(TOP).def
 ECO_NETLIST := $(ECO_FINAL)/$(TOP).v
 ECO_GDS := $(ECO_FINAL)/$(TOP).gds
-ECO_SIGNOFF_CONFIG := signoff/pasni_det_eco.toml
 
 .PHONY: eco_rtl eco_synth eco_patch eco eco_gds eco_equivalence eco_targets eco_floorplan eco_fourstate eco_scan_shift signoff_eco_run signoff_eco
 
 # Patched copies
 # The frozen sources stay as they are, so that make still rebuilds the base
 # database; the ECO's RTL, bench and documents are patched copies.
-$(eval $(call stamp_rule,eco/src,$(SOURCES) tb/pasni_det_model.sv tb/pasni_det_tb.sv doc/plan.rst doc/interface.rst \
+$(eval $(call stamp_rule,eco/src,$(ECO_FROZEN_SOURCES) tb/pasni_det_model.sv tb/pasni_det_tb.sv doc/plan.rst doc/interface.rst \
     $(ECO_PATCHES),))
 eco_rtl: $(ECO_SOURCES) $(ECO_BENCH) $(ECO_DOCS)
 $(ECO_SOURCES) $(ECO_BENCH) $(ECO_DOCS) &: $(ECO_SRC)/inputs.sha256
@@ -50,13 +66,44 @@ $(ECO_PATCH): $(ECO)/patch/inputs.sha256
 	    || { tail -20 $(ECO)/patch/patch.log; exit 1; }
 	@grep "^eco:" $(ECO)/patch/patch.log
 
+# Start of the derivative's ECO
+# The derivative's ECO starts from its routed layout of release 1.4, rebuilt
+# from these sources. Its DEF and GDS must match the checksums of that
+# release's clean build, and a start with one cell moved by one site must
+# fail (check_start and the moved cell of eco/metal.mk).
+ECO_START_SUMS := eco/release14_m8.sha256
+ECO_START_RELEASE := 1.4
+ifeq ($(SURVIVORS),8)
+define ECO_START_CHECK
+$(call check_start,$(FINAL_DEF),$(FINAL_DEF),$(ECO_START_SUMS),$(ECO_START_RELEASE))
+$(call check_start,$(FINAL_GDS),$(FINAL_GDS),$(ECO_START_SUMS),$(ECO_START_RELEASE))
+endef
+endif
+
+.PHONY: eco_start eco_start_bad
+eco_start: $(FINAL_DEF) $(FINAL_GDS)
+	@test "$(SURVIVORS)" = 8 || { echo "eco_start checks the derivative's start, so it runs with SURVIVORS=8"; exit 1; }
+	$(call check_start,$(FINAL_DEF),$(FINAL_DEF),$(ECO_START_SUMS),$(ECO_START_RELEASE))
+	$(call check_start,$(FINAL_GDS),$(FINAL_GDS),$(ECO_START_SUMS),$(ECO_START_RELEASE))
+
+eco_start_bad: $(FINAL_DEF)
+	@test "$(SURVIVORS)" = 8 || { echo "eco_start_bad runs with SURVIVORS=8"; exit 1; }
+	@mkdir -p $(ECO)/start_bad
+	python3 $(METAL_START_BAD) $(FINAL_DEF) $(ECO)/start_bad/$(TOP).def
+	@if $(MAKE) --no-print-directory -s metal_start_file START_FILE=$(ECO)/start_bad/$(TOP).def START_AS=$(FINAL_DEF) \
+	    START_SUMS=$(ECO_START_SUMS) START_RELEASE=$(ECO_START_RELEASE); then \
+	    echo "eco_start passed a moved cell"; exit 1; fi
+	@echo "eco_start fails on a start with a moved cell, as it must"
+
 # ECO layout
 # The routed base takes the patch, places only the new cells, reroutes the
-# nets that it touched and writes the final views.
+# nets that it touched and writes the final views. The derivative's ECO
+# first checks its start.
 $(eval $(call stamp_rule,eco/layout,$(FINAL_DB) $(ECO_PATCH) flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
     $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS)))
 eco: $(ECO_DB) $(ECO_GDS)
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_FINAL)/$(TOP).spef $(ECO_FINAL)/frozen.toml &: $(ECO)/layout/inputs.sha256
+	$(ECO_START_CHECK)
 	@rm -f $(ECO_DB)
 	@mkdir -p $(ECO_FINAL)
 	env FLOW_INPUT=$(FINAL_DB) FLOW_ECO_PATCH=$(ECO_PATCH) FLOW_ECO_FINAL=$(ECO_FINAL) FLOW_ECO_REPORTS=$(ECO)/layout/reports \
@@ -102,7 +149,7 @@ eco_floorplan: $(ECO_DB) scripts/check_floorplan.tcl $(FLOW_COMMON)
 
 # Sign-off of the ECO revision
 signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH) \
-    $(addprefix $(HANDOFF)/eco/,$(COMMITTED_VIEWS))
+    $(addprefix $(HANDOFF)/$(ECO_REVISION)/,$(COMMITTED_VIEWS))
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
 
 signoff_eco: signoff_eco_run eco_equivalence eco_targets eco_floorplan eco_fourstate eco_scan_shift

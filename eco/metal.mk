@@ -39,12 +39,14 @@ METAL_START_BAD := tests/cases/start_moved_cell.py
 
 .PHONY: metal_start metal_start_bad metal_start_file metal_patch metal metal_gds
 
-# $(call check_start,FILE,AS)
+# $(call check_start,FILE,AS[,SUMS,RELEASE])
+# The derivative's threshold ECO (eco/eco.mk) checks its start with its own
+# checksums and release.
 define check_start
-@sum=$$(awk -v file=$(2) '$$2 == file { print $$1 }' $(METAL_START_SUMS)); \
-    test -n "$$sum" || { echo "FAIL start: no checksum of $(2) in $(METAL_START_SUMS)"; exit 1; }; \
-    test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$sum" || { echo "FAIL start: $(1) is not release 1.2's $(2)"; exit 1; }; \
-    echo "PASS start: $(1) is release 1.2's $(2)"
+@sum=$$(awk -v file=$(2) '$$2 == file { print $$1 }' $(or $(3),$(METAL_START_SUMS))); \
+    test -n "$$sum" || { echo "FAIL start: no checksum of $(2) in $(or $(3),$(METAL_START_SUMS))"; exit 1; }; \
+    test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$sum" || { echo "FAIL start: $(1) is not release $(or $(4),1.2)'s $(2)"; exit 1; }; \
+    echo "PASS start: $(1) is release $(or $(4),1.2)'s $(2)"
 endef
 
 metal_start: $(FINAL_DEF) $(FINAL_GDS)
@@ -60,7 +62,7 @@ metal_start_bad: $(FINAL_DEF)
 	@echo "metal_start fails on a start with a moved cell, as it must"
 
 metal_start_file:
-	$(call check_start,$(START_FILE),$(START_AS))
+	$(call check_start,$(START_FILE),$(START_AS),$(START_SUMS),$(START_RELEASE))
 
 # Spare patch
 # The changed cones of the patched netlist, mapped onto the spare gates and
