@@ -119,6 +119,18 @@ $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 	    || { tail -20 $(ECO)/gds.log; exit 1; }
 	@tail -1 $(ECO)/gds.log
 
+# Setup slack at the table write enables at SS before and after the ECO,
+# each with its own layout's parasitics
+ECO_WRITE_ENABLE := $(ECO)/write_enable.txt
+.PHONY: eco_write_enable
+eco_write_enable: $(ECO_DB) $(ECO_FINAL)/$(TOP).spef $(FINAL_SPEF) scripts/write_enable_slack.tcl
+	env FLOW_INPUT=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 WRITE_ENABLE_LABEL=before \
+	    WRITE_ENABLE_OUT=$(ECO)/write_enable_before.txt $(call layout,scripts/write_enable_slack.tcl,$(ECO)/write_enable_before.log)
+	env FLOW_INPUT=$(ECO_DB) FLOW_SPEF=$(ECO_FINAL)/$(TOP).spef FLOW_CORNERS='slow fast' FLOW_CLOCK_TREE=1 WRITE_ENABLE_LABEL=after \
+	    WRITE_ENABLE_OUT=$(ECO)/write_enable_after.txt $(call layout,scripts/write_enable_slack.tcl,$(ECO)/write_enable_after.log)
+	cat $(ECO)/write_enable_before.txt $(ECO)/write_enable_after.txt > $(ECO_WRITE_ENABLE)
+	@cat $(ECO_WRITE_ENABLE)
+
 # Equivalence of the ECO netlist with the patched RTL, from any power-up
 # state as for the base
 ECO_EQUIVALENCE_DIR := $(shell realpath -m $(ECO))/equivalence
@@ -146,6 +158,21 @@ eco_targets: $(ECO_DB) $(ECO_FINAL)/$(TOP).spef scripts/check_targets.tcl $(FLOW
 eco_floorplan: $(ECO_DB) scripts/check_floorplan.tcl $(FLOW_COMMON)
 	env FLOW_STAGE=check FLOW_INPUT=$(ECO_DB) $(call layout,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
 	@sed -n '/^PASS\|^FAIL\|^check_floorplan/p' $(ECO)/check_floorplan.log
+
+# Nets of the ECO layout against its start: those the patch created or
+# repinned, and those that the router rerouted around the new cells with
+# their pins unchanged
+.PHONY: eco_nets
+eco_nets: $(ECO_DEF) $(FINAL_DEF) scripts/eco_nets.py scripts/rerouted_nets.py
+	python3 scripts/eco_nets.py --start $(FINAL_DEF) --changed $(ECO_DEF) --out $(ECO)/rerouted_same_pins.txt
+
+# Spare map and hold census of the derivative's ECO layout, by the scripts
+# of the final layout
+.PHONY: eco_spare_map eco_hold_census
+eco_spare_map: $(ECO_DB)
+	$(MAKE) --no-print-directory spare_map HOLD_DB=$(ECO_DB) HOLD_DIR=$(ECO)/checks
+eco_hold_census: $(ECO_DB)
+	$(MAKE) --no-print-directory hold_census HOLD_DB=$(ECO_DB) HOLD_DIR=$(ECO)/checks
 
 # Sign-off of the ECO revision
 signoff_eco_run: $(ECO_GDS) $(ECO_DEF) $(ECO_FINAL)/frozen.toml $(ECO_SYNTH) $(ECO_SOURCES) $(ECO_BENCH) \

@@ -1,8 +1,8 @@
 # Hand-off of the base and ECO revisions, the 950 MHz grade, the metal-only change of both grades and the
-# eight-survivor derivative; the Makefile includes this file.
+# eight-survivor derivative with its threshold ECO; the Makefile includes this file.
 
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := base eco 950 metal 950_metal m8
+REVISIONS := base eco 950 metal 950_metal m8 m8_eco
 
 .PHONY: metal_abstract handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
     compare_views compare_views_bad $(foreach revision,$(REVISIONS),handoff_$(revision) compare_views_$(revision))
@@ -33,6 +33,10 @@ m8_FINAL := build/m8/flow/final
 m8_REPORTS := build/m8/signoff/$(TOP)
 m8_ENV := FLOW_CONFIG=flow/config_m8.tcl FLOW_REVISION=m8 FLOW_REVISION_LABEL='eight-survivor derivative'
 m8_FUNC_SDC := constraints/func.sdc
+m8_eco_FINAL := build/m8/eco/final
+m8_eco_REPORTS := build/m8/signoff/eco
+m8_eco_ENV := FLOW_CONFIG=flow/config_m8.tcl FLOW_REVISION=m8_eco FLOW_REVISION_LABEL='eight-survivor derivative, threshold ECO'
+m8_eco_FUNC_SDC := constraints/func.sdc
 
 HANDOFF_FILES := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
     $(COMMITTED_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc
@@ -102,8 +106,10 @@ $$($(1)_OUT)/results.txt: $$($(1)_OUT)/$(TOP)_ss.spef $$($(1)_OUT)/$(TOP)_ff.spe
 handoff_$(1): $$(addprefix $$($(1)_OUT)/,$(HANDOFF_FILES))
 endef
 
-eco_SUMMARY_OPTIONS = --equivalence $(ECO)/equivalence/report.json --changes $(ECO)/layout/reports/changes.txt \
-    --frozen $(ECO_FINAL)/frozen.toml
+eco_SUMMARY_OPTIONS = --equivalence build/eco/equivalence/report.json --changes build/eco/layout/reports/changes.txt \
+    --frozen build/eco/final/frozen.toml
+m8_eco_SUMMARY_OPTIONS = --equivalence build/m8/eco/equivalence/report.json --changes build/m8/eco/layout/reports/changes.txt \
+    --frozen build/m8/eco/final/frozen.toml
 
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 

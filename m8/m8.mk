@@ -15,7 +15,7 @@ M8_RTL := $(patsubst rtl/%,$(M8_SRC)/rtl/%,$(filter rtl/%,$(shell python3 -c 'im
 M8_BENCH := $(M8_SRC)/tb/pasni_det_model.sv $(M8_SRC)/tb/pasni_det_tb.sv
 M8_DOCS := $(M8_SRC)/doc/plan.rst $(M8_SRC)/doc/interface.rst
 
-.PHONY: m8_rtl m8_ci signoff_m8
+.PHONY: m8_rtl m8_ci signoff_m8 signoff_m8_eco
 
 # Patched copies
 # The folder is the same whichever SURVIVORS make runs with, so that the
@@ -34,6 +34,12 @@ $(M8_RTL) $(M8_BENCH) $(M8_DOCS) &: $(M8_SRC)/inputs.sha256
 # grade runs (signoff_grade in the Makefile)
 signoff_m8:
 	$(MAKE) --no-print-directory SURVIVORS=8 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+
+# Sign-off of the derivative's threshold ECO with the ECO's own checks, its
+# start and write-enable slack, and the derivative's spare map and hold census
+signoff_m8_eco:
+	$(MAKE) --no-print-directory SURVIVORS=8 signoff_eco eco_start_bad eco_write_enable eco_nets eco_spare_map eco_hold_census \
+	    SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The derivative through placement, with its floorplan and scan targets, its
 # constraints and taps, and the proof of its placed netlist
