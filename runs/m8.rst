@@ -47,7 +47,8 @@ Layout d, of commit ea289a8, moves the clock tree's root next to the clock pin a
 The driven comparison drives every port of the view with a BUFx4, as the channel top would, and the view carries the clock pin's whole net as a lumped load (``runs/handoff.rst``).
 In layout c the tree builder put its root 77 um above the clock pin, near the middle of the sinks, so the pin carried 16.2 fF, against 14.5 fF in the 850 MHz block, and the lumped load made the clock reach the view 4 ps late.
 In layout d the root moves next to the pin right after the tree is built (``cts_root_at_port`` in ``flow/config_m8.tcl``), and the root drives the long wire itself.
-Every sink sees the move alike, and the registers' mean arrival at SS in the sign-off went from 242.8 ps in layout c to 224.4 ps, because the root's BUFx12f now drives the wire instead of the port.
+The registers' mean arrival at SS in the sign-off went from 242.8 ps in layout c to 224.4 ps, because the root's BUFx12f now drives the wire instead of the port.
+The move does not reach every sink alike, though: it unbalanced the tree (Clock tree balance, below).
 The released layouts do not set it and rebuild byte for byte.
 
 The grid of layout b moved a grid point away from the decision output as it moved one towards the table write enables, so a denser grid alone does not guarantee the reach of every group.
@@ -158,6 +159,175 @@ Results
      - 0, 51,496, 44 of 216 windows
 
 The drop is lower than the 850 MHz block's, although the power is higher, because the larger core has more straps over the same ten SRAMs, which draw most of the current.
+
+Clock tree balance
+------------------
+
+The signed-off derivative clocks its registers over a wider spread than the 850 MHz block.
+At SS the sign-off puts the registers' clock arrivals between 206.5 and 256.2 ps (49.6 ps), against 226.5 to 246.7 ps (20.2 ps) in the 850 MHz block.
+The cause is the root move of layout d, which came after the tree was built and balanced.
+
+The tree builder puts its root (``clkbuf_0_clk``, a BUFx12f) at (94.6, 77.0) um, near the middle of the sinks, and balances three branches under it: the west buffer ``clkbuf_leaf_0_clk`` with 3,201 registers (branch metrics, working set, delay lanes), the loop gate ``u_loop_gate`` with the 2,108 registers of the candidate network, and the north-east buffer ``clkbuf_leaf_1_clk`` with 745 registers (survivor select, output queue, traceback, control registers).
+Layout d then moves the root to (65.2, 2.0) um, beside the clock pin.
+From there the wire to the west buffer is much shorter than those to the loop gate and the north-east buffer, so the move speeds up the west branch far more than the other two.
+The record of layout d above says that every sink sees the move alike, and that is not so.
+The cts log of layout d shows the balanced tree and the move behind it:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 251.3 - 263.6 ps, skew 12.3 ps, largest slew at a register 39.0 ps, wire 12709 um
+   clock tree: root clkbuf_0_clk moved beside the clk pin
+   clock tree: registers' mean clock arrival 229.9 ps at the slow corner
+
+We rebuilt the tree from the released placement, which gives the same tree, and timed the three branches with placement parasitics before the SRAMs are hung on it:
+
+.. list-table:: Register clock arrival at SS by branch, rebuilt tree (ps)
+   :header-rows: 1
+
+   * - root
+     - west branch, mean
+     - loop gate, mean
+     - north-east branch, mean
+     - all registers, spread
+   * - where the builder put it
+     - 251.2
+     - 250.5
+     - 250.9
+     - 11.8
+   * - beside the pin (layout d)
+     - 225.4
+     - 232.8
+     - 241.0
+     - 27.5
+   * - where the builder put it, driven by a buffer beside the pin
+     - 250.9
+     - 250.3
+     - 250.7
+     - 11.8
+
+Routing widens the gap.
+In the sign-off the branch means are 216.8, 230.0 and 241.5 ps, and with the flow's extraction the root's three loads see the clock at 49.0, 56.6 and 59.4 ps.
+The survivor registers sit behind ``u_survivor_gate`` on the north-east branch, so the candidate half of the loop launches late and captures early.
+Its worst path loses 46.2 ps to skew and the select half 23.3 ps, where the 850 MHz block's two halves lose 30.0 and 30.6 ps.
+The derivative's tree is also shallower (5 or 6 buffers from the pin to a register, against 6 to 8), but it was balanced before the move, so the depth alone is not the cause.
+
+.. list-table:: The two blocks as signed off, SS
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz block
+     - derivative (layout d)
+   * - registers on ``clk``
+     - 5,205
+     - 6,054
+   * - clock skew (spread of register arrivals)
+     - 20.2 ps
+     - 49.6 ps
+   * - insertion delay at the registers, min / mean / max
+     - 226.5 / 232.1 / 246.7 ps
+     - 206.5 / 224.4 / 256.2 ps
+   * - buffers from the clock pin to a register
+     - 6 to 8
+     - 5 or 6
+   * - tree buffers (and SRAM leaf buffers)
+     - 455 (10)
+     - 473 (10)
+   * - root
+     - (63.3, 44.4) um, 44 um above the pin
+     - (65.2, 2.0) um, beside the pin
+   * - wire from the pin to the root, wire of the root's net
+     - 45.8 um, 172.0 um to 7 loads
+     - 2.4 um, 207.9 um to 3 loads
+   * - skew on the worst loop paths, candidate / select half
+     - -30.0 / -30.6 ps
+     - -46.2 / -23.3 ps
+   * - SLVT share
+     - 3.3%
+     - 22.2%
+
+The SLVT share does not come from the skew.
+It is 7.3% after placement repair, 12.1% after the repair behind the tree and 22.2% after the repair on the global routes, where the 850 MHz block goes from 3.1% to 4.4% and back to 3.3%.
+On the global routes 12 ends of layout d missed the 15 ps margin, and the repair resized 17,840 cells, 10,511 of them to another threshold voltage, because it sizes the whole design once any end fails (RSZ-9969).
+The trial below, with a balanced tree, still ended at 21.2%.
+In the trial we also ran the global-route repair once with ``-few_cells``, which resized 93 cells and left SLVT at 12.8% with 35.5 ps of setup slack on the global routes.
+Behind the tree the share also moves with the repair itself: four trial runs whose trees differ only in the nets that the SRAM leaf buffers hang on ended between 7.7% and 12.8%.
+
+Trial layout
+^^^^^^^^^^^^
+
+The change leaves the root where the builder balanced the tree from and puts a second BUFx12f (``clkbuf_port_clk``) beside the clock pin, which drives the 103.5 um of wire to the root (``runs/next_revision/m8_clock_tree.diff``, ``flow/cts.tcl`` and the comment in ``flow/config_m8.tcl``).
+The clock port still drives 2.4 um and one buffer input, as in layout d.
+With the diff applied, ``make SURVIVORS=8 THREADS=4 finish extract`` gave the released DEFs from the floorplan to placement repair byte for byte, and the 850 MHz block's clock tree and its repair came out unchanged.
+Both layouts below are timed by our own timer at SS, with placement parasitics behind the tree and the flow's extraction after routing.
+
+.. list-table:: Layout d and the trial
+   :header-rows: 1
+
+   * - figure
+     - layout d
+     - trial
+   * - clock arrival at the root's three loads, routed
+     - 49.0 to 59.4 ps
+     - 79.7 to 80.7 ps
+   * - register clock arrival behind the tree and its repair, min / mean / max
+     - 218.8 / 230.9 / 256.9 ps
+     - 244.3 / 251.4 / 273.6 ps
+   * - spread behind the tree
+     - 38.1 ps
+     - 29.4 ps
+   * - setup ends under the 25 ps margin when repair starts
+     - 520
+     - 425
+   * - candidate half after repair, slack and skew
+     - +55.3, -42.8 ps
+     - +59.1, -31.8 ps
+   * - select half after repair, slack and skew
+     - +62.5, -28.2 ps
+     - +70.8, -29.0 ps
+   * - worst setup at SS, hold at FF, after repair
+     - +53.9, +15.0 ps
+     - +59.1, +15.0 ps
+   * - SLVT share after repair
+     - 12.1%
+     - 12.8%
+   * - spread routed, min / mean / max
+     - 48.6 ps, 208.1 / 225.2 / 256.7 ps
+     - 39.9 ps, 234.8 / 247.8 / 274.8 ps
+   * - candidate / select half routed, slack and skew
+     - +61.1, -45.2 / +59.6, -23.6 ps
+     - +59.2, -32.0 / +61.7, -29.6 ps
+   * - worst setup at SS routed
+     - +42.5 ps
+     - +59.2 ps
+   * - SLVT share routed, delay cells
+     - 22.2%, 1,019
+     - 21.2%, 899
+   * - driven timing views, largest difference from the block
+     - 1.3 ps
+     - 1.7 ps (4 ps allowed)
+
+The trial balances the top of the tree, and the loop's two halves get the skew of the 850 MHz block back.
+The slacks after repair do not follow the skew closely.
+The routed loop halves end within 2.1 ps of layout d's.
+The trial's better routed worst slack is on the east inputs, which limit layout d.
+Their worst path in the trial has 80 ps less cell delay, which is the repair's doing, while the balanced tree takes about 22 ps of skew from it, because the queue registers now sit 5.9 ps after the register mean instead of 22.5 ps.
+The insertion delay grows by about 22 ps, since the buffer and its wire to the root now carry the delay that the move had saved.
+The port budgets count from the registers' mean arrival and do not move.
+
+Two causes of spread remain, and the trial still has twice the 850 MHz block's.
+Each SRAM leaf buffer and its wire load the tree net that it hangs on, and the registers below get later: the buffer of history bank 3 on ``clknet_3_6__f_clk`` adds 12.4 ps there, and the registers under ``clkbuf_4_0__f_clk`` went from 256.0 to 273.6 ps when the SRAMs were hung.
+Layout d has the same effect on its north-east branch (246.3 to 256.9 ps).
+We charged each SRAM try with the delay that it adds behind the net, with the twelve nearest nets and with thirty, but bank 3 stayed where it was and the spread did not change, so that was not kept.
+After routing, the west branch also arrives 8 to 9 ps before the other two, where the builder's estimate had all three within 0.7 ps, and we did not trace this further.
+A ``repair_clock_tree`` round behind the SRAMs did not help either (29.4 to 31.6 ps with ``-no_timing``, and its timed round was undone).
+
+What was run and what was not:
+
+* The trial ran through the finish stage and the flow's extraction, with no router violation left, and ``make SURVIVORS=8 targets`` and ``make compare_views_m8`` pass on it.
+* The sign-off did not run on the trial, so its skew there is not known. Our extraction reads layout d at 48.6 ps against the sign-off's 49.6 ps.
+* Equivalence, DRC and the SRAM hold paths of the trial were not checked. In the trial history banks 0 and 1 are clocked 16 and 13 ps before the register mean (6 ps before and 6 ps after it in layout d).
+* The committed views of the derivative would change with the insertion delay and were not renewed.
+* The ``-few_cells`` run was taken only through the global-route stage.
 
 What failed or was left
 -----------------------
