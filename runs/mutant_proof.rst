@@ -137,3 +137,165 @@ Before the paired proof we tried sequential equivalence on the AIGER miter alone
 ABC's ``dprove`` gave no answer in 20 minutes.
 ``&scorr`` merged about 11% of the register pairs, and only 60% even with two copies of the unchanged RTL, because random simulation rarely takes the design out of reset and leaves poor candidates.
 Bounded checking alone took 244 s for its twelfth cycle, too slow to reach a sector's first decisions.
+
+The derivative's equal-state mutant
+-----------------------------------
+
+The mutant draw of the eight-survivor derivative (``build/m8/signoff/pasni_det/mutants/mutants.csv``) leaves one survivor in the survivor loop:
+
+.. code-block:: text
+
+   5,all,survived,,"../../var/cache/pasni_build/m8/src/rtl/candidate_network.sv:130: 'step_valid[3*i+d] & step_valid[3*h+e]' stuck at 1, in the logic of u_front.u_candidate_network.equal"
+
+The loop on that line unrolls into 252 equal-state flags, and the draw mutates one of them.
+In the draw's netlist the mutant select is ORed into the AND of ``step_valid[6]`` (survivor 2, step -1) and ``step_valid[22]`` (survivor 7, step 0), which feeds bit 208 of the flag register, ``equal_index(2, 7, 0, 1)``.
+``formal/equal_valid.patch`` sets exactly that term to 1 and leaves the other 251 flags alone.
+The patch applies unchanged to the derivative's RTL (``build/m8/src/rtl``) and to its threshold ECO's (``build/m8/eco/src/rtl``), since neither changes ``candidate_network.sv``.
+We proved that, from power-up, no input sequence tells the mutant from the original at any output of ``pasni_det`` or at any SRAM pin, on both RTL copies.
+
+Why it survives
+~~~~~~~~~~~~~~~
+
+The select uses the equal flags in one place only, where a candidate k is killed by any j of the same state that beats it (``equals[j][k] & beats[j][k]``).
+Both directions of a beat flag are 0 when the beating candidate is invalid, since the stored flag of j < k is ANDed with ``valid[j]`` and the derived flag of k over j with ``valid[k]``.
+So a set equal flag with one invalid candidate can only kill that invalid candidate, and ``alive = valid & ~killed`` is 0 for it anyway.
+``alive`` and everything after it (rank, choice, new survivors, best metrics) is the same in both copies.
+
+For example, survivor 2 at offset level 0 has no step -1 candidates, and its wrapped level reads 7.
+If survivor 7 is at level 7 with the same newer bit, the mutant sets flag 208 and kills candidates 12 and 15, which were never alive.
+Only the flag register and the select's ``equals`` and ``killed`` differ, and no port or SRAM pin sees them.
+
+How it was proved
+~~~~~~~~~~~~~~~~~
+
+``make SURVIVORS=8 mutant_proof_m8`` and ``make SURVIVORS=8 mutant_proof_m8_eco`` follow ``make mutant_proof`` with the same environment (``formal/environment.sv``) and the same copies of the design (``formal/copies.tcl``).
+Without ``SURVIVORS=8`` they call make again with it.
+The miter compares every output and SRAM pin, and the flag register ``cand_equal`` too.
+
+1. A bounded check from power-up (ABC ``bmc3``, 4 cycles) shows that the outputs, the SRAM pins and the flag register agree in cycles 0 to 3.
+   The flag register is the only one whose next state differs, so the whole state agrees in those cycles.
+2. ``formal/induct_equal.tcl`` pairs every signal of the same name in the two copies except the flag (``equal``), its register (``cand_equal``, under three names) and the select's ``equals`` and ``killed`` (``formal/equal_unpaired.txt``).
+   One-step SAT proves every pair but the 48 bits of ``alive``, and ``equiv_induct`` proves those at its first induction step.
+
+The induction needs no invariant on the flag register, because agreement of ``alive`` in the previous cycle stands in for one.
+If the loop register did not load, ``alive`` is the same function of the same register values as a cycle before, when it agreed.
+If it loaded, the new flags differ only where a candidate is invalid, and the select masks that in the same cycle.
+Together the two parts give equivalence in every cycle after power-up, with no bound.
+
+What the proof assumes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The proof assumes exactly what the ``go_next`` proof does and nothing more:
+
+* every flop of both copies powers up at 0, read as a core reset in cycle 0, and every core reset lasts at least 4 cycles,
+* ``axi_clk_en`` alternates from a free first phase, ``scan_en`` is 0, and every other input is free in every cycle,
+* the SRAMs are compared at their pins with shared read data,
+* every clock gate enable settles before the rising edge, so gated flops become enable flops on ``clk``,
+* undefined values (out-of-range selects) read 0 in both copies.
+
+Nothing is assumed about the flag register, the select or the sector state.
+
+Results
+~~~~~~~
+
+Both runs started from an empty ``build/m8/formal`` and ran side by side, each on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - derivative
+     - threshold ECO
+   * - miter (inputs, latches, AND gates)
+     - 556, 12,288, 798,977 in 243 s
+     - 556, 12,296, 799,103 in 238 s
+   * - bounded, from power-up
+     - no difference in 4 cycles, 1.6 s
+     - no difference in 4 cycles, 1.4 s
+   * - one-step SAT
+     - 33,929 of 33,977 pairs in 622 s
+     - 33,946 of 33,994 pairs in 599 s
+   * - induction
+     - 48 of 48 at step 1 in 725 s
+     - 48 of 48 at step 1 in 723 s
+   * - whole target
+     - 1,657 s, pass
+     - 1,626 s, pass
+
+The miter peaked at 5.3 GB and the paired proof at 3.6 GB.
+The derivative's lines:
+
+.. code-block:: text
+
+   No output asserted in 4 frames. Resource limit reached (conf limit 0). Time =     1.59 sec
+   Found 48 unproven $equiv cells in module equiv:
+     Proving existence of base case for step 1. (6770443 clauses over 2404954 variables)
+     Proving induction step 1. (13664005 clauses over 4852747 variables)
+     Proof for induction step holds. Entire workset of 48 cells proven!
+   Found 14977 $equiv cells in equiv:
+     Of those cells 14977 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+The ECO's end the same way, with 14,982 cells proven.
+
+A merging mutant
+~~~~~~~~~~~~~~~~
+
+``make SURVIVORS=8 mutant_proof_m8_bad`` runs the same check on a mutant that does matter and passes only when the check fails with a counterexample of the bounded check.
+``formal/equal_merge.patch`` drops the level term of flag 4 (survivors 0 and 1, no offset step), so two live candidates with the same new bit and different levels are merged.
+The target took 255 s and fails as it must:
+
+.. code-block:: text
+
+   Output 0 of miter "build/m8/formal/equal_merge/miter" was asserted in frame 10. Time =     2.73 sec
+   first difference in cycle 10 after power-up (cycle 0)
+     u_dut.u_front.u_candidate_network.cand_equal: ...
+   mutant_proof_m8 fails on the merging mutant, as it must
+
+In the counterexample a sector starts right after the power-up reset, and in cycle 10 bit 4 of the flag register is 1 in the mutant and 0 in the original.
+A first version of this mutant forced the whole flag to 1, and the check failed in cycle 0 instead.
+The optimization in ``formal/copies.tcl`` replaces a flop that has a constant input and no reset by that constant, before ``setundef -init -zero`` gives the flops their power-up value.
+Dropping one term keeps the flag a function of the candidates, so this failure is a real one.
+
+The merging mutant also shows at the ports.
+We ran the derivative's bench by hand in the simulator (``+test=sectors +seed=3``) on the mutated copy in ``build/m8/formal/equal_merge/mutated/rtl``, and it fails:
+
+.. code-block:: text
+
+   cycle 11486: dec_data differs: dut 00025989, model 00015989
+   BENCH FAIL
+
+The same run passes on the derivative's RTL and on the equal-state validity mutant.
+
+What stays unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+* The flag was identified by tracing the draw's netlist, not by an equivalence of that netlist against the patched RTL.
+* The bounded part starts from the all-zero state only, and scan shift was not covered, as for ``go_next``.
+* The merging mutant's counterexample ends at the flag register. Its effect at the ports was shown by the bench alone, because a bounded check of the merging mutant without the flag register was stopped after 518 s, still in cycle 12 (cycle 11 had taken 197 s).
+* This proof is not part of the sign-off, whose mutant report still lists the mutant as survived.
+
+The derivative's ``go_next`` mutant
+-----------------------------------
+
+The derivative's draw also leaves the ``go_next`` reset mutant (``adaptation.sv:80`` of the derivative's RTL, line 83 of its threshold ECO's).
+With ``SURVIVORS=8`` the go_next proofs take the derivative's RTL (``build/m8/src/rtl``) in place of the frozen RTL, and ``make SURVIVORS=8 mutant_proof_eco`` takes its threshold ECO's, with the same patch, environment and unpaired signals as above.
+Both passed, each on one core beside the other:
+
+.. code-block:: text
+
+   make SURVIVORS=8 mutant_proof       No output asserted in 4 frames ... Time = 1.69 sec
+                                       Of those cells 15528 are proven and 0 are unproven.  (1,018 s in all)
+   make SURVIVORS=8 mutant_proof_eco   No output asserted in 4 frames ... Time = 1.32 sec
+                                       Of those cells 15533 are proven and 0 are unproven.  (1,063 s in all)
+
+The assumptions are those of the six-survivor proof.
+With a one-cycle reset, ``make SURVIVORS=8 mutant_proof_bad`` fails as it must on the derivative's RTL, in 241 s:
+
+.. code-block:: text
+
+   Output 0 of miter "build/m8/formal/short_reset/miter" was asserted in frame 4. Time =     1.61 sec
+   first difference in cycle 4 after power-up (cycle 0)
+     u_dut.u_back.u_adaptation.u_table_a.u_ram.wd_in: ...
+   mutant_proof fails with a one-cycle reset, as it must
+
