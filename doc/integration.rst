@@ -659,10 +659,48 @@ The drop keeps 0.74 points to the 3% limit on VDD, so the top has 0.74% (4.6 mV)
 Six instances draw about 370 mW and take about 149,200 um2 of die, against 117,400 um2 for six of the 850 MHz block.
 Test patterns must be generated from its hand-off netlist, and its spare-cell map is ``views/m8/spares.csv`` (36 clusters).
 
+Threshold ECO of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Like the 850 MHz block, the derivative comes in two revisions from release 1.5: its base and its threshold ECO revision, which adds CTRL.THRESHOLD (CTRL[19:16], reset 0) beside LOWREL_LEVEL (CTRL[21:20]).
+THRESHOLD suppresses both table writes of a record whose final reliability is below it, and LOWREL_COUNT still counts every record at or below LOWREL_LEVEL, so a record below both is counted and not adapted.
+At THRESHOLD 0 the revision adapts as the derivative's base does.
+Both revisions read ID 0x50440003, and software tells them apart as it does for the 850 MHz block, by writing THRESHOLD and reading CTRL back, since the base's CTRL[19:16] reads 0 and ignores writes.
+The ECO is a script on the derivative's routed layout of release 1.4 (``runs/eco_m8.rst``), and its views are in ``views/m8_eco/`` and ``build/handoff/m8_eco/``.
+
+What the channel top sees change between the two revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - its threshold ECO
+   * - die, pins, supply straps, abstract
+     - 193.104 x 128.790 um, ``views/m8/pasni_det.lef``
+     - the same size, pins and straps (the sign-off's frozen check); the obstructions on M2 to M7 and on the threshold-voltage layers follow the new cells and wires
+   * - placement, clock tree, spare cells
+     - as routed in release 1.4
+     - the same; 34 cells added beside the table port, 10 removed, none moved, no spare taken
+   * - CTRL fields, ID
+     - [21:20] LOWREL_LEVEL, 0x50440003
+     - [19:16] THRESHOLD and [21:20] LOWREL_LEVEL, 0x50440003
+   * - port timing at SS
+     - as in its views
+     - ``rst_n`` setup 4.3 ps less (122.9 ps), every other arc within 2.6 ps
+   * - setup at SS, hold at FF, power
+     - +60.7 ps, +14.5 ps, 61.6 mW
+     - +60.7 ps, +14.5 ps, 61.7 mW
+   * - scan chain 4
+     - 1,240 flops
+     - 1,244 flops
+
+The pin tables are the same, so one slot of the top serves both, but each revision must be timed with its own views, and test patterns must come from its own hand-off netlist.
+
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/950/`` for the 950 MHz grade, and ``build/handoff/metal/`` and ``build/handoff/950_metal/`` for the metal-only change of each grade.
+``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/950/`` for the 950 MHz grade, ``build/handoff/metal/`` and ``build/handoff/950_metal/`` for the metal-only change of each grade, and ``build/handoff/m8/`` and ``build/handoff/m8_eco/`` for the eight-survivor derivative and its threshold ECO.
 The abstract, both Liberty views and the spare-cell map of each are committed in ``views/`` under the same names.
 
 .. list-table::

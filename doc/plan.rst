@@ -1031,7 +1031,7 @@ The architects accept M from 4 to 8, and eight survivors per detector keep more 
 The eight-survivor derivative is a base-layer design of its own: the RTL frozen at d1a3375 with M = 8 and the LOWREL_LEVEL change of release 1.3 in its source, laid out anew at 850 MHz in an outline of its own.
 Its ID is 0x50440003, so that software can tell it from the six-survivor block (0x50440001 before release 1.3, 0x50440002 after).
 Ports, clocks, modes, port budgets, uncertainty, corners, layers, the SLVT share and the static drop limit are those of the 850 MHz block.
-It has no threshold ECO revision.
+Release 1.5 adds its threshold ECO revision, made on its routed layout of release 1.4 (``m8/threshold_*.patch``, ``runs/eco_m8.rst``).
 
 The changes to the frozen sources are patches that ``make`` applies to a copy in ``build/m8/src`` (``m8/m8.mk``): first ``eco/lowrel_rtl.patch``, ``eco/lowrel_bench.patch`` and ``eco/lowrel_doc.patch`` as released, then ``m8/rtl.patch`` (M = 8 as the top's default and the new ID), ``m8/bench.patch`` (the model's M and ID, and two directed cases) and ``m8/doc.patch``.
 The bench keeps its twelve runs: ``test=lowrel`` ends by driving LOWREL_COUNT to its ceiling at LOWREL_LEVEL 3 and holding it there, and ``test=axi_reset`` ends with AXI resets alone in mid-traffic at levels 1 to 3, after each of which LOWREL_LEVEL must read back as it was and the count must still follow it.

@@ -1,8 +1,35 @@
 Release notes
 =============
 
-Release 1.4
+Release 1.5
 -----------
+
+Release 1.5 adds the threshold ECO revision of the eight-survivor derivative, made as the 850 MHz block's was: a script on the derivative's routed layout of release 1.4, with every macro, pin, the clock tree and every other cell frozen (``doc/plan.rst`` of the patched copy, Threshold ECO of the derivative; ``runs/eco_m8.rst``).
+It adds CTRL.THRESHOLD (CTRL[19:16]) beside LOWREL_LEVEL and keeps ID 0x50440003, and the six released configurations stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what changed
+     - sign-off
+   * - eight-survivor derivative, threshold ECO
+     - new: 34 cells added, 10 removed, none moved, 86 nets rerouted by the script and 87 more by the router
+     - ``signoff/pasni_det_m8_eco.toml``
+   * - the six configurations of release 1.4
+     - nothing; their layouts equal release 1.4's (``eco/release14.sha256``)
+     - as in release 1.4
+
+New in this release:
+
+* the derivative ECO's own RTL, bench and specification patches (``m8/threshold_*.patch``), applied after the derivative's, since the released threshold and LOWREL patches change the same lines; ``make SURVIVORS=8`` builds the revision in ``build/m8/eco``
+* its start is checked against the checksums of release 1.4's derivative (``eco/release14_m8.sha256``), with a failing case
+* the derivative's equal-state validity mutant and its ``go_next`` reset mutant are proved equivalent on the derivative's RTL and on its ECO's (``runs/mutant_proof.rst``)
+* the derivative's clock skew is traced to the root move of its layout d, and a driver beside the clock pin that keeps the tree balanced is kept for a next revision (``runs/m8.rst``, Clock tree balance; ``runs/next_revision/m8_clock_tree.diff``); the released derivative does not change
+
+The revision gives SIGNOFF PASS at the derivative's locked limits, recorded with ``--record`` in the working build.
+Its release run, a clean clone with ``make signoff`` in one pass for all seven configurations, ``make handoff`` and ``signoff run --release`` on all seven, has not been made yet, so release 1.5 has no release commit.
+
 
 Release 1.4 adds the eight-survivor derivative (M = 8) at 850 MHz, a base-layer design of its own in an outline of its own, and leaves the five released configurations as they were.
 The derivative carries release 1.3's LOWREL_LEVEL field in its RTL and reads ID 0x50440003 (``doc/plan.rst``, Eight-survivor derivative; ``runs/m8.rst``).
@@ -30,7 +57,7 @@ New in this release:
 * CI runs the derivative through placement with its floorplan and scan checks, the sign-off's early run and the proof of its placed netlist
 * the metal-only configurations keep M1 in their sign-off's frozen masks; the sign-off counts the M1 enclosure of each new V1 via as an M1 change, while the layer XOR shows the M1 mask unchanged, so that item stands in ``signoff/pending`` as a fault of the check, with ``make metal_xor`` standing in
 
-The derivative has no threshold ECO revision.
+The derivative had no threshold ECO revision in this release; release 1.5 adds it.
 
 Its release run from a clean clone of a7a564b rebuilt all six layouts in one pass of ``make signoff`` with every own check, wrote and read back the six hand-offs, and gave SIGNOFF PASS with the release bars on the derivative, the base, the threshold ECO and the 950 MHz grade (``runs/release.rst``); the metal-only configurations are open on the M1 row of ``signoff/pending`` alone, which fails both of their release bars, since those allow no open item.
 

@@ -335,5 +335,5 @@ What failed or was left
 * Layouts a and b failed the spare reach, as above.
 * The mutant draw of the derivative's RTL leaves one mutant alive beside the known ``go_next`` reset mutant (``runs/mutant_proof.rst``): the validity terms of the equal-state flags stuck at 1 (``candidate_network.sv``, ``step_valid[3*i+d] & step_valid[3*h+e]``).
   The select uses an equal flag only together with a beat flag of the same pair, and a beat flag is 0 whenever the beating candidate is invalid, while an invalid candidate is never alive, so the extra flags can never kill a live candidate.
-  We found no test that can tell the mutant apart at the ports, and this argument was not proved formally.
+  We found no test that can tell the mutant apart at the ports, and this argument was not proved formally at release 1.4; ``make mutant_proof_m8`` now proves it from power-up (``runs/mutant_proof.rst``).
 * The sign-off's ``rtl`` check leaves 937 of 19,421 compare points (the branch-metric squares) to random cycles, as in the 850 MHz block; the project's proof shows the placed and routed netlists equal to the patched RTL from any power-up state (``make SURVIVORS=8 equivalence``, ``equivalence_routed``).

@@ -33,3 +33,5 @@ release12_record,99739e2,release run: make signoff --record from a clean clone (
 release12_base,99739e2,release run: signoff --release base: SIGNOFF PASS,51.4,0,14.2,,0,9834.7,56806,release.rst
 release12_eco,99739e2,release run: signoff --release ECO: SIGNOFF PASS (29 added 9 removed 0 moved),51.4,0,14.2,,0,9837.7,56826,release.rst
 release12_950,99739e2,release run: signoff --release 950 MHz grade: SIGNOFF PASS,50.1,0,14.6,,0,9604.7,54709,release.rst
+m8_eco_trial,7ba4c3f,derivative ECO sign-off with the derivative's bench unchanged: layout timing and frozen pass; bench and power fail (the bench writes CTRL[19:16]),60.7,0,11.8,,0,10556.8,78898,eco_m8.rst
+m8_eco_record,5fe3433,derivative ECO sign-off --record with its own bench: SIGNOFF PASS (34 added 10 removed 0 moved),60.7,0,11.8,,0,10556.8,78898,eco_m8.rst

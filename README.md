@@ -4,7 +4,7 @@ Pasni-DET is one of the six M-algorithm joint offset-and-data detectors of a two
 Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly with M = 6 survivors, gives a tentative decision 6 core cycles after the sample, and streams final decisions with a 4-bit reliability 196 bit times later while it adapts its two response tables.
 It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63 V, 100 C.
 A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six instances at 475 Mb/s.
-An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths through a noisy sector in an outline of its own.
+An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths through a noisy sector in an outline of its own, and release 1.5 adds its threshold ECO revision.
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
@@ -12,6 +12,20 @@ The routed base block of release 1.2 (commit 99739e2), before fill and with its 
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 The eight-survivor derivative of release 1.4, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit ea289a8, layout d of `runs/m8.rst`); its die is 27% larger.
+
+## Release 1.5 (in preparation)
+
+Release 1.5 adds the threshold ECO revision of the eight-survivor derivative (`pasni_det_m8-eco`), made as the 850 MHz block's threshold ECO was, by a script on the derivative's routed layout of release 1.4 (`doc/plan.rst` of the patched copy, Threshold ECO of the derivative; `runs/eco_m8.rst`; `doc/release.rst`):
+
+* the RTL stays at d1a3375 and the testbench locked; the revision is the derivative's patches and then its own `m8/threshold_rtl.patch`, `m8/threshold_bench.patch` and `m8/threshold_doc.patch`, since the released threshold and LOWREL patches change the same lines; `make SURVIVORS=8 eco` builds it in `build/m8/eco`
+* CTRL.THRESHOLD (CTRL[19:16]) beside LOWREL_LEVEL, acting on the same records independently (a record below both is counted and not adapted), ID 0x50440003 kept by release 1.0's rule, flush length unchanged
+* the start equals release 1.4's derivative byte for byte (`eco/release14_m8.sha256`, checked by make, with a failing case); 34 cells added, 10 removed, none moved; the four new flops join the clock leaf of the table port and chain 4; the table write-enable setup slack at SS goes from 530 and 539 ps to 439 and 439 ps
+* `signoff/pasni_det_m8_eco.toml` gives SIGNOFF PASS at the derivative's locked limits, recorded with `--record` in the working build at commit 5fe3433, and the project's proof shows the routed netlist equal to the patched RTL from any power-up state
+* the derivative's second surviving mutant (equal-state flag validity) is now proved equivalent on the derivative's RTL and its ECO's, and so is its `go_next` mutant (`runs/mutant_proof.rst`)
+* the derivative's clock skew (49.6 ps) is traced to layout d's root move after the tree was balanced; a driver beside the clock pin instead is kept unapplied in `runs/next_revision/m8_clock_tree.diff`, with a trial layout's figures in `runs/m8.rst` (Clock tree balance)
+
+The six configurations of release 1.4 rebuild byte for byte in the working build (`eco/release14.sha256`).
+Release 1.5 has no release commit yet: its release run (a clean clone, `make signoff` in one pass for all seven configurations, `make handoff`, `signoff run --release` on all seven) has not been made.
 
 ## Release 1.4
 
@@ -84,32 +98,33 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run; the release run of release 1.3 rebuilt those three layouts byte for byte and recorded the same figures.
 The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
 The eight-survivor column comes from the derivative's `--record` sign-off and the project's checks of its layout d, in the working build at commit ea289a8 (`runs/m8.rst`).
+The derivative ECO's column comes from its `--record` sign-off and the project's checks in the working build at commit 5fe3433 (`runs/eco_m8.rst`); where it says "as 1.4", the figure equals the eight-survivor column.
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
 
-| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.4) | source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | +60.7 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | +14.5 ps | sign-off, `func` |
-| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | +4.41 ns setup, +11.8 ps hold | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | met, port skew 31.7 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | 224 ps insertion, 49.6 ps skew, 28 ps slew | sign-off clocks |
-| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | 6 | bench, every run |
-| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | its own: die 193.1 x 128.8 um (24,870 um2), core 1.499:1, 52.9% in its window of 51.5 to 53.7% | sign-off placement and frozen, `make targets` |
-| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | 22.2% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | 2.26% (14.3 mV) at 61.6 mW, estimates as for the base | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | 71,705 synthesized (ceiling 160,000), 79,259 placed, with 468 spare cells and 973 hold cells | sign-off size and placement, `make hold_census` |
-| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | 36 clusters, 4 to 7 flops and 45 to 67 gates within 30 um of each control group | `make spare_map` |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | 530, 538 ps | `make targets`, the ECO's layout log |
-| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed |  | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 61,744 markers in the same 13 rules, in 52 of 260 windows | sign-off routing and drc |
-| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | placed and routed netlists proved equal to the patched RTL from any power-up state; the sign-off's rtl check leaves 937 of 19,421 points to random cycles | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
-| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; the survivor is listed below | sign-off |
-| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | within 0.7 ps of the routed block without port drivers, 1.3 ps with them | `make handoff` |
+| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.4) | eight survivors, threshold ECO (1.5) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | +60.7 ps | +60.7 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | +14.5 ps | +14.5 ps | sign-off, `func` |
+| AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
+| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | +4.41 ns setup, +11.8 ps hold | as 1.4 | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | met, port skew 31.7 ps | met, port skew 31.7 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | 224 ps insertion, 49.6 ps skew, 28 ps slew | as 1.4 (frozen) | sign-off clocks |
+| sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench, every run |
+| throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | its own: die 193.1 x 128.8 um (24,870 um2), core 1.499:1, 52.9% in its window of 51.5 to 53.7% | the derivative's die, pins and supply pins (sign-off frozen), 52.9% | sign-off placement and frozen, `make targets` |
+| signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | the same | the same | sign-off routing |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | 22.2% | 22.2% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | 2.26% (14.3 mV) at 61.6 mW, estimates as for the base | as 1.4, at 61.7 mW | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | 71,705 synthesized (ceiling 160,000), 79,259 placed, with 468 spare cells and 973 hold cells | 78,898 placed standard cells, 973 hold cells | sign-off size and placement, `make hold_census` |
+| spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | 36 clusters, 4 to 7 flops and 45 to 67 gates within 30 um of each control group | the derivative's, none taken | `make spare_map` |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | 530, 538 ps | 439, 439 ps | `make targets`, the ECO's layout log |
+| ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed |  | 34 added, 0 moved, 10 removed | sign-off goals, frozen |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 61,744 markers in the same 13 rules, in 52 of 260 windows | the same verdicts | sign-off routing and drc |
+| LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | the same | the same | sign-off lvs |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | placed and routed netlists proved equal to the patched RTL from any power-up state; the sign-off's rtl check leaves 937 of 19,421 points to random cycles | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as 1.4 | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; the survivor is listed below | 29 of 30, 19 of 20; both survivors proved equivalent | sign-off |
+| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | within 0.7 ps of the routed block without port drivers, 1.3 ps with them | read back within the same tolerances (`make compare_views_m8_eco`) | `make handoff` |
 
 ## Open and unchecked
 
@@ -123,16 +138,18 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
 * A net that lost a pin in the change is routed again in whole, and a new branch may join a kept M6 wire, so ten masks change (V1 to V5, M2 to M6); a change routed only at the cut pins could keep more masks. The abstracts differ from release 1.2's in their M2 to M5 obstructions, under the routing blockage that the channel top puts over the block.
 * The bench of the two metal-only configurations does not saturate LOWREL_COUNT at a level above 0, and checks an AXI reset that leaves LOWREL_LEVEL alone only within the random AXI-reset run; the eight-survivor derivative's bench closes both gaps in directed cases (`runs/m8.rst`), and the released metal-only bench was left as it was signed off.
 * The metal-only configurations are open on one row each of `signoff/pending`: their sign-off's frozen check counts the M1 enclosure of each new V1 via as an M1 change (114 and 111 of them), while the layer XOR (`make metal_xor`) finds the M1 mask unchanged and stands in for that item.
-* The derivative's mutant draw leaves a second survivor beside the `go_next` one: the validity terms of the equal-state flags stuck at 1 in the candidate network. The select uses an equal flag only with a beat flag of the same pair, which is 0 for an invalid candidate, so no test can tell it apart at the ports; this argument was not proved formally (`runs/m8.rst`).
+* The derivative's mutant draw leaves a second survivor beside the `go_next` one: the validity terms of the equal-state flags stuck at 1 in the candidate network. `make mutant_proof_m8` and `make mutant_proof_m8_eco` prove, from power-up and with the assumptions of the `go_next` proof, that no input sequence tells it from the original at any output or SRAM pin of the derivative or its ECO, and `make mutant_proof_m8_bad` fails as it must on a mutant that merges candidates (`runs/mutant_proof.rst`). The mutant was identified by tracing the draw's netlist, and the sign-off still counts it as surviving.
+* The derivative's clock skew (49.6 ps, against 20.2 ps in the 850 MHz block) comes from layout d's root move after the tree was balanced. A trial with a driver beside the pin instead gives the loop halves the 850 MHz block's skew, but repair still reaches 21.2% SLVT, which comes from the global-route repair resizing the whole design once any end fails (`runs/m8.rst`, Clock tree balance). The change is kept in `runs/next_revision/m8_clock_tree.diff`; the trial was not signed off.
+* The derivative's threshold ECO let the router reroute 87 nets whose pins did not change, most near the new cells (9 in the 850 MHz block's ECO); they were not held (`runs/eco_m8.rst`).
 * The derivative takes 22.2% SLVT cells (3.3% in the 850 MHz block) to close the larger select, within the 32% share, which raises its leakage to 2.9 mW.
 * The last hold stage keeps input paths to 19 ps in our timer, because the sign-off reads them up to 4 ps worse; the cause of that difference was not found.
-* The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlist against the patched RTL (`make eco_equivalence`, in `make signoff`).
+* The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlists against their patched RTL (`make eco_equivalence`, with `SURVIVORS=8` for the derivative's, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
   Every proof holds from any power-up state: the ECO's again since its copy of the synthesis stages takes the netlist's flip-flop names (`runs/release12_traced.rst`), and the metal-only layouts' with their new registers mapped to their spare flops (`make metal_equivalence`). The proof does not fail when the checker gives up the stages; it prints whether it followed them.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
-  `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL, that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
+  `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL (and with `SURVIVORS=8` for the derivative's and its ECO's), that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
   The proof starts from the all-zero power-up state and covers functional mode only, and the sign-off still counts the mutant as surviving.
 * Hold at FF is 14.2 ps (14.6 ps in the 950 MHz grade), and the channel top's flat timing must confirm it (`doc/integration.rst`).
 * The 950 MHz grade's static drop keeps 0.29 points to the 3% limit on VDD, so the top's own share at its pins is smaller than at 850 MHz (`doc/integration.rst`, 950 MHz grade).
@@ -146,7 +163,7 @@ The test command is
     make ci
 
 It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, the floorplan and scan checks, early run and placed-netlist proof of the eight-survivor derivative (`make SURVIVORS=8`), and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade, the metal-only change of both grades and the eight-survivor derivative, and runs the six whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, and for the metal-only layouts the start's checksums, the layer XOR and the net-by-net comparison, each with a failing case).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade, the metal-only change of both grades and the eight-survivor derivative with its threshold ECO, and runs the seven whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, for the metal-only layouts and the derivative's ECO the start's checksums with a failing case, and for the metal-only layouts the layer XOR and the net-by-net comparison, each with a failing case).
 `make metal` (and `make GRADE=950 metal`) builds the metal-only layout alone from the release 1.2 layout that the flow rebuilds.
 `make handoff` writes the views and spare-cell maps of every revision and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
@@ -163,10 +180,10 @@ Results go to `build/`.
 | `tb/` | reference model, testbench, scan shift testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, and the 950 MHz grade's period and budgets |
 | `flow/` | layout scripts, one per stage, and the hand-off |
-| `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's layouts |
-| `m8/` | the eight-survivor derivative's patches and its make include |
+| `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's and 1.4's layouts |
+| `m8/` | the eight-survivor derivative's patches, its threshold ECO's patches and its make include |
 | `scripts/` | the project's own checks and measurements of the layout |
-| `formal/` | the proof about the surviving mutant |
+| `formal/` | the proofs about the surviving mutants |
 | `views/` | the committed abstract, timing views and spare-cell map of every revision |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations and locked limits |
