@@ -157,3 +157,19 @@ Neither run below had the machine to itself, so the derivative's own share was n
    * - commit a7a564b, at the lowest priority
      - loaded by the release run of release 1.4
      - 14 min 38 s
+
+Release 1.5
+-----------
+
+CI runs the same checks as in release 1.4; the derivative's threshold ECO is checked in ``make signoff`` alone, since it starts from a routed layout.
+This run had the machine to itself, with no layout, sign-off or proof running beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit b7865f3
+     - idle
+     - 7 min 36 s
