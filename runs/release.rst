@@ -1,6 +1,48 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5's release run took a clean clone of 9ee570c with an empty build folder and an empty HOME, on 8 layout threads.
+Its first part ran in order, with no target run by hand:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+
+``make signoff`` ran in one pass, from 13:39:27 to 16:12:33 (9,186 s for all seven configurations, with the own checks, the failing cases and ``make closure``), and ``make handoff`` passed in 107 s.
+The second part, ``signoff run --release`` on all seven configurations in the same clone, takes about two hours and had not been run when this record was written, so release 1.5 is not yet released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make signoff``, base
+     - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, threshold ECO
+     - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz grade
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 850 MHz metal-only
+     - ``SIGNOFF OPEN pasni_det_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the M1 row of ``signoff/pending``)
+   * - ``make signoff``, 950 MHz metal-only
+     - ``SIGNOFF OPEN pasni_det_950_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the same row)
+   * - ``make signoff``, eight-survivor derivative
+     - ``SIGNOFF PASS pasni_det_m8: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, the derivative's threshold ECO
+     - ``SIGNOFF PASS pasni_det_m8-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make handoff``
+     - seven hand-offs written, every read-back check passes and fails on its bad input
+
+``make signoff`` also ran the project's own checks on all seven layouts, and all passed: the scan shift through every chain, the four-state run, the targets and the floorplan checks of each (seven of each), the proofs of the seven routed netlists (``Verdict: EQUIVALENT``), the starts of both metal-only changes against ``eco/release12.sha256`` and of the derivative's ECO against ``eco/release14_m8.sha256``, the layer XOR and net comparison, the derivative ECO's write-enable slack and net count, and the spare maps and hold censuses.
+Each failing case failed as it must: the wrong utilization, the short spares, the clock tree on a placed layout, the moved cell at both starts, and the threshold ECO's layout in the layer XOR and the net comparison.
+
+``--record`` left ``runs/signoff.csv`` as it was, so every figure of the seven configurations equals the one recorded before.
+The run's DEF and GDS of the six configurations of release 1.4 equal release 1.4's byte for byte (``eco/release14.sha256``), the derivative ECO's equal the working build's, and the abstracts, timing views and spare lists of all seven hand-offs equal those committed in ``views/``.
+
 Release 1.4
 -----------
 
