@@ -28,7 +28,7 @@ New in this release:
 * the derivative's clock skew is traced to the root move of its layout d, and a driver beside the clock pin that keeps the tree balanced is kept for a next revision (``runs/m8.rst``, Clock tree balance; ``runs/next_revision/m8_clock_tree.diff``); the released derivative does not change
 
 The revision gives SIGNOFF PASS at the derivative's locked limits, recorded with ``--record`` in the working build.
-Its release run from a clean clone of 9ee570c passed ``make signoff`` in one pass for all seven configurations and ``make handoff`` (``runs/release.rst``); ``signoff run --release`` on all seven has not been run yet, so release 1.5 has no release commit.
+Its release run from a clean clone of 9ee570c passed ``make signoff`` in one pass for all seven configurations and ``make handoff`` (``runs/release.rst``); ``signoff run --release`` gave SIGNOFF PASS on the derivative's threshold ECO and has not been run on the other six yet, so release 1.5 has no release commit.
 
 
 Release 1.4 adds the eight-survivor derivative (M = 8) at 850 MHz, a base-layer design of its own in an outline of its own, and leaves the five released configurations as they were.

@@ -13,7 +13,9 @@ Its first part ran in order, with no target run by hand:
    make handoff THREADS=8
 
 ``make signoff`` ran in one pass, from 13:39:27 to 16:12:33 (9,186 s for all seven configurations, with the own checks, the failing cases and ``make closure``), and ``make handoff`` passed in 107 s.
-The second part, ``signoff run --release`` on all seven configurations in the same clone, takes about two hours and had not been run when this record was written, so release 1.5 is not yet released.
+The second part is ``signoff run --release`` on each configuration in the same clone, with nothing rebuilt.
+The derivative ECO's ran first, from 16:17:25 to 16:41:16 (1,431 s), and gave ``SIGNOFF PASS pasni_det_m8-eco: 31 passed; not applicable: antenna, levels, faults``.
+The other six, about two hours more, had not been run when this record was written, so release 1.5 is not yet released.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ Release 1.5 adds the threshold ECO revision of the eight-survivor derivative (`p
 * the derivative's clock skew (49.6 ps) is traced to layout d's root move after the tree was balanced; a driver beside the clock pin instead is kept unapplied in `runs/next_revision/m8_clock_tree.diff`, with a trial layout's figures in `runs/m8.rst` (Clock tree balance)
 
 The six configurations of release 1.4 rebuild byte for byte in the working build (`eco/release14.sha256`).
-Release 1.5 has no release commit yet. Its release run took a clean clone of 9ee570c with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,186 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), and `make handoff` wrote and read back all seven hand-offs; the six layouts of release 1.4 came out byte for byte. `signoff run --release` on the seven configurations, the run's last step, has not been run yet.
+Release 1.5 has no release commit yet. Its release run took a clean clone of 9ee570c with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,186 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), and `make handoff` wrote and read back all seven hand-offs; the six layouts of release 1.4 came out byte for byte. In the run's last step, `signoff run --release` gave SIGNOFF PASS on the derivative's threshold ECO; the other six configurations have not been run with it yet.
 
 ## Release 1.4
 
