@@ -28,7 +28,8 @@ New in this release:
 * the derivative's clock skew is traced to the root move of its layout d, and a driver beside the clock pin that keeps the tree balanced is kept for a next revision (``runs/m8.rst``, Clock tree balance; ``runs/next_revision/m8_clock_tree.diff``); the released derivative does not change
 
 The revision gives SIGNOFF PASS at the derivative's locked limits, recorded with ``--record`` in the working build.
-Its release run from a clean clone of 9ee570c passed ``make signoff`` in one pass for all seven configurations and ``make handoff`` (``runs/release.rst``); ``signoff run --release`` gave SIGNOFF PASS on the derivative's threshold ECO and has not been run on the other six yet, so release 1.5 has no release commit.
+Release 1.5 is commit 9ee570c.
+Its release run from a clean clone of that commit rebuilt all seven layouts in one pass of ``make signoff`` with every own check, wrote and read back the seven hand-offs, and gave SIGNOFF PASS with the release bars on the derivative's threshold ECO, the base, the threshold ECO, the 950 MHz grade and the derivative (``runs/release.rst``); the metal-only configurations are open on the M1 row of ``signoff/pending`` alone, which fails both of their release bars, since those allow no open item.
 
 
 Release 1.4 adds the eight-survivor derivative (M = 8) at 850 MHz, a base-layer design of its own in an outline of its own, and leaves the five released configurations as they were.

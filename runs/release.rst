@@ -4,40 +4,82 @@ Release runs
 Release 1.5
 -----------
 
-Release 1.5's release run took a clean clone of 9ee570c with an empty build folder and an empty HOME, on 8 layout threads.
-Its first part ran in order, with no target run by hand:
+Release 1.5's release run took a clean clone of 9ee570c with an empty build folder and an empty HOME, on 8 layout threads, and ran in order, with no target run by hand:
 
 .. code-block:: text
 
    make signoff THREADS=8 SIGNOFF_OPTIONS=--record
    make handoff THREADS=8
+   signoff run signoff/pasni_det_m8_eco.toml --release --out build/signoff/release_pasni_det_m8_eco
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
+   signoff run signoff/pasni_det_metal.toml --release --out build/signoff/release_pasni_det_metal
+   signoff run signoff/pasni_det_950_metal.toml --release --out build/signoff/release_pasni_det_950_metal
+   signoff run signoff/pasni_det_m8.toml --release --out build/signoff/release_pasni_det_m8
 
-``make signoff`` ran in one pass, from 13:39:27 to 16:12:33 (9,186 s for all seven configurations, with the own checks, the failing cases and ``make closure``), and ``make handoff`` passed in 107 s.
-The second part is ``signoff run --release`` on each configuration in the same clone, with nothing rebuilt.
-The derivative ECO's ran first, from 16:17:25 to 16:41:16 (1,431 s), and gave ``SIGNOFF PASS pasni_det_m8-eco: 31 passed; not applicable: antenna, levels, faults``.
-The other six, about two hours more, had not been run when this record was written, so release 1.5 is not yet released.
+``make signoff`` ran in one pass for all seven configurations.
+The run spanned two working sessions: the first ended after the derivative ECO's ``--release`` run, and the other six ``--release`` runs followed in the next one, in the same clone and build folder, with nothing changed, rebuilt or run in between (the clone's HEAD was still 9ee570c with a clean tree, and its layouts still matched the checksums below).
+The sign-off command was version 1.6d in every step.
+
+Verdicts
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
 
    * - step
+     - time (s)
      - result
    * - ``make signoff``, base
+     - 9,186 for all seven, with the own checks, ``make closure`` and the failing cases (13:39:27 to 16:12:33)
      - ``SIGNOFF PASS pasni_det: 29 passed; not applicable: frozen, antenna, levels, faults, record``
    * - ``make signoff``, threshold ECO
+     -
      - ``SIGNOFF PASS pasni_det-eco: 30 passed; not applicable: antenna, levels, faults, record``
    * - ``make signoff``, 950 MHz grade
+     -
      - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
    * - ``make signoff``, 850 MHz metal-only
+     -
      - ``SIGNOFF OPEN pasni_det_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the M1 row of ``signoff/pending``)
    * - ``make signoff``, 950 MHz metal-only
+     -
      - ``SIGNOFF OPEN pasni_det_950_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the same row)
    * - ``make signoff``, eight-survivor derivative
+     -
      - ``SIGNOFF PASS pasni_det_m8: 29 passed; not applicable: frozen, antenna, levels, faults, record``
    * - ``make signoff``, the derivative's threshold ECO
+     -
      - ``SIGNOFF PASS pasni_det_m8-eco: 30 passed; not applicable: antenna, levels, faults, record``
    * - ``make handoff``
+     - 107
      - seven hand-offs written, every read-back check passes and fails on its bad input
+   * - ``--release``, the derivative's threshold ECO
+     - 1,431
+     - ``SIGNOFF PASS pasni_det_m8-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, base
+     - 853
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, threshold ECO
+     - 1,024
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 1,001
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 850 MHz metal-only
+     - 918
+     - ``SIGNOFF FAIL pasni_det_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults`` (``layer/M1`` alone, 114 changes)
+   * - ``--release``, 950 MHz metal-only
+     - 925
+     - ``SIGNOFF FAIL pasni_det_950_metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults`` (``layer/M1`` alone, 111 changes)
+   * - ``--release``, eight-survivor derivative
+     - 1,211
+     - ``SIGNOFF PASS pasni_det_m8: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+The two metal-only configurations are open on the ``frozen`` item ``layer/M1`` alone, the row of ``signoff/pending`` whose reason starts with ``tool:``: the check counts the M1 enclosure of each new V1 via (114 and 111) as an M1 change, and ``make metal_xor``, which passed in the same run, finds the M1 mask unchanged.
+With ``--release`` nothing may be open, so both metal-only runs failed on that row alone; every other check of theirs passed.
+The row was also tried again by itself on the working build's 850 MHz metal-only layout (``signoff run signoff/pasni_det_metal.toml --only frozen``, 129 s): the same 114 changes, the same open row.
 
 ``make signoff`` also ran the project's own checks on all seven layouts, and all passed: the scan shift through every chain, the four-state run, the targets and the floorplan checks of each (seven of each), the proofs of the seven routed netlists (``Verdict: EQUIVALENT``), the starts of both metal-only changes against ``eco/release12.sha256`` and of the derivative's ECO against ``eco/release14_m8.sha256``, the layer XOR and net comparison, the derivative ECO's write-enable slack and net count, and the spare maps and hold censuses.
 Each failing case failed as it must: the wrong utilization, the short spares, the clock tree on a placed layout, the moved cell at both starts, and the threshold ECO's layout in the layer XOR and the net comparison.

@@ -13,7 +13,7 @@ The 32 spare clusters are too small to tell apart at this scale; their places ar
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 The eight-survivor derivative of release 1.4, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit ea289a8, layout d of `runs/m8.rst`); its die is 27% larger.
 
-## Release 1.5 (in preparation)
+## Release 1.5
 
 Release 1.5 adds the threshold ECO revision of the eight-survivor derivative (`pasni_det_m8-eco`), made as the 850 MHz block's threshold ECO was, by a script on the derivative's routed layout of release 1.4 (`doc/plan.rst` of the patched copy, Threshold ECO of the derivative; `runs/eco_m8.rst`; `doc/release.rst`):
 
@@ -25,7 +25,7 @@ Release 1.5 adds the threshold ECO revision of the eight-survivor derivative (`p
 * the derivative's clock skew (49.6 ps) is traced to layout d's root move after the tree was balanced; a driver beside the clock pin instead is kept unapplied in `runs/next_revision/m8_clock_tree.diff`, with a trial layout's figures in `runs/m8.rst` (Clock tree balance)
 
 The six configurations of release 1.4 rebuild byte for byte in the working build (`eco/release14.sha256`).
-Release 1.5 has no release commit yet. Its release run took a clean clone of 9ee570c with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,186 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), and `make handoff` wrote and read back all seven hand-offs; the six layouts of release 1.4 came out byte for byte. In the run's last step, `signoff run --release` gave SIGNOFF PASS on the derivative's threshold ECO; the other six configurations have not been run with it yet.
+Release 1.5 is commit 9ee570c. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,186 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), `make handoff` wrote and read back all seven hand-offs, and the six layouts of release 1.4 came out byte for byte. `signoff run --release` then gave SIGNOFF PASS on the derivative's threshold ECO, the base, the threshold ECO, the 950 MHz grade and the derivative, while both metal-only configurations failed on the frozen item `layer/M1` alone (the `tool:` row of `signoff/pending`), since the release bars allow no open item. The run spanned two working sessions: the derivative ECO's `--release` run ended the first, and the other six followed in the same clone with nothing changed or rebuilt.
 
 ## Release 1.4
 
