@@ -27,6 +27,11 @@ endef
 # error anywhere in the script ends the session with a non-zero status.
 PNR_OPTIONS ?= -exit -no_init -no_splash -threads $(THREADS)
 
+# Before detailed routing the layout tool's setup repair resizes the whole
+# design once any end fails. Where the layout settings ask setup repair to
+# change only the cells of failing paths, the stage scripts add this option.
+export FLOW_FAILING_PATHS_REPAIR := -few_cells
+
 # $(call layout,SCRIPT,LOG)
 define layout
 $(PNR_TOOL) $(PNR_OPTIONS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
