@@ -22,6 +22,33 @@ set spare_control_clusters 3
 
 # Clock tree
 # The tree's root stands near the middle of the sinks, 77 um above the clock
-# pin, and the driven timing view then read the output ports 4.4 ps apart
-# from the block. The root moves next to the pin.
-set cts_root_at_port 1
+# pin. A buffer next to the pin drives the wire to it, so that the driven
+# timing view does not see that wire as a lumped pin load, and the root stays
+# where the tree was balanced from. The loop gate and the survivor gate hang
+# on one shared buffer, so that both halves of the survivor loop share more
+# of their clock path. Each SRAM's leaf buffer hangs on the tree through a
+# tap beside a tree net's driver, within this reach of the SRAM.
+set cts_port_driver 1
+set cts_shared_gates {u_front.u_candidate_network.u_loop_gate.* u_front.u_survivor_select.u_survivor_gate.*}
+set cts_macro_tap_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_macro_tap_reach 60.0
+
+# Repair at placement
+# The derivative's target allows SLVT in at most a tenth of the cells.
+set repair_slvt_max_share 0.10
+
+# Repair behind the tree and on the global routes
+# Setup repair changes only the cells of failing paths. On the global routes
+# it aims at 45 ps, and recovery then takes SLVT cells back to LVT wherever
+# setup keeps 55 ps (doc/plan.rst, Eight-survivor derivative, second
+# revision).
+set repair_failing_paths_only 1
+set groute_setup_margin 45
+set recover_setup_margin 55
+
+# ECO
+# The threshold ECO lands beside the table port, where M2 to M6 carry 1.5
+# to 2.5 times the wire that they carry at the 850 MHz block's ECO, and the
+# router there moved the wires of 87 unchanged nets to make way. The ECO
+# holds the wiring of the nets that it does not change (flow/eco.tcl).
+set eco_hold_wires 1

@@ -2,7 +2,15 @@
 
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $cts_setup_margin
+# Where the settings ask for it, setup repair changes only the cells of
+# failing paths, since a repair of the whole design also resizes, and swaps
+# to SLVT, cells on paths that meet. The option that does so is the layout
+# tool's own (FLOW_FAILING_PATHS_REPAIR).
+set setup_options {}
+if {[info exists repair_failing_paths_only] && $repair_failing_paths_only} {
+    lappend setup_options {*}$env(FLOW_FAILING_PATHS_REPAIR)
+}
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_options
 # Hold repair alone may take the hold cells, which drive weakly, so the
 # limits are repaired again behind it. Where the layout settings ask for a
 # setup floor, hold repair may not take setup below the worst slack that

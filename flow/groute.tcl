@@ -7,7 +7,15 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $groute_setup_margin
+# Where the settings ask for it, setup repair changes only the cells of
+# failing paths, since a repair of the whole design also resizes, and swaps
+# to SLVT, cells on paths that meet. The option that does so is the layout
+# tool's own (FLOW_FAILING_PATHS_REPAIR).
+set setup_options {}
+if {[info exists repair_failing_paths_only] && $repair_failing_paths_only} {
+    lappend setup_options {*}$env(FLOW_FAILING_PATHS_REPAIR)
+}
+repair_timing -setup -setup_margin $groute_setup_margin {*}$setup_options
 # Hold repair alone may take the hold cells, which drive weakly, so the
 # limits are repaired again behind it. Where the layout settings ask for a
 # setup floor, hold repair may not take setup below the worst slack that
@@ -23,6 +31,39 @@ if {[info exists hold_setup_floor] && $hold_setup_floor} {
 }
 set_dont_use $hold_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Recovery
+# Where the settings give a recovery margin, each SLVT cell whose output
+# keeps more setup slack than the margin goes back to its LVT twin, from
+# the most slack down, and a swap that takes the output under the margin
+# is undone. Twins share the footprint, so nothing moves.
+if {[info exists recover_setup_margin]} {
+    set candidates {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_SL $master]} continue
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        if {[llength $output] != 1} continue
+        set slack [get_property $output slack_max]
+        if {$slack eq "INF" || $slack < $recover_setup_margin} continue
+        lappend candidates [list $slack $cell $output $master]
+    }
+    set recovered 0
+    set undone 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate before cell output master
+        if {![replace_cell $cell [regsub {_SL$} $master _L]]} { flow_fail "no LVT twin for $master" }
+        set slack [get_property $output slack_max]
+        if {$slack ne "INF" && $slack < $recover_setup_margin} {
+            replace_cell $cell $master
+            incr undone
+        } else {
+            incr recovered
+        }
+    }
+    puts [format "recovery: %d of %d SLVT cells with %.0f ps back to LVT, %d swaps undone" \
+        $recovered [llength $candidates] $recover_setup_margin $undone]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
