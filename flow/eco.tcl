@@ -199,11 +199,89 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-set handle [open $reports/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+# Held wiring
+# The router moves sound wires of other nets to make way, and in a crowded
+# channel each move pushes on into the neighbours. Where the settings ask
+# for it, every other net is held as special wiring during the route. Nets
+# with wire on the lowest signal layer over a new cell stay free, because
+# the new pins are reached from that layer, and a held net that the router
+# names in a violation is freed and the route run again.
+set held [dict create]
+proc release_wiring {name} {
+    lassign [dict get $::held $name] net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+    dict unset ::held $name
+}
+proc held_in_report {report} {
+    set names {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+        if {[dict exists $::held $name]} { lappend names $name }
+    }
+    return [lsort -unique $names]
+}
+
+if {[info exists eco_hold_wires] && $eco_hold_wires} {
+    set pin_layer [lindex [split $route_signal_layers -] 0]
+    set cell_boxes {}
+    foreach cell $new_cells {
+        set box [$cell getBBox]
+        lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set over_cell 0
+        $shapes begin $wire
+        while {!$over_cell && [$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $pin_layer} continue
+            foreach box $cell_boxes {
+                lassign $box x_min y_min x_max y_max
+                if {[$shape xMin] < $x_max && [$shape xMax] > $x_min && [$shape yMin] < $y_max && [$shape yMax] > $y_min} {
+                    set over_cell 1
+                    break
+                }
+            }
+        }
+        if {$over_cell} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set held [$net getName] [list $net $wire $special]
+    }
+    puts "eco: [dict size $held] nets held as special wiring"
+}
+
+set blocking {}
+while 1 {
+    foreach name $blocking { release_wiring $name }
+    detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    set handle [open $reports/route_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set blocking [held_in_report $report]
+    if {![llength $blocking]} break
+    puts "eco: [llength $blocking] held nets named in violations are freed"
+}
+foreach name [dict keys $held] { release_wiring $name }
+
+set violations [regexp -all -line {^\s*violation type} $report]
 puts "eco: router left $violations violations"
 if {$violations} { flow_fail "$violations routing violations, see $reports/route_drc.rpt" }
 set antenna_faults [check_antennas -report_file $reports/antenna.txt]
