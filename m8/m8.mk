@@ -33,15 +33,18 @@ $(M8_RTL) $(M8_BENCH) $(M8_DOCS) &: $(M8_SRC)/inputs.sha256
 # Sign-off of the derivative with the checks of its own that the 950 MHz
 # grade runs (signoff_grade in the Makefile)
 signoff_m8:
-	$(MAKE) --no-print-directory SURVIVORS=8 signoff_grade SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+	$(MAKE) --no-print-directory SURVIVORS=8 signoff_grade m8_outline m8_outline_bad SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # Sign-off of the derivative's threshold ECO with the ECO's own checks, its
 # start and write-enable slack, and the derivative's spare map and hold census
 signoff_m8_eco:
-	$(MAKE) --no-print-directory SURVIVORS=8 signoff_eco eco_start_bad eco_write_enable eco_nets eco_spare_map eco_hold_census \
+	$(MAKE) --no-print-directory SURVIVORS=8 signoff_eco eco_start_bad eco_write_enable eco_nets eco_spare_map eco_hold_census m8_eco_outline \
 	    SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The derivative through placement, with its floorplan and scan targets, its
 # constraints and taps, and the proof of its placed netlist
 m8_ci:
 	$(MAKE) --no-print-directory SURVIVORS=8 check_floorplan early equivalence
+
+# Outline against release 1.4
+include m8/outline.mk
