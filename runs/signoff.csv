@@ -58,18 +58,18 @@ pasni_det_950_metal,timed_endpoints,28220
 pasni_det_950_metal,wire_length_um,444545
 pasni_det_m8,bench_cycles_per_bit,2
 pasni_det_m8,bench_tentative_latency,6
-pasni_det_m8,cell_area_um2,10553.5
+pasni_det_m8,cell_area_um2,10512.2
 pasni_det_m8,core_area_um2,23831
 pasni_det_m8,die_area_um2,24869.9
 pasni_det_m8,excepted_endpoints,0
 pasni_det_m8,exceptions,1
-pasni_det_m8,hold_slack_ns,0.01182
+pasni_det_m8,hold_slack_ns,0.014236
 pasni_det_m8,period_ns,1.1764
-pasni_det_m8,power_mw,61.6432
-pasni_det_m8,setup_slack_ns,0.060692
+pasni_det_m8,power_mw,60.5618
+pasni_det_m8,setup_slack_ns,0.044691
 pasni_det_m8,synth_cells,71705
 pasni_det_m8,timed_endpoints,32565
-pasni_det_m8,wire_length_um,713794
+pasni_det_m8,wire_length_um,717515
 pasni_det_m8-eco,bench_cycles_per_bit,2
 pasni_det_m8-eco,bench_tentative_latency,6
 pasni_det_m8-eco,cell_area_um2,10556.8

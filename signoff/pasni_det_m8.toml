@@ -111,3 +111,21 @@ built = "build/handoff/m8/pasni_det_*.lib"
 [[rebuilt]]
 committed = "views/m8/spares.csv"
 built = "build/handoff/m8/spares.csv"
+
+# Targets of the derivative's second revision: the spread of the register
+# clock arrivals and the worst setup at SS, and hold at FF in both modes
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
