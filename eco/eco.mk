@@ -67,12 +67,13 @@ $(ECO_PATCH): $(ECO)/patch/inputs.sha256
 	@grep "^eco:" $(ECO)/patch/patch.log
 
 # Start of the derivative's ECO
-# The derivative's ECO starts from its routed layout of release 1.4, rebuilt
-# from these sources. Its DEF and GDS must match the checksums of that
-# release's clean build, and a start with one cell moved by one site must
-# fail (check_start and the moved cell of eco/metal.mk).
-ECO_START_SUMS := eco/release14_m8.sha256
-ECO_START_RELEASE := 1.4
+# The derivative's ECO starts from its routed layout of release 1.6, the
+# second base-layer revision, rebuilt from these sources. Its DEF and GDS
+# must match the committed checksums of that layout, and a start with one
+# cell moved by one site must fail (check_start and the moved cell of
+# eco/metal.mk). Release 1.4's layout and its sums stay with that release.
+ECO_START_SUMS := eco/release16_m8.sha256
+ECO_START_RELEASE := 1.6
 ifeq ($(SURVIVORS),8)
 define ECO_START_CHECK
 $(call check_start,$(FINAL_DEF),$(FINAL_DEF),$(ECO_START_SUMS),$(ECO_START_RELEASE))

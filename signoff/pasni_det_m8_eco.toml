@@ -1,6 +1,7 @@
 # Pasni-DET sign-off configuration, threshold ECO of the eight-survivor
-# derivative (M = 8): the derivative's routed layout of release 1.4 with the
-# threshold change made by the ECO script (eco/eco.mk with SURVIVORS=8).
+# derivative (M = 8): the derivative's routed layout of its second revision (release
+# 1.6) with the threshold change made by the ECO script (eco/eco.mk with
+# SURVIVORS=8).
 # The ECO script writes the names that [frozen] lets change, since they
 # follow the derivative's database.
 include = ["signoff/pasni_det_m8.limits.toml", "build/m8/eco/final/frozen.toml"]
@@ -14,7 +15,7 @@ gds = "build/m8/eco/final/pasni_det.gds"
 
 # The ECO changes the logic of the table write enables and of CTRL, and
 # nothing else: ports, pins, outline, the place of every cell of the
-# derivative and the clock tree stay as routed in its release 1.4 layout.
+# derivative and the clock tree stay as routed in its release 1.6 layout.
 [frozen]
 start = "build/m8/flow/final/pasni_det.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -128,3 +129,21 @@ built = "build/handoff/m8_eco/pasni_det_*.lib"
 [[rebuilt]]
 committed = "views/m8_eco/spares.csv"
 built = "build/handoff/m8_eco/spares.csv"
+
+# Targets of the derivative's second revision: the spread of the register
+# clock arrivals and the worst setup at SS, and hold at FF in both modes
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
