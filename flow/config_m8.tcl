@@ -46,6 +46,11 @@ set repair_failing_paths_only 1
 set groute_setup_margin 45
 set recover_setup_margin 55
 
+# Hold repair on the extracted routes
+# A hold cell may take an end's setup down to the 850 MHz block's repair
+# margin, not to the 45 ps that the global routes aim at.
+set hold_eco_setup_margin 15
+
 # ECO
 # The threshold ECO lands beside the table port, where M2 to M6 carry 1.5
 # to 2.5 times the wire that they carry at the 850 MHz block's ECO, and the

@@ -63,6 +63,26 @@ if {[info exists cts_apply_ndr]} { lappend cts_options -apply_ndr $cts_apply_ndr
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 
+# The builder may buffer below the shared buffer, but each gate must still
+# be reached from it through buffers alone.
+if {[info exists cts_shared_gates]} {
+    foreach iterm $gate_pins {
+        set net [$iterm getNet]
+        while 1 {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq $shared} break
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                flow_fail "[[$iterm getInst] getName] is not behind [$shared getName] once the tree is built"
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "clock tree: [llength $gate_pins] clock gates still behind [$shared getName]"
+}
+
 # Driver beside the clock pin
 # The tree builder puts its root near the middle of the sinks, so in a tall
 # core the clock port drives a long wire, which the hand-off's timing view

@@ -37,7 +37,13 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # keeps more setup slack than the margin goes back to its LVT twin, from
 # the most slack down, and a swap that takes the output under the margin
 # is undone. Twins share the footprint, so nothing moves.
+proc ends_under {margin} {
+    return [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin]]
+}
 if {[info exists recover_setup_margin]} {
+    set worst_before [sta::worst_slack -max -scene slow]
+    set under_before [ends_under $recover_setup_margin]
     set candidates {}
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
@@ -63,6 +69,8 @@ if {[info exists recover_setup_margin]} {
     }
     puts [format "recovery: %d of %d SLVT cells with %.0f ps back to LVT, %d swaps undone" \
         $recovered [llength $candidates] $recover_setup_margin $undone]
+    puts [format "recovery: worst setup %.1f to %.1f ps at the slow corner, %d to %d ends under %.0f ps" \
+        $worst_before [sta::worst_slack -max -scene slow] $under_before [ends_under $recover_setup_margin] $recover_setup_margin]
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -38,6 +38,11 @@ proc short_ends {} {
     return $found
 }
 
+# An end keeps at least this much setup once its hold cell is in. It is the
+# margin of the repair on the global routes unless the settings give one of
+# its own.
+set setup_guard [expr {[info exists hold_eco_setup_margin] ? $hold_eco_setup_margin : $groute_setup_margin}]
+
 extract_routes
 set setup_before [sta::worst_slack -max -scene slow]
 set hold_before [sta::worst_slack -min -scene fast]
@@ -76,7 +81,7 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
             if {$delay >= $shortfall} { set master_name $candidate; break }
         }
         set load [sta::sta_to_db_pin $pin]
-        if {$load eq "NULL" || [[$load getInst] isDoNotTouch] || $setup - 2 * [lindex $hold_eco_cells 0] < $groute_setup_margin} {
+        if {$load eq "NULL" || [[$load getInst] isDoNotTouch] || $setup - 2 * [lindex $hold_eco_cells 0] < $setup_guard} {
             puts $report [format "%-5d %-60s %9.1f %9.1f left" $round $pin_name $slack $setup]
             continue
         }
