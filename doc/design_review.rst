@@ -340,3 +340,85 @@ Runs are recorded in ``runs/m8.rst``.
      - minor
      - The select grew by 1.53 times against 1.79 times more pairs, because much of it (the merge and the steering into slots) grows with the candidates rather than the pairs; the loop timing is given from the layouts.
      - ``runs/m8.rst``
+
+Eight-survivor derivative, second revision
+------------------------------------------
+
+The plan's section on the derivative's second revision was reviewed from the requirements and the section alone, by one reviewer who had no part in it.
+The review found the diagnosis of the first revision's skew, the driver beside the pin, the loop's shared clock path, the threshold swap between twins of one footprint, the port budgets' reference and the outline check sound.
+Each row is a case that it raised, with what changed and the check or run that covers it.
+Runs are recorded in ``runs/m8.rst`` and ``runs/eco_m8.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - A loop path left at the recovery margin gains less from our extraction to the sign-off than the east inputs do, so the derivation that took the east inputs' gain could leave the loop under 40 ps.
+     - major
+     - The margin is derived from the loop's own ends on this revision's layouts (30 ps lost after routing, 19.6 ps gained at the sign-off), which gives 44.6 ps, and the sign-off gave +44.7 ps on the loop's select half.
+     - sign-off goal ``setup_slack_func_SS_ns`` at +40 ps; ``make closure``
+   * - 56
+     - Setup repair at 45 ps does not itself keep 55 ps on the global routes, and recovery never raises a path.
+     - major
+     - The global-route stage prints the worst setup and the count of ends under the recovery margin before and after recovery (56.1 to 54.6 ps, 0 to 5 ends); the margin's arithmetic rests on the worst end, and the sign-off goal judges the result.
+     - ``recovery:`` lines of the stage log; sign-off setup goal
+   * - 57
+     - The last hold stage leaves every end whose setup would fall under the global-route margin, which at 45 ps would leave short ends at SRAM inputs unrepaired.
+     - major
+     - The stage takes its own guard, 15 ps as in the 850 MHz block (``hold_eco_setup_margin``); the signed-off layout left no end unrepaired.
+     - ``build/m8/hold_eco/reports/hold_eco.txt`` (no ``left`` row); sign-off hold goals at +10 ps
+   * - 58
+     - Changing the derivative's settings in place leaves the released derivative and its threshold ECO's start unbuildable from the working tree.
+     - major
+     - Releases 1.4 and 1.5 are built from their release commits; the ECO is made again on the second revision, whose routed DEF and GDS checksums are committed in ``eco/release16_m8.sha256``.
+     - ``make SURVIVORS=8 eco_start eco_start_bad``; ``make SURVIVORS=8 signoff_m8_eco``
+   * - 59
+     - The failing-path repair was described as changing only failing paths, while it also moves cells, and a repair after the tree can touch the tree.
+     - minor
+     - The plan says what the mode does, and the tree's cells, places and nets were compared between the tree stage and the final layout and found the same.
+     - one-off comparison in ``runs/m8.rst`` (not a make check)
+   * - 60
+     - The chains are stitched again along the new tree, so the claim that they stay as in the first revision is wrong, and so are old test patterns.
+     - minor
+     - The plan and the integration notes say that the chains keep ports and lengths but change order, and that patterns come from the new netlist.
+     - scan shift through every chain (``make signoff``)
+   * - 61
+     - Nothing shows that the shared loop buffer survives the tree builder.
+     - minor
+     - The tree stage fails unless both gates are still reached from it through buffers alone.
+     - ``clock tree: 2 clock gates still behind clkbuf_loop_clk`` in the tree stage's log
+   * - 62
+     - The loop-skew target is printed by ``make closure`` but judged by nothing, and the goals named in the table were not yet in the configuration.
+     - minor
+     - The goals are in ``signoff/pasni_det_m8.toml`` and the ECO's configuration under the names of the sign-off's report; the loop skew has no sign-off figure, so it is read from the closure report and listed in the README where it is missed.
+     - sign-off goals; ``build/closure/m8/paths_func_ss.txt``
+   * - 63
+     - The SRAM taps are chosen at SS only, and SRAM hold has no target of its own.
+     - minor
+     - The SRAM clock offsets are recorded at SS and FF (-9.3 to +14.9 ps and -6.6 to +4.4 ps), and the hold census counts the hold cells into the memories (358).
+     - ``make closure`` (clock tree at SS and FF); ``make hold_census``; sign-off hold at FF
+   * - 64
+     - The section leaves out the FF insertion delay, the pin load, the static drop left to the top and the new test patterns.
+     - minor
+     - The plan and ``doc/integration.rst`` give them from the sign-off.
+     - sign-off ``clocks``, ``ir``; ``make handoff``
+   * - 65
+     - Recovery checks only the swapped cell's own output, while its input load also changes its driver's other paths.
+     - minor
+     - The stage reports the ends under the margin after recovery (5 ends, at most 0.4 ps under it).
+     - ``recovery:`` lines of the stage log
+   * - 66
+     - Recovery could take the write enables' reserve for the ECO.
+     - minor
+     - Nothing changed; the targets check holds the write enables to 250 ps.
+     - ``make SURVIVORS=8 targets`` (499 and 527 ps)
+   * - 67
+     - The 10% SLVT target also stops the flow at placement, and nothing checks the share right after recovery.
+     - minor
+     - The plan says so; the share is 7.3% after placement and 6.9% in the final layout.
+     - ``flow/repair.tcl``; ``make SURVIVORS=8 targets``

@@ -1155,7 +1155,7 @@ Clock tree, scan and spares
 
 The clock tree is built with the 850 MHz block's buffers, skew and slew targets, and the SRAMs keep their stronger leaf buffers.
 The tree builder puts its root near the middle of the sinks, which in the taller core is 77 um above the clock pin, and the hand-off's timing view takes that wire as a lumped load on the pin, which a driver at the channel top sees 4 ps slower than the real wire.
-So the root moves next to the clock pin once the tree stands (``cts_root_at_port`` in ``flow/config_m8.tcl``), and drives the long wire itself.
+So in the first revision the root moved next to the clock pin once the tree stood, and drove the long wire itself (the second revision below keeps the root in place and gives the wire a driver of its own).
 The five scan chains carry 6,197 flops with the spares (1,239 or 1,240 each), since the scan ports stay the same, so the derivative's specification allows about 1,250 flops a chain and ``flow/config_m8.tcl`` holds the chains to 1,250, against 1,200 for the 850 MHz block.
 The spare clusters follow the scheme of release 1.2 with the same cluster.
 The 6 by 4 grid stands about 32 um apart in the larger core, and the first layout left the table write enables three spare flops within 30 um, one short of a threshold-ECO-sized change.
@@ -1166,6 +1166,110 @@ The reach rule (4 flops and 24 gates within 30 um of each control group) is chec
 Hold repair keeps a setup floor in this layout (``hold_setup_floor`` in ``flow/config_m8.tcl``): behind the tree and on the global routes, hold repair may not take setup below the worst slack that setup repair left.
 A hold cell on a net that short and long paths share would otherwise make the long path critical.
 The released layouts keep their repair as it was.
+
+Second revision
+^^^^^^^^^^^^^^^
+
+The first revision signs off, but two of its figures are the flow's doing rather than the design's (``runs/m8.rst``).
+Its register clock arrivals at SS spread over 49.6 ps, against 20.2 ps in the 850 MHz block, because the root was moved beside the clock pin after the tree had been balanced from the middle of the sinks.
+And 22.2% of its cells are SLVT, against 3.3%, because on the global routes the repair resizes the whole design as soon as one end fails, and 12 failing ends cost 17,840 resized cells.
+The derivative has no slot in the channel top yet, so its base layers can still change.
+The second revision keeps the RTL, benches, ID (0x50440003), die, core, pins, supply pins, macro places, power grid and spare clusters of the first, and changes the clock tree and the repair.
+The five scan chains keep their ports and lengths (1,239 or 1,240 flops), but they are stitched again along the new tree, so their order changes and test patterns must be generated again from the new netlist.
+Every change is a setting in ``flow/config_m8.tcl``, so the five configurations of the 850 MHz block and its grade rebuild byte for byte.
+From this release on, ``make SURVIVORS=8`` builds the second revision, and the first revision's layouts of releases 1.4 and 1.5 are built from their release commits (a7a564b, 9ee570c).
+The threshold ECO is made again, by the same script, on the second revision's routed layout, whose DEF and GDS checksums are committed in ``eco/release16_m8.sha256`` and checked before the ECO starts.
+
+Clock tree
+""""""""""
+
+The root stays where the tree builder balanced the tree from, and a BUFx12f beside the clock pin drives the 103 um of wire up to it (``cts_port_driver``).
+The channel top still sees the pin drive 2 um and one buffer input, which is what the driven timing view needs.
+
+The survivor loop runs from the candidate network, behind the loop gate, to the select's registers, behind the survivor gate, and back.
+In the first revision the two gates sat on different branches below the root, so the two halves shared only the path up to the root, and the derates on everything below it counted against each half.
+A BUFx12f placed between the two gates now drives both before the tree is built (``cts_shared_gates``), the builder balances it like any other branch, and the shared path runs one stage further down.
+The builder may add buffers below the shared one, so the tree stage checks that both gates are still reached from it through buffers alone.
+
+Each SRAM leaf buffer used to hang directly on a tree net, whose registers then got the wire to the SRAM and the leaf buffer as extra load (12.4 ps on one net in the first revision's trial).
+Now it hangs on a small tap placed beside the tree net's driver (``cts_macro_tap_cells``), so the net sees one buffer input.
+The tap adds a stage, so the candidates are the nets of every level within 60 um of the SRAM whose arrival, with the tap's path added, comes nearest the registers' mean, and each is tried with the four tap sizes.
+
+Repair and recovery
+"""""""""""""""""""
+
+Setup repair behind the tree and on the global routes works on the failing ends alone, a few cells at a time, each change timed (``repair_failing_paths_only``), where the repair of the first revision resized the whole design once any end failed.
+Behind the tree, on placement parasitics, this mode changes no cell in our flow and only moves cells, so the repair on the global routes does the work.
+There it aims at 45 ps (``groute_setup_margin``) rather than 15 ps, and it ends near 55 ps, because it aims past its margin on global routes.
+The clock tree's cells, places and nets stay as the tree stage left them through every later stage.
+
+Hold repair behind the tree and on the global routes keeps its setup floor, which is now the higher margin.
+The last hold stage on the extracted routes keeps the 850 MHz block's guard, 15 ps of setup left after a hold cell (``hold_eco_setup_margin``), since with the 45 ps margin it would leave unrepaired every short end whose path shares a pin with one under 65 ps.
+
+A recovery step follows on the global routes (``recover_setup_margin``).
+Each SLVT cell whose output still has more than 55 ps of setup slack at SS goes back to its LVT twin, from the most slack down, and a swap that takes the output under 55 ps is undone.
+The twins share a footprint, so no cell moves and the routes stay.
+A swap also changes its cell's input load a little, which the check at its own output does not see, so the stage reports the worst setup and the number of ends under the margin before and after recovery.
+We tried the layout tool's own power recovery first, but it took its changes back because they saved no area, so the recovery swaps thresholds and does not downsize.
+The 10% SLVT target also stops the flow at placement (``repair_slvt_max_share``), where the first revision had 7.3%.
+
+The recovery margin follows from what the worst end loses between the global routes and the sign-off.
+That differs by class, and the class that sets it is the survivor loop, whose paths are the longest once the rest of the design has given its spare slack back.
+We measured it on this revision's layouts, end by end for the loop and the worst end of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change of setup slack at SS on the loop's worst ends
+   * - global routes to the routed layout, our extraction
+     - 20 to 30 ps lower, because the clocks of the two loop groups route about 6 ps later than estimated while the data nets stay
+   * - our extraction to the sign-off
+     - 19.6 to 25.2 ps higher (the east inputs, the first revision's worst class, gained 18.2 ps)
+
+So a loop path that keeps 55 ps on the global routes reads at least 55 - 30 + 19.6 = 44.6 ps at the sign-off, above the 40 ps target, and the signed-off layout gave +44.7 ps on the select half.
+The global-route stage prints the worst setup and the number of ends under the recovery margin before and after recovery, and the sign-off's setup goal (+40 ps) is the check.
+Setup repair at 45 ps ends near 55 ps, because it aims past its margin on global routes and hold repair's floor then follows it (56.1 ps in the signed-off layout, and 54.6 ps with 5 ends just under 55 ps after recovery).
+
+Targets
+"""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - where it is checked
+   * - spread of the register clock arrivals at SS
+     - 30 ps at most
+     - sign-off ``clock_skew_ns``, a goal in ``signoff/pasni_det_m8.toml``
+   * - skew lost by each half of the survivor loop on its worst path
+     - at most the 850 MHz block's worst, 30.6 ps
+     - ``make closure`` (sign-off parasitics), printed and read from ``build/closure/m8/paths_func_ss.txt``, not judged by a check
+   * - SLVT cells
+     - 10% at most
+     - ``make SURVIVORS=8 targets``
+   * - worst setup at SS in ``func``
+     - +40 ps at least
+     - sign-off ``setup_slack_func_SS_ns``, a goal
+   * - hold at FF in ``func`` and ``shift``
+     - +10 ps at least
+     - sign-off ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``, goals
+   * - threshold ECO: cells added or moved, write-enable setup at SS
+     - 150 at most, 250 ps at least
+     - ``signoff/pasni_det_m8_eco.toml``, ``make SURVIVORS=8 eco_write_enable``
+
+The die, core, signal pins and M9 supply pins must equal release 1.4's (``make SURVIVORS=8 m8_outline``, against ``m8/outline_release14.txt``).
+
+What the channel top sees
+"""""""""""""""""""""""""
+
+The abstract keeps its outline, pins and supply pins, and the ID reads 0x50440003 as before.
+The clock insertion delay grows by some 40 ps at SS and 24 ps at FF, since the driver and its wire now carry the delay that the moved root had saved and the loop's shared buffer adds a stage, while the ``clk`` pin still drives about 2 um and one buffer input.
+The port budgets count from the registers' mean arrival, so they do not move, but a top that balances its tree to the block's views must take the new ones.
+Power and leakage change with the cells' threshold voltages, and so does the static drop, whose share left to the top is worked out again.
+The scan chains are stitched along the new tree, so test patterns come from the new hand-off netlist.
+The timing views and spare map are renewed from the second revision's layout (``views/m8`` and ``views/m8_eco``), and ``doc/integration.rst`` lists the figures.
 
 Survivor loop at M = 8
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -337,3 +337,242 @@ What failed or was left
   The select uses an equal flag only together with a beat flag of the same pair, and a beat flag is 0 whenever the beating candidate is invalid, while an invalid candidate is never alive, so the extra flags can never kill a live candidate.
   We found no test that can tell the mutant apart at the ports, and this argument was not proved formally at release 1.4; ``make mutant_proof_m8`` now proves it from power-up (``runs/mutant_proof.rst``).
 * The sign-off's ``rtl`` check leaves 937 of 19,421 compare points (the branch-metric squares) to random cycles, as in the 850 MHz block; the project's proof shows the placed and routed netlists equal to the patched RTL from any power-up state (``make SURVIVORS=8 equivalence``, ``equivalence_routed``).
+
+Second revision
+---------------
+
+The second revision (release 1.6) keeps the RTL, benches, ID, die, pins, macros, grid and spare clusters, and lays the derivative out again with a new clock tree and a repair that works on failing ends (``doc/plan.rst``, Eight-survivor derivative, Second revision).
+All runs used 8 threads in ``build/m8``; figures marked "ours" come from the flow's extraction, the others from the sign-off's parasitics (``make closure``) or its report.
+
+Cause and fix
+^^^^^^^^^^^^^
+
+The first revision's skew had three causes.
+The root move of layout d is undone: the root stays where the builder balanced the tree from, and a BUFx12f beside the pin drives the 103 um up to it.
+The SRAM leaf buffers no longer load the nets they hang on: each hangs on a tap beside a tree net's driver, chosen from every level of the tree, and the ten SRAMs came within -9.9 to +3.6 ps of the register mean at placement (``build/m8/cts/reports/sram_clocks.txt``).
+The west branch's early arrival after routing comes from the long upper clock nets, which the router puts on M6 and M7.
+The builder's model and our estimates take them as slower than they route: at the root's stage the estimate on the global routes gives 56.7 ps and the extraction 46.6 ps, so the branches with the longest upper wires come out early.
+Neither a tree without the wider spacing on its upper nets nor estimating the clock wires as M6 helped (layouts e and f below), so this cause stays; in the signed-off layout the west units arrive 3 to 4 ps earlier than at placement and the loop 6 ps later.
+
+The loop's two halves still lost more than 30 ps each to skew with a balanced tree (layout g), because the derates act on everything below the root, where the loop gate and the survivor gate parted.
+A shared buffer for the two gates (layout i) moved the point where they part one stage down, which raised the pessimism taken back from 10.4 to 14.4 ps (ours).
+
+The SLVT share came from the repair on the global routes, which resized 17,840 cells in the first revision when 12 ends failed.
+That repair now works on the failing ends alone, and a recovery step takes SLVT cells back to LVT wherever setup keeps 55 ps.
+The layout tool's own power recovery made no change in our flow: it took its moves back because they saved no area (RSZ-9930), so the recovery is a threshold swap of our own and does not downsize.
+
+Runs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - what changed
+     - result
+   * - a
+     - driver beside the pin, SRAM taps, setup repair on failing ends (15 ps on the global routes), recovery at 40 ps
+     - setup +33.2 ps on the global routes, +9.4 ps routed (ours), +28.9 ps at the sign-off; spread 26.5 ps (ours)
+   * - d
+     - repair at 35 ps, recovery at 50 ps
+     - +49.7 ps on the global routes, +20.2 ps routed (ours)
+   * - e
+     - no wider spacing on the tree's upper nets
+     - +23.4 ps routed (ours), spread 35.6 ps (ours); dropped
+   * - f
+     - clock wires estimated as M6
+     - the same layout as e; dropped
+   * - g
+     - wider spacing back, repair at 45 ps, recovery at 55 ps
+     - +47.2 ps on the global routes, +27.3 ps routed (ours), +49.0 ps and hold +14.2 ps at the sign-off, spread 26.6 ps, SLVT 8.2%, loop halves -32.8 and -36.0 ps (ours)
+   * - h
+     - BUFx16f and BUFx24 in the tree, BUFx24 root
+     - builder's skew 23.7 ps, loop halves -43.7 and -20.4 ps (ours); dropped
+   * - i
+     - g with a shared buffer for the loop gate and the survivor gate
+     - +54.6 ps on the global routes, +25.1 ps routed (ours), spread 22.6 ps (ours), loop halves -30.9 and -30.7 ps (ours); signed off
+   * - j
+     - i with a tree skew limit of 15 ps instead of 25
+     - the same layout as i; dropped
+   * - ``make SURVIVORS=8 signoff_m8 SIGNOFF_OPTIONS=--record``
+     - layout i, rebuilt at commit 2b4e92b
+     - SIGNOFF PASS, 29 checks passed, recorded in ``runs/signoff.csv``; every project check passed (1,627 s)
+
+The layout did not change when the later commits added the tree and recovery checks: its DEF and GDS still match ``eco/release16_m8.sha256``.
+
+Repair by stage
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first revision
+     - second revision
+   * - placement repair
+     - 31,569 resized, SLVT 7.3%
+     - the same (the stages up to placement are unchanged)
+   * - setup repair behind the tree
+     - 520 ends failing, 36,592 resized (28,573 to another threshold voltage), 1,137 buffers inserted and 546 removed, SLVT 12.0%
+     - 358 ends failing, no cell resized or inserted (cell moves only), SLVT 7.2%
+   * - hold repair behind the tree
+     - 489 hold cells
+     - 471 hold cells
+   * - setup repair on the global routes
+     - 12 ends failing, 17,840 resized (10,511 to another threshold voltage), 441 buffers inserted and 441 removed
+     - 749 ends failing under 45 ps, 3,169 resized (2,672 to another threshold voltage)
+   * - hold repair on the global routes
+     - 459 hold cells
+     - 344 hold cells
+   * - recovery
+     -
+     - 2,993 of 7,111 SLVT cells with more than 55 ps back to LVT, 4,118 swaps undone; worst setup 56.1 to 54.6 ps, 5 ends left under 55 ps
+   * - SLVT share after routing
+     - 22.1%
+     - 6.8%
+   * - hold stage on the extracted routes
+     - 25 hold cells
+     - 41 hold cells
+
+Recovery checks each swapped cell at its own output, and the small change of its input load left 5 ends up to 0.4 ps under the margin (``recovery:`` lines of ``build/m8/groute/groute.log``).
+The clock tree's cells, places and nets are the same in the tree stage's DEF and the final one (499 cells and 656 clock nets, compared by a one-off script, not a make target).
+
+Clock tree
+^^^^^^^^^^
+
+.. list-table:: Sign-off and ``make closure`` (``build/closure/m8/clock_tree_*.txt``)
+   :header-rows: 1
+
+   * - figure
+     - first revision
+     - second revision
+   * - clock skew at SS (sign-off)
+     - 49.6 ps
+     - 21.9 ps
+   * - register arrival at SS, min / mean / max
+     - 206.5 / 224.4 / 256.1 ps
+     - 256.7 / 268.1 / 278.5 ps
+   * - register arrival at FF, mean and spread
+     - 137.8 ps, 32.0 ps
+     - 161.9 ps, 12.1 ps
+   * - worst clock slew at a register, at an SRAM
+     - 27.8 ps (sign-off), 67.3 ps
+     - 29.4 ps (sign-off), 67.3 ps
+   * - SRAM clock offset from the register mean, SS
+     - -5.3 to +16.4 ps
+     - -9.3 to +14.9 ps (history bank 3 the latest)
+   * - SRAM clock offset from the register mean, FF
+     - -3.3 to +10.9 ps
+     - -6.6 to +4.4 ps
+   * - port skew (sign-off)
+     - 31.7 ps
+     - 11.4 ps
+   * - tree buffers (with the SRAM leaf buffers and taps)
+     - 473
+     - 479
+   * - skew on the worst loop paths, candidate / select half
+     - -46.2 / -23.3 ps
+     - -31.8 / -29.1 ps
+
+The insertion delay grew by 44 ps at SS: the driver and its wire carry the delay that the moved root had saved, and the shared loop buffer adds a stage.
+The loop halves together lose 60.9 ps to skew, against 60.6 ps in the 850 MHz block (30.0 and 30.6 ps), but the builder splits it 31.8 to 29.1, so the candidate half misses the 30.6 ps target by 1.2 ps.
+The derates on the unshared part of the tree (about 10% of some 200 ps) set the sum, and the split depends on a balance finer than the builder controls.
+Three attempts aimed at the loop (layouts g, h and i) came no closer, so this target stays open; the sign-off has no figure for it, so it is listed in the README and not in ``signoff/pending``.
+
+Path classes
+^^^^^^^^^^^^
+
+Worst slack and skew by class at SS in ``func``, with the sign-off's parasitics (``build/closure/m8/paths_func_ss.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first revision, setup (skew)
+     - second revision, setup (skew)
+   * - loop, candidate half
+     - +72.8 (-46.2)
+     - +53.4 (-31.8)
+   * - loop, select half
+     - +73.7 (-23.3)
+     - +44.7 (-29.1)
+   * - east inputs
+     - +68.7 (-7.0)
+     - +59.8 (-38.0)
+   * - response table inputs
+     - +104.1 (-56.4)
+     - +91.8 (-42.9)
+   * - history bank inputs
+     - +135.6 (-27.6)
+     - +96.0 (-19.9)
+   * - core reset ``rst_n``
+     - +106.7 (-131.5)
+     - +97.5 (-43.6)
+   * - ``scan_en``
+     - +122.0 (-181.3)
+     - +80.6 (-188.3)
+   * - all paths, hold at FF
+     - +9.4 (west inputs)
+     - +14.3 (history bank inputs)
+
+The recovery gives back the slack that the first revision's repair spread over the whole design, so every class now sits closer to the worst, which is the loop's select half at +44.7 ps.
+The loop's paths gain 19.6 to 25.2 ps from our extraction to the sign-off (+25.1 and +28.2 ps ours), and lost about 30 ps from the global routes to the routed layout.
+
+Power
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first revision
+     - second revision
+   * - total power at the workload (sign-off, SS)
+     - 61.64 mW
+     - 60.56 mW
+   * - leakage (sign-off)
+     - 2.95 mW
+     - 2.36 mW
+   * - clock power (sign-off)
+     - 1.63 mW
+     - 1.67 mW
+   * - SLVT cells (``make targets``)
+     - 22.2%
+     - 6.9%
+
+The kit gives SS, TT and FF libraries.
+We timed the leakage of both layouts at each corner, and again with every SLVT cell swapped to its LVT twin, to see what the SLVT share costs (our own estimate, a laypnr session per corner with the corner's libraries):
+
+.. list-table:: Leakage of the standard cells and macros (mW)
+   :header-rows: 1
+
+   * - corner
+     - first revision
+     - of it for SLVT
+     - second revision
+     - of it for SLVT
+   * - SS
+     - 3.05
+     - 0.97
+     - 2.44
+     - 0.37
+   * - TT
+     - 1.54
+     - 0.17
+     - 1.43
+     - 0.06
+   * - FF
+     - 1.44
+     - 0.11
+     - 1.37
+     - 0.04
+
+What failed or went unchecked
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The candidate half of the loop loses 31.8 ps to skew, 1.2 ps over the target, as above.
+* The routed layout reads 20 to 30 ps worse than the global routes on the loop's paths, which the 55 ps recovery margin covers (``doc/plan.rst``); its cause is the clock of the two loop groups, which routes differently from its estimate, and it was not removed.
+* Recovery swaps thresholds only; it downsizes nothing.
+* The tree comparison between the tree stage and the final layout was a one-off script, not a make check.
+* History bank 3's clock sits 14.9 ps after the register mean at SS once routed (+3.0 ps at placement); its hold and read paths pass at the sign-off.
+* The first revision's trial table above used our own extraction; the second revision's figures come from its sign-off.
