@@ -614,7 +614,7 @@ The eight-survivor derivative (release 1.4) is a base-layer design of its own: t
 Its die is 193.104 x 128.790 um, 27% larger than the 850 MHz block's, so it does not fit the slot of releases 1.0 to 1.3 and needs a slot of its own in the channel top.
 Its ports, their sides and layers (``fe_*`` on the west edge, ``dec_*`` on the east, ``s_axi_*`` on the north, clocks, resets and scan on the south, on M4 and M5), the port budgets, the clocks and the modes are those of the 850 MHz block, so the top's wiring and constraints carry over with new pin places.
 Its views are in ``views/m8/`` and ``build/handoff/m8/``.
-The figures below come from its whole sign-off and ``make closure`` (``runs/m8.rst``).
+The figures below come from the whole sign-off of its first revision (releases 1.4 and 1.5) and ``make closure`` (``runs/m8.rst``); release 1.6 replaces that layout with a second revision, whose changes for the top follow under Second revision of the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +696,54 @@ What the channel top sees change between the two revisions:
      - 1,244 flops
 
 The pin tables are the same, so one slot of the top serves both, but each revision must be timed with its own views, and test patterns must come from its own hand-off netlist.
+
+Second revision of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 replaces the derivative's layout, and its threshold ECO's, by a second base-layer revision with a new clock tree and repair (``doc/plan.rst``, Eight-survivor derivative, Second revision; ``runs/m8.rst``).
+The RTL, ID (0x50440003), CTRL fields, die, core, signal pins and M9 supply pins stay as in release 1.4, which ``make SURVIVORS=8 m8_outline`` checks against ``m8/outline_release14.txt``, so the slot, the pin tables and the straps of the top carry over.
+The top must take the new views in ``views/m8/`` and ``views/m8_eco/``, new test patterns from the new hand-off netlist, and the new insertion delay below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first revision (1.4, 1.5)
+     - second revision (1.6)
+   * - abstract
+     - ``views/m8/pasni_det.lef`` of release 1.5
+     - the same pins and supply pins; obstructions follow the new cells and wires
+   * - ``clk`` pin load (timing view)
+     - 2.45 fF
+     - 2.45 fF (a BUFx12f beside the pin and 2 um of wire)
+   * - mean ``clk`` arrival at the registers, SS / FF
+     - 224.4 / 137.8 ps
+     - 268.2 / 161.9 ps
+   * - clock skew at SS, port skew at SS
+     - 49.6 ps, 31.7 ps
+     - 21.9 ps, 11.4 ps
+   * - setup at SS, hold at FF in ``func`` and ``shift``
+     - +60.7 ps, +14.5 and +11.8 ps
+     - +44.7 ps, +14.2 and +14.2 ps
+   * - total power at the workload, leakage (SS)
+     - 61.6 mW, 2.95 mW
+     - 60.6 mW, 2.36 mW
+   * - static drop at SS, VDD / VSS
+     - 2.26% / 2.07%
+     - 2.26% (14.3 mV) / 2.07% (13.0 mV)
+   * - placed cells, SLVT share
+     - 79,259, 22.2%
+     - 78,863, 6.9%
+   * - scan chains
+     - 5, 1,239 or 1,240 flops
+     - the same ports and lengths, stitched again along the new tree
+   * - driven timing views, largest difference from the block
+     - 1.3 ps
+     - 2.1 ps (4 ps allowed)
+
+The top's tree must now reach the derivative's ``clk`` pin about 268 ps at SS (162 ps at FF) before its own port registers, 44 and 24 ps earlier than for the first revision.
+The drop leaves the top the same 0.74 points (4.6 mV) at the VDD pins.
+The threshold ECO of release 1.6 is made by the same script on the second revision (``runs/eco_m8.rst``), and everything said above about telling the two revisions apart still holds.
 
 Hand-off views
 ^^^^^^^^^^^^^^

@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is the eight-survivor derivative's second base-layer revision, with its threshold ECO made again on it (``doc/plan.rst``, Eight-survivor derivative, Second revision; ``runs/m8.rst``; ``runs/eco_m8.rst``).
+The RTL, benches, ID (0x50440003), die, core, signal pins and M9 supply pins stay as in release 1.4, and the five configurations of the 850 MHz block and its grade stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - what changed
+     - sign-off
+   * - eight-survivor derivative
+     - new clock tree (driver beside the pin, shared buffer for the loop's gates, SRAM leaf buffers on taps) and repair (failing ends alone, SLVT recovery): clock skew 21.9 ps, SLVT 6.9%
+     - ``signoff/pasni_det_m8.toml``
+   * - eight-survivor derivative, threshold ECO
+     - made again on the new layout: 34 cells added, 10 removed, none moved, 15 nets rerouted with unchanged pins
+     - ``signoff/pasni_det_m8_eco.toml``
+   * - the five configurations of the 850 MHz block and its grade
+     - nothing; their layouts equal release 1.4's (``eco/release14.sha256``)
+     - as in release 1.4
+
+New in this release:
+
+* the derivative's settings in ``flow/config_m8.tcl`` for the clock tree, the repair, the recovery and the ECO's held wiring, with the stage scripts taking them only where they are set
+* the outline check against release 1.4 (``make SURVIVORS=8 m8_outline``, ``m8_eco_outline``), with a failing case
+* the ECO's start checked against ``eco/release16_m8.sha256``, with a failing case
+* the revision's targets as goals in both derivative configurations (clock skew, setup at SS, hold at FF in both modes)
+* the hand-off views of both derivative revisions renewed; the top must take the new insertion delay (``doc/integration.rst``, Second revision of the derivative)
+
+Both revisions give SIGNOFF PASS at the derivative's locked limits, recorded with ``--record`` in the working build.
+The loop's candidate half loses 1.2 ps more to skew than the 850 MHz block's worst, a target that stays open.
+Release 1.6's release run is still to come.
+
 Release 1.5
 -----------
 

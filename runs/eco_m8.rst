@@ -218,3 +218,102 @@ What is weak or unchecked
 * Table contents and SKIP_COUNT are checked against the model alone; LOWREL_COUNT also against the decisions at the east port.
 * THRESHOLD's reset value is checked by read-back only, since a core reset also clears ADAPT.
 * Every table figure rests on the typical-only SRAM views, as in the derivative.
+
+Second revision
+---------------
+
+Release 1.6 makes the same ECO again, by the same script and patches, on the derivative's second revision (``runs/m8.rst``, Second revision).
+The figures below come from the working build and its ``--record`` sign-off (``build/m8/signoff/eco``).
+
+Start and change
+^^^^^^^^^^^^^^^^
+
+Make compares the start's DEF and GDS with ``eco/release16_m8.sha256`` before the layout script runs, and ``make SURVIVORS=8 eco_start_bad`` shows the comparison failing on a copy with one cell moved by one site:
+
+.. code-block:: text
+
+   PASS start: build/m8/flow/final/pasni_det.def is release 1.6's build/m8/flow/final/pasni_det.def
+   PASS start: build/m8/flow/final/pasni_det.gds is release 1.6's build/m8/flow/final/pasni_det.gds
+   FAIL start: build/m8/eco/start_bad/pasni_det.def is not release 1.6's build/m8/flow/final/pasni_det.def
+   eco_start fails on a start with a moved cell, as it must
+
+The cones are those of the first revision's ECO: 15 changed ends, 4 new registers, 33 cells to add and 11 base pins to rewire.
+The layout took 34 cells (29 gates, the four THRESHOLD flops and one buffer), removed 10 and moved none.
+The new flops join the clock leaf of ``u_back.u_adaptation.adapt_write_a`` (``clknet_leaf_30_clk``) and enter the scan chain before ``u_registers.lowrel_level[1]``.
+
+Held wiring
+^^^^^^^^^^^
+
+In release 1.5 the router moved the wires of 87 nets whose pins did not change, against 9 in the 850 MHz block's ECO.
+The global route gave none of them a new guide, so the detailed router moved them to clear its own violations.
+The ECO lands beside the table port, where the derivative carries 1.5 to 2.5 times the wire per area of the 850 MHz block's ECO site on M2 to M6 (M4: 10.4 against 6.0 um per um2 within 10 um of the new cells).
+There the placer spread the 34 cells over about 12 x 6 um instead of 4 x 3 um, 102 unchanged nets had M2 or M3 wire over a new cell (43 in the 850 MHz block), and the router's first pass left 70 violations (17 in the 850 MHz block); each move in the dense channel pushed on into its neighbours, up to 33 um from the change.
+
+So the ECO now holds, where the derivative's settings ask for it (``eco_hold_wires``), the wiring of every net that it does not change as special wiring during the route, and frees a held net that the router names in a violation.
+Nets with M2 wire over a new cell stay free, since the new pins are reached from M2; holding them too stopped the router on a pin without access.
+Run outside make on release 1.5's start, this took the count from 87 to 17 with every other net's wiring unchanged, and on the second revision the router moved 15 nets with unchanged pins:
+
+.. code-block:: text
+
+   eco: 84043 nets held as special wiring
+   eco: router left 0 violations
+   eco nets: 84446 nets, 34 new, 10 removed, 51 with changed pins, 15 rerouted with the same pins
+
+The router's first pass left 94 violations and its sixth none, and no held net had to be freed.
+The 850 MHz block's ECO does not set the option and rebuilds byte for byte.
+
+Timing
+^^^^^^
+
+Setup slack at the table write enables, SS, from ``make SURVIVORS=8 eco_write_enable``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - second revision
+     - its ECO
+   * - ``u_back.u_adaptation.u_table_a.u_ram/we_in``
+     - 498.9 ps
+     - 369.4 ps
+   * - ``u_back.u_adaptation.u_table_b.u_ram/we_in``
+     - 527.3 ps
+     - 420.0 ps
+
+Both keep more than the 250 ps that the plan left for the compare.
+
+Sign-off
+^^^^^^^^
+
+``make SURVIVORS=8 signoff_m8_eco SIGNOFF_OPTIONS=--record`` gave SIGNOFF PASS with 30 checks passed and every project check passing (the proof of the routed netlist, the four-state run, scan shift, targets, floorplan, the start and its failing case, write-enable slack, the net count, the spare map, the hold census and the outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second revision
+     - its ECO
+   * - setup at SS, hold at FF in ``func`` and ``shift``
+     - +44.7 ps, +14.2 and +14.2 ps
+     - +44.7 ps, +13.5 and +13.5 ps
+   * - clock skew and port skew at SS
+     - 21.9 ps, 11.4 ps
+     - 21.4 ps, 11.1 ps
+   * - cells added, removed, moved (frozen check)
+     - 
+     - 34, 10, 0
+   * - placed cells, SLVT share
+     - 78,863, 6.9%
+     - 78,887, 6.9%
+   * - total power at the workload, leakage
+     - 60.56 mW, 2.36 mW
+     - 60.58 mW, 2.36 mW
+   * - static drop at SS, VDD
+     - 2.26%
+     - 2.26%
+
+What is weak or unchecked in this revision:
+
+* The router still moved 15 wires outside the change, those with M2 wire over a new cell, which the ECO leaves free.
+* The count on release 1.5's start with the held wiring (17) comes from a run outside make; that layout was not signed off.
+* The other weaknesses listed above for release 1.5 still hold.

@@ -35,3 +35,9 @@ release12_eco,99739e2,release run: signoff --release ECO: SIGNOFF PASS (29 added
 release12_950,99739e2,release run: signoff --release 950 MHz grade: SIGNOFF PASS,50.1,0,14.6,,0,9604.7,54709,release.rst
 m8_eco_trial,7ba4c3f,derivative ECO sign-off with the derivative's bench unchanged: layout timing and frozen pass; bench and power fail (the bench writes CTRL[19:16]),60.7,0,11.8,,0,10556.8,78898,eco_m8.rst
 m8_eco_record,5fe3433,derivative ECO sign-off --record with its own bench: SIGNOFF PASS (34 added 10 removed 0 moved),60.7,0,11.8,,0,10556.8,78898,eco_m8.rst
+m8r2_a,ead3390 with the flow uncommitted,derivative revision 2 layout a: driver beside the clock pin and SRAM taps; setup repair on failing ends and recovery at 40 ps: +33.2 ps on the global routes and +9.4 ps routed (ours); signoff slack +28.9 ps,28.9,0,14.6,0,0,,,m8.rst
+m8r2_d,ead3390 with the flow uncommitted,derivative revision 2 layout d: repair at 35 ps and recovery at 50 ps (routed +20.2 ps ours),20.2,0,15.0,0,0,,,m8.rst
+m8r2_e,ead3390 with the flow uncommitted,derivative revision 2 layout e: no wider spacing on the tree's upper nets: spread 35.6 ps (ours); dropped,23.4,0,15.0,0,0,,,m8.rst
+m8r2_g,ead3390 with the flow uncommitted,derivative revision 2 layout g: repair at 45 ps and recovery at 55 ps; signoff slack +49.0 ps; loop halves -32.8 and -36.0 ps of skew (ours),49.0,0,14.2,0,0,,,m8.rst
+m8r2_h,ead3390 with the flow uncommitted,derivative revision 2 layout h: BUFx16f and BUFx24 in the tree: loop halves -43.7 and -20.4 ps (ours); dropped,27.3,0,15.0,0,0,,,m8.rst
+m8r2_i,2b4e92b,derivative revision 2 layout i: shared buffer for the loop's clock gates; signoff --record: SIGNOFF PASS (skew 21.9 ps; SLVT 6.9%),44.7,0,14.2,0,0,10512.2,78863,m8.rst

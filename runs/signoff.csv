@@ -72,19 +72,19 @@ pasni_det_m8,timed_endpoints,32565
 pasni_det_m8,wire_length_um,717515
 pasni_det_m8-eco,bench_cycles_per_bit,2
 pasni_det_m8-eco,bench_tentative_latency,6
-pasni_det_m8-eco,cell_area_um2,10556.8
+pasni_det_m8-eco,cell_area_um2,10515.5
 pasni_det_m8-eco,core_area_um2,23831
 pasni_det_m8-eco,die_area_um2,24869.9
 pasni_det_m8-eco,eco_cells,34
 pasni_det_m8-eco,excepted_endpoints,0
 pasni_det_m8-eco,exceptions,1
-pasni_det_m8-eco,hold_slack_ns,0.011808
+pasni_det_m8-eco,hold_slack_ns,0.013515
 pasni_det_m8-eco,period_ns,1.1764
-pasni_det_m8-eco,power_mw,61.659
-pasni_det_m8-eco,setup_slack_ns,0.060698
+pasni_det_m8-eco,power_mw,60.5813
+pasni_det_m8-eco,setup_slack_ns,0.044669
 pasni_det_m8-eco,synth_cells,71114
 pasni_det_m8-eco,timed_endpoints,32585
-pasni_det_m8-eco,wire_length_um,715405
+pasni_det_m8-eco,wire_length_um,719084
 pasni_det_metal,bench_cycles_per_bit,2
 pasni_det_metal,bench_tentative_latency,6
 pasni_det_metal,cell_area_um2,7884.35

@@ -4,14 +4,29 @@ Pasni-DET is one of the six M-algorithm joint offset-and-data detectors of a two
 Every bit time it takes one 8-bit equalized sample from each reader, tracks the data bits and the reader offset jointly with M = 6 survivors, gives a tentative decision 6 core cycles after the sample, and streams final decisions with a 4-bit reliability 196 bit times later while it adapts its two response tables.
 It is built flat in ASAP7 at 850 MHz, with ten SRAMs, and signed off at SS, 0.63 V, 100 C.
 A 950 MHz grade of the same RTL fits the same slot, for a channel that runs six instances at 475 Mb/s.
-An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths through a noisy sector in an outline of its own, and release 1.5 adds its threshold ECO revision.
+An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths through a noisy sector in an outline of its own, release 1.5 adds its threshold ECO revision, and release 1.6 lays both out again with a balanced clock tree and targeted repair.
 
 <img src="doc/figures/floorplan.png" width="640" alt="Placement of the routed block, wires left out">
 
 The routed base block of release 1.2 (commit 99739e2), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
-The eight-survivor derivative of release 1.4, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit ea289a8, layout d of `runs/m8.rst`); its die is 27% larger.
+The eight-survivor derivative's second revision, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit 5e4fe57, layout i of `runs/m8.rst`, Second revision); its die is 27% larger.
+
+## Release 1.6
+
+Release 1.6 is the eight-survivor derivative's second base-layer revision, with its threshold ECO made again on it (`doc/plan.rst`, Eight-survivor derivative, Second revision; `runs/m8.rst`; `runs/eco_m8.rst`).
+The derivative has no slot in the channel top yet, so its base layers could still change; its RTL, benches, ID, die, pins and supply pins do not.
+
+* the clock tree keeps its root where it was balanced from, with a driver beside the `clk` pin, a shared buffer for the survivor loop's two clock gates, and the SRAM leaf buffers on taps: clock skew at SS 21.9 ps (49.6 ps before, 20.2 ps in the 850 MHz block) and port skew 11.4 ps
+* setup repair on the failing ends alone and a recovery of SLVT cells to LVT wherever setup keeps 55 ps on the global routes: SLVT 6.9% of cells (22.2% before), leakage 2.36 mW at SS (2.95 mW), with setup +44.7 ps at SS and hold +14.2 ps at FF in both modes
+* the die, core, signal pins and M9 supply pins equal release 1.4's (`make SURVIVORS=8 m8_outline`, with a failing case), and the five configurations of the 850 MHz block and its grade rebuild byte for byte (`eco/release14.sha256`)
+* the threshold ECO on the new layout: 34 cells added, 10 removed, none moved, the start checked against `eco/release16_m8.sha256` with a failing case, and the router now holds the wiring of the nets that the ECO does not change (15 nets rerouted with unchanged pins, 87 before)
+* both derivative revisions give SIGNOFF PASS with `--record` in the working build, with every project check; the hand-off views in `views/m8/` and `views/m8_eco/` are renewed
+* open: the loop's candidate half loses 31.8 ps to skew, 1.2 ps over the 850 MHz block's worst (below)
+
+The layouts of releases 1.4 and 1.5 are built from their release commits (a7a564b, 9ee570c); from this release on, `make SURVIVORS=8` builds the second revision.
+Release 1.6's release run from a clean clone is still to come; until then the derivative's figures below come from the working build.
 
 ## Release 1.5
 
@@ -97,34 +112,36 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run; the release run of release 1.3 rebuilt those three layouts byte for byte and recorded the same figures.
 The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
-The eight-survivor column comes from the derivative's `--record` sign-off and the project's checks of its layout d, in the working build at commit ea289a8 (`runs/m8.rst`).
-The derivative ECO's column comes from its `--record` sign-off and the project's checks in the working build at commit 5fe3433 (`runs/eco_m8.rst`); where it says "as 1.4", the figure equals the eight-survivor column.
+The eight-survivor column comes from the `--record` sign-off and the project's checks of the derivative's second revision, in the working build at commit 57f18aa (layout i of `runs/m8.rst`, built by the flow of 2b4e92b, and the same DEF and GDS at 5e4fe57).
+The derivative ECO's column comes from its `--record` sign-off and the project's checks on that layout in the working build (`runs/eco_m8.rst`, Second revision); where it says "as 1.6", the figure equals the eight-survivor column.
+The first revision's figures (releases 1.4 and 1.5) are in `runs/m8.rst` and `runs/eco_m8.rst`.
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
+The size row counts placed cells as the sign-off does in every column: every standard cell but taps and fill, with the spare, tie and hold cells, and without the ten SRAMs.
 
-| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.4) | eight survivors, threshold ECO (1.5) | source |
+| target | specification | base | ECO | 950 MHz grade | 850 MHz, metal-only (1.3) | 950 MHz, metal-only (1.3) | eight survivors (1.6) | eight survivors, threshold ECO (1.6) | source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | +60.7 ps | +60.7 ps | sign-off, `func` |
-| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | +14.5 ps | +14.5 ps | sign-off, `func` |
+| core clock, setup at SS | 1176 ps (850 MHz), 1052.6 ps for the grade, 35 ps uncertainty, 5% OCV | +51.4 ps (+52.4 in 1.1) | +51.4 ps | +50.1 ps (+49.7 in 1.1) | +51.4 ps | +49.6 ps | +44.7 ps | +44.7 ps | sign-off, `func` |
+| hold at FF | 8 ps uncertainty | +14.2 ps (+13.7 in 1.1) | +14.2 ps | +14.6 ps (+13.0 in 1.1) | +14.2 ps | +14.6 ps | +14.2 ps | +13.5 ps | sign-off, `func` |
 | AXI clock | twice the core period, generated from `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | timed with `clk` | sign-off, `func` |
-| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | +4.41 ns setup, +11.8 ps hold | as 1.4 | sign-off, `shift` |
-| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | met, port skew 31.7 ps | met, port skew 31.7 ps | sign-off |
-| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | 224 ps insertion, 49.6 ps skew, 28 ps slew | as 1.4 (frozen) | sign-off clocks |
+| scan shift | 10 ns | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +14.2 ps | +4.51 ns setup, +14.6 ps hold | +4.40 ns, +14.2 ps | +4.51 ns, +14.6 ps | +4.41 ns setup, +14.2 ps hold | +4.41 ns, +13.5 ps | sign-off, `shift` |
+| west, east, north port budgets | 765, 530, 940 ps; 684, 474, 841 ps for the grade | met, port skew 14.6 ps | met, port skew 14.6 ps | met, port skew 27.3 ps | met, port skew 14.7 ps | met, port skew 27.5 ps | met, port skew 11.4 ps | met, port skew 11.1 ps | sign-off |
+| clock tree | skew and slew within the sign-off's limits | 232 ps insertion, 20.2 ps skew, 27 ps slew | 232 ps, 20.2 ps, 27 ps | 217 ps, 34.9 ps, 28 ps | release 1.2's: 232 ps, 20.4 ps, 27 ps | release 1.2's: 217 ps, 35.3 ps, 28 ps | 268 ps insertion, 21.9 ps skew, 29 ps slew | 268 ps, 21.4 ps skew, 40 ps slew (frozen) | sign-off clocks |
 | sample to tentative decision | at most 7 core cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | bench, every run |
 | throughput | one bit every two core cycles | 2.000 cycles per bit | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench, `test=workload` |
-| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | its own: die 193.1 x 128.8 um (24,870 um2), core 1.499:1, 52.9% in its window of 51.5 to 53.7% | the derivative's die, pins and supply pins (sign-off frozen), 52.9% | sign-off placement and frozen, `make targets` |
+| outline | rectangle 1.5:1, 52% utilization, die at most 19,563 um2; the grade in the same outline and pins | die 171.3 x 114.2 um (19,562.8 um2), core 1.499:1, 53.2% in its window of 51.5 to 53.7% | the same die, pins and supply pins (sign-off frozen), 53.2% | the same die, pins and supply pins (sign-off frozen), 52.0% in its window of 50.8 to 53.0% | release 1.2's die, pins, cells and fill (sign-off frozen), 53.2% | the grade's release 1.2 die, pins, cells and fill (sign-off frozen), 52.0% | its own: die 193.1 x 128.8 um (24,870 um2), core 1.499:1, 52.7% in its window of 51.5 to 53.7%, with release 1.4's die, pins and supply pins (`make SURVIVORS=8 m8_outline`) | the derivative's die, pins and supply pins (sign-off frozen), 52.7% | sign-off placement and frozen, `make targets` |
 | signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | the same | the same | the same | the same | the same | the same | sign-off routing |
-| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | 22.2% | 22.2% | `make targets` |
-| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | 2.26% (14.3 mV) at 61.6 mW, estimates as for the base | as 1.4, at 61.7 mW | sign-off power and ir |
-| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | 71,705 synthesized (ceiling 160,000), 79,259 placed, with 468 spare cells and 973 hold cells | 78,898 placed standard cells, 973 hold cells | sign-off size and placement, `make hold_census` |
+| SLVT share | at most 32% of cells | 3.3% | 3.3% | 11.4% | 3.3% | 11.4% | 6.9% (target 10%) | 6.9% | `make targets` |
+| static IR drop at SS | at most 3% per rail | 2.49% (15.7 mV) at 55.6 mW, both estimates, because the activity comes from a simulation without cell delays, which leaves glitch power out, and the SRAMs' 42.8 mW is only what their Liberty and the specification's macro powers state | 2.49% at 55.7 mW, estimates as for the base | 2.71% (17.1 mV) at 61.0 mW, estimates as for the base | 2.49% at 55.7 mW, estimates as for the base | 2.71% at 61.0 mW, estimates as for the base | 2.26% (14.3 mV) at 60.6 mW, estimates as for the base | 2.26% at 60.6 mW | sign-off power and ir |
+| size | about 50,000 cells | 52,421 synthesized, 56,806 placed, with 448 spare cells and 1,030 hold cells | 56,826 placed | 50,252 synthesized, 54,709 placed, with 448 spare cells and 701 hold cells | release 1.2's 56,806 placed cells, 57 spares in use | release 1.2's 54,709 placed cells, 54 spares in use | 71,705 synthesized (ceiling 160,000), 78,863 placed, with 468 spare cells and 856 hold cells | 78,887 placed, 856 hold cells | sign-off size and placement, `make hold_census` |
 | spare cells | room for a metal-only fix | 32 clusters, 4 to 6 flops and 44 to 66 gates within 30 um of each control group | the base's, none taken | as the base | 57 in use; 3 or 4 free flops and 27 to 39 free gates within 30 um of each group | 54 in use; 3 to 5 free flops and 30 to 40 free gates | 36 clusters, 4 to 7 flops and 45 to 67 gates within 30 um of each control group | the derivative's, none taken | `make spare_map` |
-| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | 530, 538 ps | 439, 439 ps | `make targets`, the ECO's layout log |
+| table write-enable setup slack at SS | at least 250 ps kept for the ECO | 593, 536 ps | 489, 455 ps | 430, 438 ps | 590, 534 ps | 399, 407 ps | 499, 527 ps | 369, 420 ps | `make targets`, the ECO's layout log |
 | ECO size | at most 150 cells added or moved | | 29 added, 0 moved, 9 removed | | 57 spares joined, no cell added, removed or moved, 124 nets routed | 54 spares joined, none added, removed or moved, 120 nets routed |  | 34 added, 0 moved, 10 removed | sign-off goals, frozen |
-| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 61,744 markers in the same 13 rules, in 52 of 260 windows | the same verdicts | sign-off routing and drc |
+| DRC, router | no marker beyond a stock block's | 0 router violations, no DRC marker in a judged rule, 51,496 markers in 13 rules that stock blocks break too and that are not judged, all in the 44 of 216 windows that the deck ran on (`runs/release.rst`, DRC markers) | the same verdicts, 51,515 markers | the same verdicts, 51,586 markers in the same 13 rules, none of GATE.S.1 | the same verdicts, 51,506 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 51,596 markers (10 more, in M4.S.5 and M5.S.5) | the same verdicts, 65,288 markers in the same 13 rules, in 52 of 260 windows | the same verdicts, 65,316 markers | sign-off routing and drc |
 | LVS | no error beyond a stock block's | passes as a connectivity check only, since ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs are black boxes taken as their LEF pins | the same | the same | the same | the same | the same | the same | sign-off lvs |
-| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | placed and routed netlists proved equal to the patched RTL from any power-up state; the sign-off's rtl check leaves 937 of 19,421 points to random cycles | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as 1.4 | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
+| equivalence | routed netlist equal to the RTL | the sign-off's check is not a full proof, since 883 of 16,884 compare points (the branch-metric squares, `u_front.u_branch_metric.branch_metric[*]`) rest on 64 random runs of 20,000 cycles, and the project's formal proof shows the placed and the routed netlist equal to the RTL from any power-up state | routed netlist proved equal to the patched RTL after four cycles of both resets; the sign-off's check leaves 885 of 16,896 points to random cycles | placed and routed netlists proved equal to the RTL; the sign-off's check as for the base | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as for the base | the same | placed and routed netlists proved equal to the patched RTL from any power-up state; the sign-off's rtl check leaves 937 of 19,421 points to random cycles | routed netlist proved equal to the patched RTL from any power-up state; the sign-off's rtl check as the derivative's | sign-off rtl, `make equivalence_routed`, `make eco_equivalence` |
 | coverage | 90% of lines and branches | 100% and 100% | 99.7% and 99.0% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; the survivor is listed below | 29 of 30, 19 of 20; both survivors proved equivalent | sign-off |
-| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | within 0.7 ps of the routed block without port drivers, 1.3 ps with them | read back within the same tolerances (`make compare_views_m8_eco`) | `make handoff` |
+| hand-off views | read back as the channel top reads them | within 0.6 ps of the routed block without port drivers, 1.4 ps with them | the same | within 0.5 ps and 1.9 ps | within 0.6 ps and 1.4 ps; abstract equal to release 1.2's but for obstructions on M2 to M5 | within 0.5 ps and 1.9 ps; the same for the abstract | within 0.5 ps of the routed block without port drivers, 2.1 ps with them | read back within the same tolerances (`make compare_views_m8_eco`) | `make handoff` |
 
 ## Open and unchecked
 
@@ -139,9 +156,10 @@ Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's
 * The bench of the two metal-only configurations does not saturate LOWREL_COUNT at a level above 0, and checks an AXI reset that leaves LOWREL_LEVEL alone only within the random AXI-reset run; the eight-survivor derivative's bench closes both gaps in directed cases (`runs/m8.rst`), and the released metal-only bench was left as it was signed off.
 * The metal-only configurations are open on one row each of `signoff/pending`: their sign-off's frozen check counts the M1 enclosure of each new V1 via as an M1 change (114 and 111 of them), while the layer XOR (`make metal_xor`) finds the M1 mask unchanged and stands in for that item.
 * The derivative's mutant draw leaves a second survivor beside the `go_next` one: the validity terms of the equal-state flags stuck at 1 in the candidate network. `make mutant_proof_m8` and `make mutant_proof_m8_eco` prove, from power-up and with the assumptions of the `go_next` proof, that no input sequence tells it from the original at any output or SRAM pin of the derivative or its ECO, and `make mutant_proof_m8_bad` fails as it must on a mutant that merges candidates (`runs/mutant_proof.rst`). The mutant was identified by tracing the draw's netlist, and the sign-off still counts it as surviving.
-* The derivative's clock skew (49.6 ps, against 20.2 ps in the 850 MHz block) comes from layout d's root move after the tree was balanced. A trial with a driver beside the pin instead gives the loop halves the 850 MHz block's skew, but repair still reaches 21.2% SLVT, which comes from the global-route repair resizing the whole design once any end fails (`runs/m8.rst`, Clock tree balance). The change is kept in `runs/next_revision/m8_clock_tree.diff`; the trial was not signed off.
-* The derivative's threshold ECO let the router reroute 87 nets whose pins did not change, most near the new cells (9 in the 850 MHz block's ECO); they were not held (`runs/eco_m8.rst`).
-* The derivative takes 22.2% SLVT cells (3.3% in the 850 MHz block) to close the larger select, within the 32% share, which raises its leakage to 2.9 mW.
+* Target missed: in the derivative's second revision the candidate half of the survivor loop loses 31.8 ps to clock skew on its worst path (the select half 29.1 ps), against the 850 MHz block's worst of 30.6 ps. Together the halves lose 60.9 ps, as the 850 MHz block's do (60.6 ps), because the 5% derates act on the tree below the point where the loop's two clock gates part; three attempts (a balanced tree, larger tree buffers, a shared buffer for the two gates) came no closer than this split (`runs/m8.rst`, Second revision). The sign-off has no figure for it, so it is read from `make closure` and is not a row of `signoff/pending`.
+* In the derivative's second revision the loop's paths read 20 to 30 ps worse routed than on the global routes, because the clocks of the two loop groups route later than the tree builder and our estimate expect; the 55 ps recovery margin allows for it (`doc/plan.rst`, Second revision), and the cause stays.
+* The derivative's recovery swaps SLVT cells to LVT only and downsizes nothing, since the layout tool's own power recovery took its moves back; 5 ends are left up to 0.4 ps under its 55 ps margin on the global routes.
+* The derivative's threshold ECO now holds the wiring of every net that it does not change, except those with M2 wire over a new cell; the router still rerouted 15 of those with unchanged pins (87 in release 1.5, 9 in the 850 MHz block's ECO) (`runs/eco_m8.rst`).
 * The last hold stage keeps input paths to 19 ps in our timer, because the sign-off reads them up to 4 ps worse; the cause of that difference was not found.
 * The project's own formal equivalence proof covers the placed netlists of the base and the 950 MHz grade against the RTL (`make equivalence`, in CI), their routed netlists against the RTL (`make equivalence_routed`, in `make signoff`) and the routed ECO netlists against their patched RTL (`make eco_equivalence`, with `SURVIVORS=8` for the derivative's, in `make signoff`).
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
@@ -163,7 +181,7 @@ The test command is
     make ci
 
 It runs the flow through placement with its floorplan, edge-row, scan and constraint checks (and the edge-row count's failing case), the sign-off command's early run on the placed layout, an equivalence proof of the placed netlist against the RTL, the same for the 950 MHz grade with the check of its design description and of its slot (die, core, pins and period) with its failing case, the floorplan and scan checks, early run and placed-netlist proof of the eight-survivor derivative (`make SURVIVORS=8`), and the sign-off command's function checks (lock, design, bench, coverage, mutants), the last beside the others (`runs/ci_time.rst`).
-`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade, the metal-only change of both grades and the eight-survivor derivative with its threshold ECO, and runs the seven whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, for the metal-only layouts and the derivative's ECO the start's checksums with a failing case, and for the metal-only layouts the layer XOR and the net-by-net comparison, each with a failing case).
+`make signoff` rebuilds everything from the RTL to GDS for both revisions, the 950 MHz grade, the metal-only change of both grades and the eight-survivor derivative with its threshold ECO, and runs the seven whole sign-offs, one after another, with the project's own checks on each layout (scan shift, four-state run, targets, floorplan and edge rows, spare map, hold census, equivalence of each routed netlist, clock-tree figures and path classes, for the metal-only layouts and the derivative's ECO the start's checksums with a failing case, for the derivative and its ECO the die, core and pins against release 1.4's with a failing case, and for the metal-only layouts the layer XOR and the net-by-net comparison, each with a failing case).
 `make metal` (and `make GRADE=950 metal`) builds the metal-only layout alone from the release 1.2 layout that the flow rebuilds.
 `make handoff` writes the views and spare-cell maps of every revision and reads them back, and `make views` renews the committed copies in `views/`.
 `make mutant_proof` and `make mutant_proof_eco` run the proof about the surviving mutant on each revision's RTL, outside CI, and `make mutant_proof_bad` shows it failing with a one-cycle reset.
@@ -180,7 +198,7 @@ Results go to `build/`.
 | `tb/` | reference model, testbench, scan shift testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, and the 950 MHz grade's period and budgets |
 | `flow/` | layout scripts, one per stage, and the hand-off |
-| `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's and 1.4's layouts |
+| `eco/` | the threshold ECO and the metal-only change of release 1.3, as patches and scripts, and the checksums of release 1.2's, 1.4's and 1.6's layouts |
 | `m8/` | the eight-survivor derivative's patches, its threshold ECO's patches and its make include |
 | `scripts/` | the project's own checks and measurements of the layout |
 | `formal/` | the proofs about the surviving mutants |
