@@ -173,3 +173,19 @@ This run had the machine to itself, with no layout, sign-off or proof running be
    * - commit b7865f3
      - idle
      - 7 min 36 s
+
+Release 1.6
+-----------
+
+CI runs the same checks as in release 1.5, with the derivative's placement now laid out by its second revision's settings.
+This run had the machine to itself, with no layout, sign-off or proof running beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit f2306b6
+     - idle
+     - 7 min 19 s
