@@ -1215,7 +1215,7 @@ The 10% SLVT target also stops the flow at placement (``repair_slvt_max_share``)
 
 The recovery margin follows from what the worst end loses between the global routes and the sign-off.
 That differs by class, and the class that sets it is the survivor loop, whose paths are the longest once the rest of the design has given its spare slack back.
-We measured it on this revision's layouts, end by end for the loop and the worst end of each run:
+We measured it on this revision's layouts, end by end on layout 2d and on the worst loop ends of the later runs (``runs/m8.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -1257,7 +1257,7 @@ Targets
      - sign-off ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``, goals
    * - threshold ECO: cells added or moved, write-enable setup at SS
      - 150 at most, 250 ps at least
-     - ``signoff/pasni_det_m8_eco.toml``, ``make SURVIVORS=8 eco_write_enable``
+     - ``signoff/pasni_det_m8_eco.toml`` (goal ``eco_cells``), ``make SURVIVORS=8 eco_targets``
 
 The die, core, signal pins and M9 supply pins must equal release 1.4's (``make SURVIVORS=8 m8_outline``, against ``m8/outline_release14.txt``).
 

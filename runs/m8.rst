@@ -352,10 +352,10 @@ The root move of layout d is undone: the root stays where the builder balanced t
 The SRAM leaf buffers no longer load the nets they hang on: each hangs on a tap beside a tree net's driver, chosen from every level of the tree, and the ten SRAMs came within -9.9 to +3.6 ps of the register mean at placement (``build/m8/cts/reports/sram_clocks.txt``).
 The west branch's early arrival after routing comes from the long upper clock nets, which the router puts on M6 and M7.
 The builder's model and our estimates take them as slower than they route: at the root's stage the estimate on the global routes gives 56.7 ps and the extraction 46.6 ps, so the branches with the longest upper wires come out early.
-Neither a tree without the wider spacing on its upper nets nor estimating the clock wires as M6 helped (layouts e and f below), so this cause stays; in the signed-off layout the west units arrive 3 to 4 ps earlier than at placement and the loop 6 ps later.
+Neither a tree without the wider spacing on its upper nets nor estimating the clock wires as M6 helped (layouts 2e and 2f below), so this cause stays; in the signed-off layout the west units arrive 3 to 4 ps earlier than at placement and the loop 6 ps later.
 
-The loop's two halves still lost more than 30 ps each to skew with a balanced tree (layout g), because the derates act on everything below the root, where the loop gate and the survivor gate parted.
-A shared buffer for the two gates (layout i) moved the point where they part one stage down, which raised the pessimism taken back from 10.4 to 14.4 ps (ours).
+The loop's two halves still lost more than 30 ps each to skew with a balanced tree (layout 2g), because the derates act on everything below the root, where the loop gate and the survivor gate parted.
+A shared buffer for the two gates (layout 2i) moved the point where they part one stage down, which raised the pessimism taken back from 10.4 to 14.4 ps (ours).
 
 The SLVT share came from the repair on the global routes, which resized 17,840 cells in the first revision when 12 ends failed.
 That repair now works on the failing ends alone, and a recovery step takes SLVT cells back to LVT wherever setup keeps 55 ps.
@@ -370,32 +370,32 @@ Runs
    * - layout
      - what changed
      - result
-   * - a
+   * - 2a
      - driver beside the pin, SRAM taps, setup repair on failing ends (15 ps on the global routes), recovery at 40 ps
      - setup +33.2 ps on the global routes, +9.4 ps routed (ours), +28.9 ps at the sign-off; spread 26.5 ps (ours)
-   * - d
+   * - 2d
      - repair at 35 ps, recovery at 50 ps
      - +49.7 ps on the global routes, +20.2 ps routed (ours)
-   * - e
+   * - 2e
      - no wider spacing on the tree's upper nets
      - +23.4 ps routed (ours), spread 35.6 ps (ours); dropped
-   * - f
+   * - 2f
      - clock wires estimated as M6
-     - the same layout as e; dropped
-   * - g
+     - the same layout as 2e; dropped
+   * - 2g
      - wider spacing back, repair at 45 ps, recovery at 55 ps
      - +47.2 ps on the global routes, +27.3 ps routed (ours), +49.0 ps and hold +14.2 ps at the sign-off, spread 26.6 ps, SLVT 8.2%, loop halves -32.8 and -36.0 ps (ours)
-   * - h
+   * - 2h
      - BUFx16f and BUFx24 in the tree, BUFx24 root
      - builder's skew 23.7 ps, loop halves -43.7 and -20.4 ps (ours); dropped
-   * - i
-     - g with a shared buffer for the loop gate and the survivor gate
+   * - 2i
+     - 2g with a shared buffer for the loop gate and the survivor gate
      - +54.6 ps on the global routes, +25.1 ps routed (ours), spread 22.6 ps (ours), loop halves -30.9 and -30.7 ps (ours); signed off
-   * - j
-     - i with a tree skew limit of 15 ps instead of 25
-     - the same layout as i; dropped
+   * - 2j
+     - 2i with a tree skew limit of 15 ps instead of 25
+     - the same layout as 2i; dropped
    * - ``make SURVIVORS=8 signoff_m8 SIGNOFF_OPTIONS=--record``
-     - layout i, rebuilt at commit 2b4e92b
+     - layout 2i, rebuilt at commit 2b4e92b
      - SIGNOFF PASS, 29 checks passed, recorded in ``runs/signoff.csv``; every project check passed (1,627 s)
 
 The layout did not change when the later commits added the tree and recovery checks: its DEF and GDS still match ``eco/release16_m8.sha256``.
@@ -477,7 +477,7 @@ Clock tree
 The insertion delay grew by 44 ps at SS: the driver and its wire carry the delay that the moved root had saved, and the shared loop buffer adds a stage.
 The loop halves together lose 60.9 ps to skew, against 60.6 ps in the 850 MHz block (30.0 and 30.6 ps), but the builder splits it 31.8 to 29.1, so the candidate half misses the 30.6 ps target by 1.2 ps.
 The derates on the unshared part of the tree (about 10% of some 200 ps) set the sum, and the split depends on a balance finer than the builder controls.
-Three attempts aimed at the loop (layouts g, h and i) came no closer, so this target stays open; the sign-off has no figure for it, so it is listed in the README and not in ``signoff/pending``.
+Three attempts aimed at the loop (layouts 2g, 2h and 2i) came no closer, so this target stays open; the sign-off has no figure for it, so it is listed in the README and not in ``signoff/pending``.
 
 Path classes
 ^^^^^^^^^^^^

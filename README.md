@@ -11,7 +11,7 @@ An eight-survivor derivative (M = 8) at 850 MHz, release 1.4, keeps more paths t
 The routed base block of release 1.2 (commit 99739e2), before fill and with its wires left out, drawn by `make picture` (`flow/picture.tcl`): delay buffers at the north-west with their pin channels, response tables in the north middle with the sparse ECO room between and below them, history banks and reversal buffers in the east, and the band of west port registers along the west edge.
 The 32 spare clusters are too small to tell apart at this scale; their places are in `views/base/spares.csv`.
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
-The eight-survivor derivative's second revision, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit 5e4fe57, layout i of `runs/m8.rst`, Second revision); its die is 27% larger.
+The eight-survivor derivative's second revision, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit 5e4fe57, layout 2i of `runs/m8.rst`, Second revision); its die is 27% larger.
 
 ## Release 1.6
 
@@ -112,7 +112,7 @@ Both gave SIGNOFF PASS with the release bars in the release run from a clean clo
 
 The base, ECO and grade columns come from the release run of release 1.2, commit 99739e2 (`runs/release.rst`, recorded in `runs/signoff.csv`), unless the last column names another run; the release run of release 1.3 rebuilt those three layouts byte for byte and recorded the same figures.
 The two metal-only columns come from the `--record` sign-offs and the project's checks of release 1.3's layouts, in the working build at commit eab78a0 and in the release run of release 1.3 (9283cb9), whose layouts are the same byte for byte (`runs/metal_eco.rst`, `runs/release.rst`).
-The eight-survivor column comes from the `--record` sign-off and the project's checks of the derivative's second revision, in the working build at commit 57f18aa (layout i of `runs/m8.rst`, built by the flow of 2b4e92b, and the same DEF and GDS at 5e4fe57).
+The eight-survivor column comes from the `--record` sign-off and the project's checks of the derivative's second revision, in the working build at commit 57f18aa (layout 2i of `runs/m8.rst`, built by the flow of 2b4e92b, and the same DEF and GDS at 5e4fe57).
 The derivative ECO's column comes from its `--record` sign-off and the project's checks on that layout in the working build (`runs/eco_m8.rst`, Second revision); where it says "as 1.6", the figure equals the eight-survivor column.
 The first revision's figures (releases 1.4 and 1.5) are in `runs/m8.rst` and `runs/eco_m8.rst`.
 Release 1.1's figures are in `runs/release.rst` and, by path class, beside 1.2's in `runs/release12.rst`.
