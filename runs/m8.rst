@@ -474,6 +474,55 @@ Clock tree
      - -46.2 / -23.3 ps
      - -31.8 / -29.1 ps
 
+.. list-table:: SRAM clock offset from the register mean, SS / FF (``make closure``, SRAM names under ``u_back``)
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - first revision
+     - second revision
+   * - ``u_adaptation.u_table_a.u_ram/clk``
+     - -4.7 / -3.3 ps
+     - -9.3 / -6.1 ps
+   * - ``u_adaptation.u_table_b.u_ram/clk``
+     - +0.2 / -1.1 ps
+     - -2.3 / -6.6 ps
+   * - ``u_delay.u_delay_a.u_ram/clk``
+     - -2.6 / -2.4 ps
+     - -7.5 / -4.1 ps
+   * - ``u_delay.u_delay_b.u_ram/clk``
+     - +0.8 / -0.2 ps
+     - -6.8 / -4.6 ps
+   * - ``u_history.u_bank0.u_ram/rclk``
+     - -5.3 / -1.4 ps
+     - -2.1 / -5.4 ps
+   * - ``u_history.u_bank0.u_ram/wclk``
+     - -4.6 / -0.8 ps
+     - -1.4 / -4.8 ps
+   * - ``u_history.u_bank1.u_ram/rclk``
+     - +8.0 / +6.5 ps
+     - +1.5 / -0.5 ps
+   * - ``u_history.u_bank1.u_ram/wclk``
+     - +8.7 / +7.1 ps
+     - +2.1 / +0.1 ps
+   * - ``u_history.u_bank2.u_ram/rclk``
+     - +4.0 / +3.6 ps
+     - +0.2 / -4.6 ps
+   * - ``u_history.u_bank2.u_ram/wclk``
+     - +4.6 / +4.2 ps
+     - +0.8 / -4.0 ps
+   * - ``u_history.u_bank3.u_ram/rclk``
+     - +11.6 / +9.9 ps
+     - +14.3 / +3.8 ps
+   * - ``u_history.u_bank3.u_ram/wclk``
+     - +12.3 / +10.6 ps
+     - +14.9 / +4.4 ps
+   * - ``u_reversal.u_buffer0.u_ram/clk``
+     - +16.1 / +10.6 ps
+     - +2.1 / -1.0 ps
+   * - ``u_reversal.u_buffer1.u_ram/clk``
+     - +16.4 / +10.9 ps
+     - +3.2 / -0.4 ps
+
 The insertion delay grew by 44 ps at SS: the driver and its wire carry the delay that the moved root had saved, and the shared loop buffer adds a stage.
 The loop halves together lose 60.9 ps to skew, against 60.6 ps in the 850 MHz block (30.0 and 30.6 ps), but the builder splits it 31.8 to 29.1, so the candidate half misses the 30.6 ps target by 1.2 ps.
 The derates on the unshared part of the tree (about 10% of some 200 ps) set the sum, and the split depends on a balance finer than the builder controls.
