@@ -1,6 +1,71 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+Release 1.6's release run took a clean clone of ec65ed6 with an empty build folder and an empty HOME, on 8 layout threads, and ran in order, with no target run by hand:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record
+   make handoff THREADS=8
+   signoff run signoff/pasni_det_m8_eco.toml --release --out build/signoff/release_pasni_det_m8_eco
+   signoff run signoff/pasni_det_m8.toml --release --out build/signoff/release_pasni_det_m8
+
+The clone stood in a folder without the project's ``../shared`` beside it, so the sign-off's ``lock`` check had nothing to compare for the base and the threshold ECO, the first two configurations of ``make signoff``, and says so (``N/A``).
+The link to it was put beside the clone 31 minutes into the run, and every later step ran the check and passed it.
+The sign-off command was version 1.6d in every step.
+
+Verdicts
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``make signoff``, base
+     - 9,890 for all seven, with the own checks, ``make closure`` and the failing cases (21:03:13 to 23:48:03)
+     - ``SIGNOFF PASS pasni_det: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record``
+   * - ``make signoff``, threshold ECO
+     -
+     - ``SIGNOFF PASS pasni_det-eco: 29 passed; not applicable: lock, antenna, levels, faults, record``
+   * - ``make signoff``, 950 MHz grade
+     -
+     - ``SIGNOFF PASS pasni_det_950: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make signoff``, 850 MHz metal-only
+     -
+     - ``SIGNOFF OPEN pasni_det_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the M1 row of ``signoff/pending``)
+   * - ``make signoff``, 950 MHz metal-only
+     -
+     - ``SIGNOFF OPEN pasni_det_950_metal (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record`` (the same row)
+   * - ``make signoff``, eight-survivor derivative, second revision
+     -
+     - ``SIGNOFF PASS pasni_det_m8: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - ``make signoff``, the derivative's threshold ECO
+     -
+     - ``SIGNOFF PASS pasni_det_m8-eco: 30 passed; not applicable: antenna, levels, faults, record``
+   * - ``make handoff``
+     - 143
+     - seven hand-offs written, every read-back check passes and fails on its bad input
+   * - ``--release``, the derivative's threshold ECO
+     - 1,813
+     - ``SIGNOFF PASS pasni_det_m8-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, eight-survivor derivative, second revision
+     - 1,518
+     - ``SIGNOFF PASS pasni_det_m8: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+The ``--release`` runs of the base, the threshold ECO, the 950 MHz grade and the two metal-only configurations are still to come, in the same clone and build folder (``/var/cache/release16`` on the build machine), with nothing changed or rebuilt in between.
+
+``make signoff`` also ran the project's own checks on all seven layouts, and all passed: the scan shift through every chain, the four-state run, the targets and the floorplan checks of each (seven of each), the proofs of the seven routed netlists (``Verdict: EQUIVALENT``), the starts of both metal-only changes against ``eco/release12.sha256`` and of the derivative's ECO against ``eco/release16_m8.sha256``, the derivative's and its ECO's outline against release 1.4's, the layer XOR and net comparison, the derivative ECO's write-enable slack and net count (15 nets rerouted with unchanged pins), and the spare maps and hold censuses.
+Each failing case failed as it must: the wrong utilization, the short spares, the clock tree on a placed layout, the moved cell at both starts, the moved pins of the outline, and the threshold ECO's layout in the layer XOR and the net comparison.
+The metal-only rows of ``signoff/pending`` were tried again in this run and gave the same open item.
+
+``--record`` left ``runs/signoff.csv`` as it was, so every figure of the seven configurations equals the one recorded in the working build.
+The run's DEF and GDS of the five configurations of the 850 MHz block and its grade equal release 1.4's byte for byte (``eco/release14.sha256``), the derivative's equal ``eco/release16_m8.sha256``, its ECO's equal the working build's, and the abstracts, timing views and spare lists of all seven hand-offs equal those committed in ``views/``.
+
 Release 1.5
 -----------
 
