@@ -13,8 +13,8 @@ Release 1.6's release run took a clean clone of ec65ed6 with an empty build fold
    signoff run signoff/pasni_det_m8_eco.toml --release --out build/signoff/release_pasni_det_m8_eco
    signoff run signoff/pasni_det_m8.toml --release --out build/signoff/release_pasni_det_m8
 
-The clone stood in a folder without the project's ``../shared`` beside it, so the sign-off's ``lock`` check had nothing to compare for the base and the threshold ECO, the first two configurations of ``make signoff``, and says so (``N/A``).
-The link to it was put beside the clone 31 minutes into the run, and every later step ran the check and passed it.
+The clone stood in a folder where the sign-off's ``lock`` check found no locked files beside the project, so for the base and the threshold ECO, the first two configurations of ``make signoff``, it had nothing to compare and says so (``N/A``).
+The locked files were linked beside the clone 31 minutes into the run, and every later step ran the check and passed it.
 The sign-off command was version 1.6d in every step.
 
 Verdicts
