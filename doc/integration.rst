@@ -235,8 +235,7 @@ Drive ``axi_clk_en`` from the inverse of the toggle, or from a register that is 
 The channel top should hold this with an assertion of its own, for example that ``axi_clk_en`` is 1 at every ``clk`` edge that precedes a rising edge of the fabric clock by one core cycle.
 Inside the block the testbench only checks that ``axi_clk_en`` alternates.
 
-``axi_clk_en`` keeps alternating through both resets.
-Its phase must not change while ``axi_rst_n`` is high.
+``axi_clk_en`` alternates while ``axi_rst_n`` is high and may change its phase only while ``axi_rst_n`` is low.
 
 Hold in flat timing
 ^^^^^^^^^^^^^^^^^^^
@@ -341,7 +340,9 @@ Both resets are synchronous and active low.
 
 Either can be applied alone, and the other domain keeps working (``doc/plan.rst``, Resets).
 A core reset ends any sector and leaves the detector idle, and the first sector after it starts at row 0 of history bank 0.
-While ``rst_n`` is low the west inputs and ``dec_ready`` are ignored and ``fe_tent_valid`` and ``dec_valid`` are low, and while ``axi_rst_n`` is low every AXI ready and valid is low.
+The inputs behind a reset are ignored from its first cycle: the west inputs and ``dec_ready`` for ``rst_n``, the AXI inputs for ``axi_rst_n``.
+The valid and ready outputs are register outputs, so they are low from the first edge that samples the reset low (the first AXI edge for ``axi_rst_n``): ``fe_tent_valid`` and ``dec_valid`` for ``rst_n``, every AXI ready and valid for ``axi_rst_n``.
+A handshake at that edge is lost with the reset, so the AXI master must be reset by the same edge.
 
 Datapath flops carry no reset, and a sector start flushes them instead.
 From cycle 6 of a sector's start sample, which is that sample's own tentative decision, the west outputs depend only on the new sector, CTRL.INIT_OFFSET and the tables.
@@ -360,7 +361,9 @@ Decision stream
 ---------------
 
 The sink should keep ``dec_ready`` high.
-The detector never stalls, and the 8-word FIFO covers a stall of 64 core cycles at the full rate (one word every 8 core cycles).
+The detector never stalls.
+While full words come every 8 core cycles, the 8-word FIFO covers a stall of 62 core cycles at every phase.
+Partial words shorten that: back-to-back one-sample sectors push one every 2 cycles, and gaps one every 4.
 Words that do not fit are dropped, and the next word carries ``dec_lost`` and any dropped ``dec_first``.
 A word's ``dec_count`` gives its decisions, and a partial word closes a sector or a gap in it.
 

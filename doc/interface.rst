@@ -136,7 +136,7 @@ An address not listed answers SLVERR, with read data 0.
      - ID
      - read
      - 0x50440001
-     - block identifier and revision
+     - block identifier and revision; a write answers OKAY and changes nothing
    * - 0x004
      - CTRL
      - read, write
@@ -166,7 +166,7 @@ An address not listed answers SLVERR, with read data 0.
      - SKIP_COUNT
      - read, write clears
      - 0
-     - table adaptations skipped for an AXI table access, 16 bits, saturating
+     - table adaptations that were due (record not padding, ADAPT set) and skipped for an AXI table access, 16 bits, saturating
    * - 0x400 + 8i
      - TABLE_A low half
      - read, write
@@ -244,9 +244,10 @@ The high-half write then commits ``{wdata[13:0], staged}`` to the table in one w
 Every high-half write ends the staging, whatever its outcome.
 
 A low-half read reads the whole word from the table and keeps its high part as a snapshot.
-A high-half read of the same word then answers from the snapshot, so that a word read low half first is never torn by the adaptation.
+A high-half read of the same word then answers from the snapshot, so that the adaptation cannot tear a word read low half first.
 A high-half read with no matching snapshot reads the table.
-The snapshot is cleared when it is used and by any table write through AXI.
+The snapshot is cleared when it is used and by every AXI write to a table address, whatever its outcome.
+A read answered SLVERR leaves the snapshot as it was.
 
 Requests that meet
 ------------------
@@ -267,7 +268,7 @@ Requests that meet
    * - a low-half write to another word between the halves
      - it replaces the staging; the first word's high half then answers SLVERR
    * - a table word read in two halves while the adaptation runs
-     - low half first: both halves come from one read of the table. High half first: the halves come from two reads and may differ
+     - low half first, with no AXI table write, low-half read of another word or AXI reset between the halves: both halves come from one read of the table. High half first: the halves come from two reads and may differ
    * - counter increment and a write clearing the counter in the same cycle
      - the counter reads 1 afterwards; no event is lost
    * - STATUS bit set and written 1 to clear in the same cycle
@@ -294,14 +295,20 @@ Resets at the ports
    * - situation
      - outcome
    * - during a core reset
-     - ``fe_tent_valid`` and ``dec_valid`` are low; west inputs and ``dec_ready`` are ignored; AXI accesses that need the core answer SLVERR, low-half table writes still stage (OKAY)
+     - west inputs and ``dec_ready`` are ignored from the first cycle; ``fe_tent_valid`` and ``dec_valid`` are low from the first edge that samples the reset low, and a word that the sink takes at that edge is whole; AXI accesses that need the core answer SLVERR, low-half table writes still stage (OKAY)
    * - first cycle after a core reset
      - a sample with ``fe_sector_start`` is accepted and starts sector 0 at slot 0; an AXI access that reaches EXECUTE before the AXI domain has seen ``core_up`` high answers SLVERR
    * - core reset with a request waiting in the core
-     - the access ends with SLVERR; a table write that had not taken its port is not done
+     - the access ends with SLVERR
+   * - core reset and a table write, from AXI or from the adaptation
+     - a write whose write cycle is the first cycle of the reset or earlier is done and refreshes the working set, and a later one is not. An AXI table write that ends with SLVERR in a core reset can therefore have been done
    * - during an AXI reset
-     - every AXI ready and valid is low; the detector runs on with its configuration
+     - every AXI ready and valid is low from the first AXI edge of the reset; a handshake at that edge is lost with the reset, so the AXI master must be reset by the same edge; the detector runs on with its configuration
    * - AXI reset with a request in the core
-     - the request is withdrawn; a table access that had not taken its port is dropped, one that had is done but not answered
+     - the request falls at the first AXI edge of the reset; a table access that has not taken its port by the core cycle that ends at that edge is dropped, one that has is done but not answered (with the one exception below)
    * - first AXI cycle after an AXI reset
      - the slave is in IDLE and can accept a transaction at that edge
+
+One case departs from the table in every revision.
+If the core takes a table access at a padding slot's go cycle that ends at the first AXI edge of an AXI reset, and a start sample in that cycle replaces the padding slot, the access is dropped, and that table's adaptation for the slot is skipped as well and counted in SKIP_COUNT.
+The reference model adapts the table in this case and counts nothing.

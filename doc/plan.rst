@@ -14,7 +14,9 @@ Clocks and phases
 
 The core clock ``clk`` runs at 850 MHz (1176 ps).
 The channel top divides it by two for its AXI fabric and gives us the phase of that division on ``axi_clk_en``.
-``axi_clk_en`` is high in the core cycle that ends at the fabric clock's rising edge, and low in the next, and keeps alternating through both resets.
+``axi_clk_en`` is high in the core cycle that ends at the fabric clock's rising edge and low in the next.
+It alternates while ``axi_rst_n`` is high and may change its phase only while ``axi_rst_n`` is low.
+The AXI domain's register-to-register paths fit in one core cycle, so the one short AXI cycle of a change does no harm in the reset.
 An integrated clock gate on ``clk``, enabled by ``axi_clk_en`` and with its test enable on ``scan_en``, gives ``axi_clk``.
 The gate latches its enable while ``clk`` is low, so ``axi_clk`` rises at the end of each core cycle in which ``axi_clk_en`` is high, which is the fabric clock's edge.
 
@@ -128,8 +130,7 @@ A gap inside a sector therefore neither moves the best path nor shifts a false b
 Bit slots
 ---------
 
-The detector is idle after reset.
-It leaves idle on the first ``fe_valid`` with ``fe_sector_start``.
+While the detector is idle no slots run, and a sample with ``fe_sector_start`` starts them.
 From then on a slot starts every second core cycle, counted from the last slot start.
 Cycle 0 of a slot is the cycle in which its sample is on the west pins, and cycle 1, its *go* cycle, is when the slot is confirmed.
 A slot whose cycle 0 carries ``fe_valid`` holds a sample, and otherwise it is a padding slot.
@@ -141,17 +142,19 @@ In a cycle one after a slot start (off phase), a sample is handled as follows:
   This happens when a sector starts an odd number of cycles, at least 3, after the last accepted sample.
 * A sample with ``fe_sector_start`` one cycle after an accepted sample, and any sample without ``fe_sector_start``, is dropped.
 
-A dropped sample counts one framing error (FRAMING_COUNT and STATUS.FRAMING).
+A dropped sample counts one framing error (FRAMING_COUNT and STATUS.FRAMING) in the cycle after its pin cycle.
 While idle, a sample without ``fe_sector_start`` is dropped the same way.
 A sample with ``fe_sector_start`` in cycle 0 of a slot starts the new sector in that slot, whatever the previous sector was doing.
 
 Slot control decides from the registered pins, so the padding slot's go cycle has already come when the start sample is seen.
 The new slot then has its go cycle one cycle later, with the same slot index.
 Every unit drops what the padding slot's go scheduled, and the new slot's history row, record and table port replace the padding slot's.
-At the ports the padding slot leaves no trace, and a waiting AXI table request takes the port at the new slot's go cycle.
+At the ports the padding slot leaves no trace, and a waiting AXI table request takes the port at the new slot's go cycle (with one exception at an AXI reset, given in ``doc/interface.rst``, Resets at the ports).
 This is the only case in which two go cycles follow each other.
 
-After 256 padding slots in a row, counted at their go cycles, no further slot starts and the detector is idle again.
+After 256 padding slots in a row, counted at their go cycles, no further slot starts.
+The detector is idle from the cycle after the 256th padding slot's go cycle (unless a start sample replaces that slot), and after a core reset, through the go cycle of the next start sample.
+STATUS.IDLE and the table port follow it.
 By then every final decision has left the history (196 slots), and the clock gates of the slot pipeline close.
 Slot indices count confirmed slots from 0 after a core reset, modulo 1024, and stop while idle.
 
@@ -259,11 +262,13 @@ Output stream
 
 The output stage packs four decisions with their reliabilities into each 20-bit word.
 Decision ``n`` of a word (0 is the oldest) stands in ``dec_data[5n+4 : 5n]`` as ``{reliability, bit}``.
-A word is pushed into the output FIFO in the cycle after its last decision was recorded, in three cases:
+A word is pushed into the output FIFO in the cycle after the record that completes it was recorded, which is one of three:
 
-* it holds four decisions;
-* a padding record follows a decision, which sends a partial word;
-* a decision with the first flag arrives while the word holds decisions, which sends the partial word before the new decision starts the next word.
+* its fourth decision;
+* a padding record after a decision, which sends a partial word;
+* a decision with the first flag while the word holds decisions, which sends the partial word before the new decision starts the next word.
+
+The unused decision fields of a partial word are zero.
 
 ``dec_first`` marks a word whose oldest decision is a sector's first.
 ``dec_count`` gives the number of decisions, with 0 meaning four.
@@ -286,7 +291,7 @@ In the go cycle of the next slot each table is read, and in the cycle after that
 * ``V' = sat46(V + ((e << 34) >>> STEP))``, computed in 48 bits and saturated to the 46-bit range.
 
 A table is adapted only when its CTRL.ADAPT bit is set.
-When an AXI table access has taken that table's port in this slot, the adaptation of that table is skipped and counted in SKIP_COUNT.
+When an AXI table access has taken that table's port in this slot, an adaptation of that table that was due (record not padding, ADAPT set) is skipped and counted in SKIP_COUNT.
 A non-padding record with reliability 0 counts in LOWREL_COUNT.
 
 Interpolation
@@ -353,8 +358,9 @@ The core drops a table request that has not yet taken its port, and drops the ac
 The detector keeps running on its configuration, because CTRL lives in the core domain.
 One AXI cycle would do, and the minimum of two AXI cycles leaves the core one more cycle to drop its acknowledge before a new request can arrive.
 
-No port accepts a transfer while the logic behind it is in reset: in a core reset the west inputs and ``dec_ready`` are ignored and ``dec_valid`` and ``fe_tent_valid`` are low.
-In an AXI reset every AXI ready and valid is low.
+No port accepts a transfer while the logic behind it is in reset, and its inputs are ignored from the first reset cycle.
+The valid and ready outputs are register outputs, so they are low from the first edge that samples the reset low (the first AXI edge for ``axi_rst_n``): ``dec_valid`` and ``fe_tent_valid`` in a core reset, every AXI ready and valid in an AXI reset.
+A handshake at that edge is lost with the reset, so the AXI master must be reset by the same edge.
 
 Test
 ----

@@ -13,8 +13,8 @@
       - SKIP_COUNT
       - read, write clears
       - 0
--     - table adaptations skipped for an AXI table access, 16 bits, saturating
-+     - table adaptations that were due (ADAPT set, reliability at least THRESHOLD) and skipped for an AXI table access, 16 bits, saturating
+-     - table adaptations that were due (record not padding, ADAPT set) and skipped for an AXI table access, 16 bits, saturating
++     - table adaptations that were due (record not padding, ADAPT set, reliability at least THRESHOLD) and skipped for an AXI table access, 16 bits, saturating
     * - 0x400 + 8i
       - TABLE_A low half
       - read, write
@@ -27,7 +27,7 @@
  
  AXI slave
  ---------
-@@ -258,6 +258,10 @@
+@@ -259,6 +259,10 @@
       - outcome
     * - AXI table access and the adaptation on the same table in one slot
       - the AXI access takes the port; that table's adaptation is skipped for the slot and counted in SKIP_COUNT; the other table adapts. A read returns the word as it was before the slot. The next slot's adaptation reads what AXI wrote
@@ -40,8 +40,12 @@
     * - AXI read and write waiting together (any addresses)
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -289,6 +289,20 @@
- When an AXI table access has taken that table's port in this slot, the adaptation of that table is skipped and counted in SKIP_COUNT.
+@@ -291,9 +291,23 @@
+ * ``V' = sat46(V + ((e << 34) >>> STEP))``, computed in 48 bits and saturated to the 46-bit range.
+ 
+ A table is adapted only when its CTRL.ADAPT bit is set.
+-When an AXI table access has taken that table's port in this slot, an adaptation of that table that was due (record not padding, ADAPT set) is skipped and counted in SKIP_COUNT.
++When an AXI table access has taken that table's port in this slot, an adaptation of that table that was due (record not padding, ADAPT set, reliability at least THRESHOLD) is skipped and counted in SKIP_COUNT.
  A non-padding record with reliability 0 counts in LOWREL_COUNT.
  
 +Reliability threshold
@@ -61,7 +65,7 @@
  Interpolation
  ^^^^^^^^^^^^^
  
-@@ -447,7 +461,7 @@
+@@ -453,7 +467,7 @@
       - back
       - registers
       - one cycle per event

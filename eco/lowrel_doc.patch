@@ -1,13 +1,12 @@
-diff -ru a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-25 19:38:35.286860836 +0000
-+++ b/doc/interface.rst	2026-12-25 19:38:47.698282723 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -135,13 +135,13 @@
     * - 0x000
       - ID
       - read
 -     - 0x50440001
 +     - 0x50440002
-      - block identifier and revision
+      - block identifier and revision; a write answers OKAY and changes nothing
     * - 0x004
       - CTRL
       - read, write
@@ -35,7 +34,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  AXI slave
  ---------
-@@ -274,6 +274,8 @@
+@@ -275,6 +275,8 @@
       - the bit stays set
     * - CTRL written while a sector runs
       - each field takes effect at its next use
@@ -44,13 +43,12 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
     * - sector start in mid-sector, in cycle 0 of a slot
       - the new sector starts in that slot; the old sector's last sample keeps its tentative decision and history row
     * - sector start one cycle after an accepted sample
-diff -ru a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-25 19:38:35.286917682 +0000
-+++ b/doc/plan.rst	2026-12-25 19:38:47.698585030 +0000
-@@ -287,7 +287,8 @@
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -292,7 +292,8 @@
  
  A table is adapted only when its CTRL.ADAPT bit is set.
- When an AXI table access has taken that table's port in this slot, the adaptation of that table is skipped and counted in SKIP_COUNT.
+ When an AXI table access has taken that table's port in this slot, an adaptation of that table that was due (record not padding, ADAPT set) is skipped and counted in SKIP_COUNT.
 -A non-padding record with reliability 0 counts in LOWREL_COUNT.
 +A non-padding record with reliability at most CTRL.LOWREL_LEVEL counts in LOWREL_COUNT, compared in the cycle after the record register loads, in which it counts.
 +At the reset level 0 only reliability 0 counts.
