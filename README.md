@@ -28,6 +28,8 @@ The derivative has no slot in the channel top yet, so its base layers could stil
 The layouts of releases 1.4 and 1.5 are built from their release commits (a7a564b, 9ee570c); from this release on, `make SURVIVORS=8` builds the second revision.
 Release 1.6 is commit ec65ed6. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,890 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), the five layouts of the 850 MHz block and its grade came out equal to release 1.4's and the derivative's to `eco/release16_m8.sha256`, and `make handoff` wrote and read back all seven hand-offs. `signoff run --release` then gave SIGNOFF PASS on the derivative's threshold ECO and the derivative; the other five `--release` runs are still to come in the same clone.
 
+After release 1.6 the specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the integration notes were corrected and completed, and the documentation patches of every revision were made again from them, with no change to RTL, bench, constraints or layout (17fed11). Users should note two corrections: the east FIFO covers a stall of 62 core cycles at every phase while full words come every 8 cycles (not 64), and the valid and ready outputs fall at the first edge that samples a reset low, so the AXI master must be reset by the same edge as the block.
+
 ## Release 1.5
 
 Release 1.5 adds the threshold ECO revision of the eight-survivor derivative (`pasni_det_m8-eco`), made as the 850 MHz block's threshold ECO was, by a script on the derivative's routed layout of release 1.4 (`doc/plan.rst` of the patched copy, Threshold ECO of the derivative; `runs/eco_m8.rst`; `doc/release.rst`):
@@ -165,6 +167,9 @@ The size row counts placed cells as the sign-off does in every column: every sta
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
   Every proof holds from any power-up state: the ECO's again since its copy of the synthesis stages takes the netlist's flip-flop names (`runs/release12_traced.rst`), and the metal-only layouts' with their new registers mapped to their spare flops (`make metal_equivalence`). The proof does not fail when the checker gives up the stages; it prints whether it followed them.
+* One case of an AXI reset departs from the specification in the RTL of every revision: when the core takes a table access at a padding slot's go cycle that ends at the reset's first AXI edge, and a start sample replaces that padding slot, the access is dropped and that table's adaptation for the slot is skipped too and counted in SKIP_COUNT, where the reference model adapts and counts nothing (`doc/interface.rst`, Resets at the ports). It was found by reading the RTL and shown by a one-off directed simulation outside the testbench (SKIP_COUNT 1 against the model's 0, and one table word differing); the testbench's random AXI-reset run has not hit it, and no test in the bench shows it. The RTL is frozen in every delivered layout, so the documents state the case and the design is left as it is.
+* Both resets are synchronous, so BVALID, RVALID and the AXI readies fall at the first AXI edge of an AXI reset and not when `axi_rst_n` falls, and `dec_valid` and `fe_tent_valid` at the first core edge of a core reset. The AXI protocol asks a slave to hold BVALID and RVALID low during reset; that holds here only for a reset asserted at an AXI edge and an AXI master reset by the same edge, as `doc/integration.rst` (Resets) asks.
+* `axi_clk_en` may change its phase while `axi_rst_n` is low (`doc/plan.rst`, Clocks and phases), but the testbench asserts that it alternates in every cycle, resets included, so no bench run changes the phase. The rule rests on the RTL, where `axi_clk_en` only enables the AXI clock gate and every AXI register holds its reset value from the reset's first AXI edge, on one directed simulation outside the bench (a phase change in an AXI reset, then 80 accesses equal to the model), and on a one-off timing query of the AXI clock's register-to-register paths at SS with the flow's parasitics: over two core cycles the worst keeps 1,737.7 ps of slack in the base, 1,448.0 ps in the 950 MHz grade and 1,752.9 ps in the derivative, so it also fits in one (+561, +395 and +576 ps). The base and the grade were queried in a clean clone of release 1.6 (ec65ed6), the derivative in a new build of its layout whose DEF equals release 1.6's (`eco/release16_m8.sha256`); the ECO and metal-only layouts were not queried.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
 * One control mutant survives the sign-off's draw in both revisions: the reset of `go_next` in the adaptation.
   `make mutant_proof` and `make mutant_proof_eco` prove, for the base and the ECO RTL (and with `SURVIVORS=8` for the derivative's and its ECO's), that no input sequence with resets of at least 4 core cycles tells it from the original at any output or SRAM pin, so no better test can kill it (`runs/mutant_proof.rst`).
