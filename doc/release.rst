@@ -34,7 +34,7 @@ New in this release:
 Both revisions give SIGNOFF PASS at the derivative's locked limits, recorded with ``--record`` in the working build.
 The loop's candidate half loses 1.2 ps more to skew than the 850 MHz block's worst, a target that stays open.
 Release 1.6 is commit ec65ed6.
-Its release run from a clean clone of that commit rebuilt all seven layouts in one pass of ``make signoff`` with every own check, and wrote and read back the seven hand-offs (``runs/release.rst``). ``signoff run --release`` gave SIGNOFF PASS on the derivative's threshold ECO and on the derivative; the other five ``--release`` runs are still to come.
+Its release run from a clean clone of that commit rebuilt all seven layouts in one pass of ``make signoff`` with every own check, and wrote and read back the seven hand-offs (``runs/release.rst``). ``signoff run --release`` gave SIGNOFF PASS on the derivative's threshold ECO and on the derivative, and in a second clean clone of the same commit on the base, the threshold ECO and the 950 MHz grade. The two metal-only configurations have no ``--release`` run in this release; ``make signoff`` leaves them open on the M1 row of ``signoff/pending`` alone.
 
 Release 1.5
 -----------

@@ -57,14 +57,48 @@ Verdicts
      - 1,518
      - ``SIGNOFF PASS pasni_det_m8: 30 passed; not applicable: frozen, antenna, levels, faults``
 
-The ``--release`` runs of the base, the threshold ECO, the 950 MHz grade and the two metal-only configurations are still to come, in the same clone and build folder (``/var/cache/release16`` on the build machine), with nothing changed or rebuilt in between.
-
 ``make signoff`` also ran the project's own checks on all seven layouts, and all passed: the scan shift through every chain, the four-state run, the targets and the floorplan checks of each (seven of each), the proofs of the seven routed netlists (``Verdict: EQUIVALENT``), the starts of both metal-only changes against ``eco/release12.sha256`` and of the derivative's ECO against ``eco/release16_m8.sha256``, the derivative's and its ECO's outline against release 1.4's, the layer XOR and net comparison, the derivative ECO's write-enable slack and net count (15 nets rerouted with unchanged pins), and the spare maps and hold censuses.
 Each failing case failed as it must: the wrong utilization, the short spares, the clock tree on a placed layout, the moved cell at both starts, the moved pins of the outline, and the threshold ECO's layout in the layer XOR and the net comparison.
 The metal-only rows of ``signoff/pending`` were tried again in this run and gave the same open item.
 
 ``--record`` left ``runs/signoff.csv`` as it was, so every figure of the seven configurations equals the one recorded in the working build.
 The run's DEF and GDS of the five configurations of the 850 MHz block and its grade equal release 1.4's byte for byte (``eco/release14.sha256``), the derivative's equal ``eco/release16_m8.sha256``, its ECO's equal the working build's, and the abstracts, timing views and spare lists of all seven hand-offs equal those committed in ``views/``.
+
+Second clone
+^^^^^^^^^^^^
+
+The first clone and its build folder were lost from the build machine before the other ``--release`` runs could follow.
+They ran in a second clean clone of ec65ed6 with an empty build folder and an empty HOME, on 8 layout threads, with the locked files beside it from the start, in order and with no target run by hand:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_OPTIONS=--record    (stopped after the 950 MHz grade's part)
+   signoff run signoff/pasni_det.toml --release --out build/signoff/release_pasni_det
+   signoff run signoff/pasni_det_eco.toml --release --out build/signoff/release_pasni_det_eco
+   signoff run signoff/pasni_det_950.toml --release --out build/signoff/release_pasni_det_950
+
+``make signoff`` ran more slowly than in the first clone (2 h 29 min for the base, the threshold ECO and the 950 MHz grade with their own checks), so it was stopped once the grade's part had ended, to leave time for the ``--release`` runs.
+The three parts it finished gave the same verdicts as in the first clone, with ``lock`` checked in each (``SIGNOFF PASS pasni_det: 29 passed``, ``SIGNOFF PASS pasni_det-eco: 30 passed``, ``SIGNOFF PASS pasni_det_950: 30 passed``), and every own check of theirs passed; ``--record`` again left ``runs/signoff.csv`` as it was.
+Their DEF and GDS equal ``eco/release14.sha256`` before and after the ``--release`` runs.
+The ``--release`` runs read the hand-off views that ``make`` writes ahead of each sign-off and compare them with ``views/``; ``make handoff`` was not run in this clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, second clone
+     - time (s)
+     - result
+   * - ``--release``, base
+     - 2,343
+     - ``SIGNOFF PASS pasni_det: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - ``--release``, threshold ECO
+     - 2,415
+     - ``SIGNOFF PASS pasni_det-eco: 31 passed; not applicable: antenna, levels, faults``
+   * - ``--release``, 950 MHz grade
+     - 2,449
+     - ``SIGNOFF PASS pasni_det_950: 31 passed; not applicable: antenna, levels, faults``
+
+The ``--release`` runs of the two metal-only configurations were not made in either clone, so release 1.6 has none for them; in ``make signoff`` of the first clone they were open on the M1 row of ``signoff/pending`` alone, as in release 1.5, whose ``--release`` runs failed on that row alone.
 
 Release 1.5
 -----------

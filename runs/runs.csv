@@ -41,3 +41,6 @@ m8r2_e,ead3390 with the flow uncommitted,derivative revision 2 layout e: no wide
 m8r2_g,ead3390 with the flow uncommitted,derivative revision 2 layout g: repair at 45 ps and recovery at 55 ps; signoff slack +49.0 ps; loop halves -32.8 and -36.0 ps of skew (ours),49.0,0,14.2,0,0,,,m8.rst
 m8r2_h,ead3390 with the flow uncommitted,derivative revision 2 layout h: BUFx16f and BUFx24 in the tree: loop halves -43.7 and -20.4 ps (ours); dropped,27.3,0,15.0,0,0,,,m8.rst
 m8r2_i,2b4e92b,derivative revision 2 layout i: shared buffer for the loop's clock gates; signoff --record: SIGNOFF PASS (skew 21.9 ps; SLVT 6.9%),44.7,0,14.2,0,0,10512.2,78863,m8.rst
+release16_base,ec65ed6,release run second clone: signoff --release base: SIGNOFF PASS,51.4,0,14.2,,0,9834.7,56806,release.rst
+release16_eco,ec65ed6,release run second clone: signoff --release ECO: SIGNOFF PASS,51.4,0,14.2,,0,9837.7,56826,release.rst
+release16_950,ec65ed6,release run second clone: signoff --release 950 MHz grade: SIGNOFF PASS,50.1,0,14.6,,0,9604.7,54709,release.rst

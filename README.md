@@ -26,7 +26,7 @@ The derivative has no slot in the channel top yet, so its base layers could stil
 * open: the loop's candidate half loses 31.8 ps to skew, 1.2 ps over the 850 MHz block's worst (below)
 
 The layouts of releases 1.4 and 1.5 are built from their release commits (a7a564b, 9ee570c); from this release on, `make SURVIVORS=8` builds the second revision.
-Release 1.6 is commit ec65ed6. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,890 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), the five layouts of the 850 MHz block and its grade came out equal to release 1.4's and the derivative's to `eco/release16_m8.sha256`, and `make handoff` wrote and read back all seven hand-offs. `signoff run --release` then gave SIGNOFF PASS on the derivative's threshold ECO and the derivative; the other five `--release` runs are still to come in the same clone.
+Release 1.6 is commit ec65ed6. Its release run took a clean clone of that commit with an empty build folder (`runs/release.rst`): `make signoff` in one pass, with no target run by hand, rebuilt and signed off all seven configurations with `--record` and every own check (9,890 s; the two metal-only ones open on the M1 row alone, the other five SIGNOFF PASS), the five layouts of the 850 MHz block and its grade came out equal to release 1.4's and the derivative's to `eco/release16_m8.sha256`, and `make handoff` wrote and read back all seven hand-offs. `signoff run --release` then gave SIGNOFF PASS on the derivative's threshold ECO and the derivative. That clone was lost before the other `--release` runs, so a second clean clone of ec65ed6 signed off the base, the threshold ECO and the 950 MHz grade again with `make signoff` (stopped after the grade) and gave SIGNOFF PASS with `--release` on all three, with their layouts equal to release 1.4's. The two metal-only configurations have no `--release` run in release 1.6; in `make signoff` they are open on the M1 tool row alone, as before.
 
 After release 1.6 the specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the integration notes were corrected and completed, and the documentation patches of every revision were made again from them, with no change to RTL, bench, constraints or layout (17fed11). Users should note two corrections: the east FIFO covers a stall of 62 core cycles at every phase while full words come every 8 cycles (not 64), and the valid and ready outputs fall at the first edge that samples a reset low, so the AXI master must be reset by the same edge as the block.
 
