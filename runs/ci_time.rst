@@ -189,3 +189,24 @@ This run had the machine to itself, with no layout, sign-off or proof running be
    * - commit f2306b6
      - idle
      - 7 min 19 s
+
+After release 1.6
+-----------------
+
+The documentation changes after release 1.6 add nothing to CI, and the runs below ran the same checks as f2306b6's.
+Both took about four times as long, most of it in the coverage step (1,669 s and 1,858 s).
+The build machine was slower throughout that working session: the ``--release`` run of the base took 2,343 s in release 1.6's second clone against 853 s in release 1.5's release run, with the same checks.
+On that machine CI misses its aim of 20 minutes, and stays far inside the limit of 180 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``.ci/run``, clean clone, empty HOME
+     - machine
+     - time
+   * - commit 17fed11
+     - loaded by ``make signoff`` in release 1.6's second clone
+     - 27 min 58 s
+   * - commit 19a3fd1
+     - idle
+     - 31 min 10 s
