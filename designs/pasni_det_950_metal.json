@@ -70,7 +70,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=fourstate +seed=10",
-      "+test=lowrel +seed=13"
+      "+test=lowrel +seed=13",
+      "+test=replaced_reset +seed=14"
     ]
   },
   "spec": "build/950/metal/src/doc/plan.rst",

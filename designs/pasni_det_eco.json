@@ -70,7 +70,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=fourstate +seed=10",
-      "+test=threshold +seed=11"
+      "+test=threshold +seed=11",
+      "+test=replaced_reset +seed=14"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

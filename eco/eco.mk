@@ -10,12 +10,12 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ifeq ($(SURVIVORS),8)
 ECO_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch m8/rtl.patch m8/bench.patch m8/doc.patch \
-    m8/threshold_rtl.patch m8/threshold_bench.patch m8/threshold_doc.patch
+    m8/threshold_rtl.patch m8/threshold_bench.patch m8/threshold_doc.patch m8/threshold_skip_rtl.patch m8/threshold_skip_bench.patch
 ECO_FROZEN_SOURCES := $(patsubst build/m8/src/%,%,$(SOURCES))
 ECO_SIGNOFF_CONFIG := signoff/pasni_det_m8_eco.toml
 ECO_REVISION := m8_eco
 else
-ECO_PATCHES := eco/threshold.patch eco/bench.patch eco/doc.patch
+ECO_PATCHES := eco/threshold.patch eco/bench.patch eco/doc.patch eco/threshold_skip_rtl.patch eco/threshold_skip_bench.patch
 ECO_FROZEN_SOURCES := $(SOURCES)
 ECO_SIGNOFF_CONFIG := signoff/pasni_det_eco.toml
 ECO_REVISION := eco
