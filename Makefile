@@ -335,7 +335,7 @@ CI_LAYOUT_CHECKS := check_floorplan check_floorplan_bad check_floorplan_edge_bad
 ci_layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT_CHECKS)
 ci:
-	$(MAKE) --no-print-directory -j2 ci_layout function
+	$(MAKE) --no-print-directory -j2 ci_layout functions
 
 # Targets of the final layout that the sign-off does not measure
 targets: $(FINAL_DB) $(FINAL_SPEF) scripts/check_targets.tcl $(FLOW_COMMON)
@@ -371,7 +371,7 @@ signoff_950:
 # parasitics, so they run once every sign-off has finished.
 signoff: signoff_run equivalence_routed signoff_scan_shift fourstate targets targets_bad check_floorplan_final spare_map \
     spare_map_bad hold_census signoff_eco signoff_950 metal_start_bad metal_xor_bad metal_nets_bad signoff_metal signoff_metal_950 \
-    signoff_m8 signoff_m8_eco
+    signoff_m8 signoff_m8_eco signoff_fix signoff_fix_950 signoff_m8_fix
 	$(MAKE) --no-print-directory closure
 
 # The scan shift picks the newest layout when make starts, which in a clean

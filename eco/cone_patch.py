@@ -107,8 +107,8 @@ def read_liberty(paths):
     return cells
 
 
-def compile_function(text, pins):
-    """A Liberty function as a Python lambda over ints of WIDTH bits."""
+def compile_function(text, pins, mask=MASK):
+    """A Liberty function as a Python lambda over ints of WIDTH bits (or as wide as the mask)."""
     tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]", text)
     position = 0
 
@@ -165,7 +165,7 @@ def compile_function(text, pins):
     if position != len(tokens):
         raise ValueError(f"cannot read function {text}")
     arguments = ", ".join(f"p{index}" for index in range(len(pins)))
-    return eval(f"lambda {arguments}: {body}", {"M": MASK})
+    return eval(f"lambda {arguments}: {body}", {"M": mask})
 
 
 # Netlists
@@ -374,6 +374,117 @@ def ends(netlist, cells, excluded_ports):
     return found
 
 
+def combinational(cells, instance):
+    cell = cells.get(instance.master)
+    return cell is not None and not cell.state and cell.outputs and all(f is not None for f in cell.outputs.values())
+
+
+def fan_in(netlist, cells, net, depth):
+    """Nets in the combinational cone of a net, up to a depth in gates."""
+    found = {net}
+    front = [net]
+    for _ in range(depth):
+        following = []
+        for item in front:
+            driver = netlist.driver.get(item)
+            if not driver or driver[0] == "port" or not combinational(cells, driver[0]):
+                continue
+            for pin in cells[driver[0].master].inputs:
+                source_net = driver[0].pins.get(pin)
+                if source_net and source_net not in found and source_net in netlist.driver:
+                    found.add(source_net)
+                    following.append(source_net)
+        front = following
+    return found
+
+
+def fan_out_order(netlist, cells, net):
+    """Combinational gates behind a net, each after those that feed it."""
+    order, seen = [], set()
+
+    def visit(instance):
+        if instance.name in seen:
+            return
+        seen.add(instance.name)
+        for pin, output in instance.pins.items():
+            if pin in cells[instance.master].outputs:
+                for load, _ in netlist.loads.get(output, []):
+                    if load != "port" and combinational(cells, load):
+                        visit(load)
+        order.append(instance)
+
+    for load, _ in netlist.loads.get(net, []):
+        if load != "port" and combinational(cells, load):
+            visit(load)
+    return order[::-1]
+
+
+def find_redrives(base, revised, cells, functions, base_values, revised_values, base_ends, revised_ends, changed,
+                  rare, depth):
+    """Base nets that, driven with a revised net, make changed ends equal and leave every other end as it was.
+
+    Pairs are tried within the cones of the changed ends, and the one that
+    mends the most ends is taken, until no pair mends one."""
+    values = dict(base_values)
+    end_nets = collections.defaultdict(list)
+    for key, net in base_ends.items():
+        if key in revised_ends:
+            end_nets[net].append(key)
+    remaining = set(changed)
+    chosen = []
+    tried = {}
+    while True:
+        best = None
+        evaluated = set()
+        for key in sorted(remaining):
+            if key not in base_ends:
+                continue
+            base_cone = sorted(fan_in(base, cells, base_ends[key], depth))
+            revised_cone = sorted(fan_in(revised, cells, revised_ends[key], depth))
+            for base_net in base_cone:
+                if base_net in (net for net, _, _ in chosen) or rare(values[base_net]):
+                    continue
+                driver = base.driver.get(base_net)
+                if not driver or driver[0] == "port":
+                    continue
+                order = tried.get(base_net)
+                if order is None:
+                    order = tried[base_net] = fan_out_order(base, cells, base_net)
+                for revised_net in revised_cone:
+                    value = revised_values.get(revised_net)
+                    if value is None or value == values[base_net] or rare(value) or (base_net, value) in evaluated:
+                        continue
+                    evaluated.add((base_net, value))
+                    trial = {base_net: value}
+                    for instance in order:
+                        cell = cells[instance.master]
+                        arguments = [trial.get(instance.pins.get(pin), values.get(instance.pins.get(pin), 0))
+                                     for pin in cell.inputs]
+                        for pin in cell.outputs:
+                            if pin in instance.pins:
+                                trial[instance.pins[pin]] = functions[(cell.name, pin)](*arguments)
+                    fixed, broken = set(), False
+                    for net, new_value in trial.items():
+                        for end in end_nets.get(net, []):
+                            if new_value == revised_values[revised_ends[end]]:
+                                if end in remaining:
+                                    fixed.add(end)
+                            elif end not in remaining:
+                                broken = True
+                    # A changed end whose base net moves but stays wrong
+                    # still counts as changed, so it needs no check here.
+                    if broken or not fixed:
+                        continue
+                    if best is None or len(fixed) > len(best[2]):
+                        best = (base_net, revised_net, fixed, trial)
+        if best is None:
+            return [(base_net, revised_net, fixed) for base_net, revised_net, fixed in chosen]
+        base_net, revised_net, fixed, trial = best
+        values.update(trial)
+        remaining -= fixed
+        chosen.append((base_net, revised_net, fixed))
+
+
 def find_patch(options):
     """Changed ends and their cones, cut at the nets that the base already has."""
     cells = read_liberty(options.liberty)
@@ -459,6 +570,20 @@ def find_patch(options):
                 changed.append(key)
         changed.sort()
     gone = sorted(name for name, _ in base_ends if name != "port" and name not in revised_named)
+
+    # Nets to drive anew
+    # A changed end often differs only by one net of its cone, such as the
+    # select of a multiplexer that many ends share. Giving that base net the
+    # revised function, and its loads the new driver, keeps the base gates
+    # behind it and leaves far fewer new cells than copying every end's cone.
+    redrives = []
+    if getattr(options, "redrive_depth", 0):
+        wide = {(cell.name, pin): compile_function(function, cell.inputs, full)
+                for cell in cells.values() for pin, function in cell.outputs.items() if function and not cell.state}
+        redrives = find_redrives(base, revised, cells, wide, base_values, revised_values, base_ends,
+                                 revised_ends, changed, rare, options.redrive_depth)
+        for base_net, revised_net, fixed in redrives:
+            changed = [key for key in changed if key not in fixed]
     if gone:
         raise ValueError(f"the revised netlist lacks base registers {gone[:5]}, which this patch cannot remove")
 
@@ -476,9 +601,12 @@ def find_patch(options):
             return abs(x - place[0]) + abs(y - place[1])
         return min(candidates, key=lambda net: (distance(net), net))
 
+    # A tie cell that only the layout has (a spare's) keeps its net to itself.
     def tied(net):
         driver = base.driver.get(net)
         if not driver or driver[0] == "port":
+            return False
+        if any(fnmatch.fnmatchcase(driver[0].name, pattern) for pattern in options.layout_only):
             return False
         return cells[driver[0].master].outputs.get(driver[1]) in ("0", "1")
 
@@ -524,6 +652,11 @@ def find_patch(options):
             if pin in instance.pins and pin not in cell.clocks:
                 resolve(instance.pins[pin], None)
 
+    for base_net, revised_net, fixed in redrives:
+        driver = base.driver.get(base_net)
+        place = driver[0].place if driver and driver[0] != "port" else None
+        resolve(revised_net, place)
+
     # Ends of the base to rewire. A buffer chain that feeds only the end
     # (the hold buffers at a macro pin, say) stays in front of it, and the
     # patch takes the chain's input instead.
@@ -548,9 +681,16 @@ def find_patch(options):
             continue
         rewire.append((end_instance, end_pin, target, (name, pin)))
 
+    for base_net, revised_net, fixed in redrives:
+        target = mapped[revised_net]
+        for load, load_pin in base.loads[base_net]:
+            if load == "port":
+                raise ValueError(f"the net {base_net} to drive anew reaches output {load_pin}")
+            rewire.append((load.name, load_pin, target, ("net", base_net)))
+
     return types.SimpleNamespace(cells=cells, functions=functions, base=base, revised=revised, changed=changed,
                                  revised_ends=revised_ends, new_registers=new_registers, mapped=mapped, added=added,
-                                 new_nets=new_nets, rewire=rewire, base_named=base_named)
+                                 new_nets=new_nets, rewire=rewire, base_named=base_named, redrives=redrives)
 
 
 def main():
@@ -561,6 +701,8 @@ def main():
     parser.add_argument("--exclude-port", nargs="*", default=[], help="outputs that the layout drives differently")
     parser.add_argument("--zero-port", nargs="*", default=["scan_en"], help="inputs held at 0")
     parser.add_argument("--layout-only", nargs="*", default=[], help="base instances that only the layout has (glob)")
+    parser.add_argument("--redrive-depth", type=int, default=0,
+                        help="gates back from a changed end within which a base net may be driven anew (0: none)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()

@@ -1,10 +1,67 @@
-# Metal-only change (LOWREL_LEVEL) on the routed release 1.2 layout of each
-# grade; the Makefile includes this file.
+# Metal-only changes on a routed layout whose base layers stay; the Makefile
+# includes this file.
+#
+# METAL_CHANGE=fix is the mend of the skip count at a replaced padding slot
+# (eco/skip_rtl.patch, with its bench case) on the routed release 1.2 layout
+# of each grade, for the revision that keeps ID 0x50440001, in
+# $(BUILD)/fix; with SURVIVORS=8 the same mend goes onto the eight-survivor
+# derivative's routed layout of release 1.6. METAL_CHANGE=lowrel, the
+# default, is release 1.3's LOWREL_LEVEL change made again on the mended
+# layout of its grade, in $(BUILD)/metal, so that the mend's cells keep the
+# spares next to the tables, which its timing needs.
+ifeq ($(SURVIVORS),8)
+METAL_CHANGE ?= fix
+else
+METAL_CHANGE ?= lowrel
+endif
+ifeq ($(SURVIVORS)-$(METAL_CHANGE),8-fix)
+METAL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch m8/rtl.patch m8/bench.patch m8/doc.patch \
+    eco/lowrel_skip_rtl.patch m8/skip_bench.patch
+METAL_FROZEN_SOURCES := $(patsubst build/m8/src/%,%,$(SOURCES))
+METAL_START_SUMS := eco/release16_m8.sha256
+METAL_START_RELEASE := 1.6
+METAL_SIGNOFF_CONFIG := signoff/pasni_det_m8_fix.toml
+METAL_REVISION := m8_fix
+else ifeq ($(SURVIVORS),8)
+$(error the eight-survivor derivative takes METAL_CHANGE=fix alone)
+else ifeq ($(METAL_CHANGE),lowrel)
+METAL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch eco/lowrel_skip_rtl.patch eco/lowrel_skip_bench.patch
+METAL_FROZEN_SOURCES := $(SOURCES)
+METAL_START_SUMS := eco/release12.sha256
+METAL_START_RELEASE := 1.2
+METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
+METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
+else ifeq ($(METAL_CHANGE),fix)
+METAL_PATCHES := eco/skip_rtl.patch eco/skip_bench.patch
+METAL_FROZEN_SOURCES := $(SOURCES)
+METAL_START_SUMS := eco/release12.sha256
+METAL_START_RELEASE := 1.2
+METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_fix.toml,signoff/pasni_det_fix.toml)
+METAL_REVISION := $(if $(filter 950,$(GRADE)),950_fix,fix)
+else
+$(error METAL_CHANGE is lowrel or fix, not $(METAL_CHANGE))
+endif
+METAL_NAME := $(if $(filter lowrel,$(METAL_CHANGE)),metal,fix)
+METAL := $(BUILD)/$(METAL_NAME)
 
-METAL := $(BUILD)/metal
+# Layout that the change starts from: release 1.2's (the derivative's release
+# 1.6) for the mend, the mended one for LOWREL_LEVEL
+ifeq ($(METAL_CHANGE),lowrel)
+METAL_START := $(BUILD)/fix/final
+METAL_START_NETS := $(BUILD)/fix/layout/changed_nets.txt
+.PHONY: metal_start_layout
+metal_start_layout:
+	$(MAKE) --no-print-directory METAL_CHANGE=fix metal
+$(METAL_START)/$(TOP).odb $(METAL_START)/$(TOP).def $(METAL_START_NETS): metal_start_layout
+	@test -s $@
+else
+METAL_START := $(FINAL)
+METAL_START_NETS :=
+endif
+METAL_START_DB := $(METAL_START)/$(TOP).odb
+METAL_START_DEF := $(METAL_START)/$(TOP).def
 METAL_SRC := $(METAL)/src
-METAL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch
-METAL_SOURCES := $(addprefix $(METAL_SRC)/,$(SOURCES))
+METAL_SOURCES := $(addprefix $(METAL_SRC)/,$(METAL_FROZEN_SOURCES))
 METAL_BENCH := $(METAL_SRC)/tb/pasni_det_model.sv $(METAL_SRC)/tb/pasni_det_tb.sv
 METAL_DOCS := $(METAL_SRC)/doc/plan.rst $(METAL_SRC)/doc/interface.rst
 METAL_SYNTH := $(METAL)/synth/$(TOP).v
@@ -12,7 +69,7 @@ METAL_SYNTH := $(METAL)/synth/$(TOP).v
 .PHONY: metal_rtl metal_synth
 
 # Patched copies
-$(eval $(call stamp_rule,metal/src,$(SOURCES) tb/pasni_det_model.sv tb/pasni_det_tb.sv doc/plan.rst doc/interface.rst \
+$(eval $(call stamp_rule,$(METAL_NAME)/src,$(METAL_FROZEN_SOURCES) tb/pasni_det_model.sv tb/pasni_det_tb.sv doc/plan.rst doc/interface.rst \
     $(METAL_PATCHES),))
 metal_rtl: $(METAL_SOURCES) $(METAL_BENCH) $(METAL_DOCS)
 $(METAL_SOURCES) $(METAL_BENCH) $(METAL_DOCS) &: $(METAL_SRC)/inputs.sha256
@@ -23,7 +80,7 @@ $(METAL_SOURCES) $(METAL_BENCH) $(METAL_DOCS) &: $(METAL_SRC)/inputs.sha256
 # Synthesis of the patched RTL
 # The sign-off's register proof compares the changed layout with this
 # netlist, and the patch takes its changed cones from it.
-$(eval $(call stamp_rule,metal/synth,$(METAL_SOURCES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
+$(eval $(call stamp_rule,$(METAL_NAME)/synth,$(METAL_SOURCES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
     $(TOP) $(SYNTH_VT) $(DEFINES) $(DONT_USE) $(TOOL_VERSIONS)))
 metal_synth: $(METAL_SYNTH)
 $(METAL_SYNTH): private SOURCES := $(METAL_SOURCES)
@@ -31,10 +88,10 @@ $(METAL_SYNTH): $(METAL)/synth/inputs.sha256
 	$(call synthesize,$(METAL)/synth,$(METAL)/synth/synth.log)
 
 # Start of the change
-# The change starts from release 1.2's routed layout, rebuilt from these
-# sources. Its DEF and GDS must match the checksums of a clean build of that
-# release, or the base layers would differ from the ones in the channel top.
-METAL_START_SUMS := eco/release12.sha256
+# The change starts from release 1.2's routed layout (the derivative's from
+# release 1.6's), rebuilt from these sources. Its DEF and GDS must match the
+# checksums of a clean build of that release, or the base layers would differ
+# from the ones in the channel top.
 METAL_START_BAD := tests/cases/start_moved_cell.py
 
 .PHONY: metal_start metal_start_bad metal_start_file metal_patch metal metal_gds
@@ -50,14 +107,15 @@ define check_start
 endef
 
 metal_start: $(FINAL_DEF) $(FINAL_GDS)
-	$(call check_start,$(FINAL_DEF),$(FINAL_DEF))
-	$(call check_start,$(FINAL_GDS),$(FINAL_GDS))
+	$(call check_start,$(FINAL_DEF),$(FINAL_DEF),$(METAL_START_SUMS),$(METAL_START_RELEASE))
+	$(call check_start,$(FINAL_GDS),$(FINAL_GDS),$(METAL_START_SUMS),$(METAL_START_RELEASE))
 
 # A start with one cell moved by one site must fail.
 metal_start_bad: $(FINAL_DEF)
 	@mkdir -p $(METAL)/start_bad
 	python3 $(METAL_START_BAD) $(FINAL_DEF) $(METAL)/start_bad/$(TOP).def
-	@if $(MAKE) --no-print-directory -s metal_start_file START_FILE=$(METAL)/start_bad/$(TOP).def START_AS=$(FINAL_DEF); then \
+	@if $(MAKE) --no-print-directory -s metal_start_file START_FILE=$(METAL)/start_bad/$(TOP).def START_AS=$(FINAL_DEF) \
+	    START_SUMS=$(METAL_START_SUMS) START_RELEASE=$(METAL_START_RELEASE); then \
 	    echo "metal_start passed a moved cell"; exit 1; fi
 	@echo "metal_start fails on a start with a moved cell, as it must"
 
@@ -71,16 +129,20 @@ METAL_PATCH_DIR := $(METAL)/patch
 METAL_PATCH := $(METAL_PATCH_DIR)/patch.tcl
 SPARE_GATES := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
     XOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L
-$(eval $(call stamp_rule,metal/patch,$(FINAL_DEF) $(METAL_SYNTH) eco/metal_patch.py eco/cone_patch.py tools/map_spares.tcl \
-    tools/tools.mk $(PNR_LIBS),$(SPARE_GATES)))
+# A base net within METAL_REDRIVE_DEPTH gates of a changed end may take a
+# revised driver instead, such as the table address select, whose base
+# multiplexers then stay in place next to their memory.
+METAL_REDRIVE_DEPTH := 6
+$(eval $(call stamp_rule,$(METAL_NAME)/patch,$(METAL_START_DEF) $(METAL_SYNTH) eco/metal_patch.py eco/cone_patch.py tools/map_spares.tcl \
+    tools/tools.mk $(PNR_LIBS),$(SPARE_GATES) $(METAL_REDRIVE_DEPTH)))
 metal_patch: $(METAL_PATCH)
 $(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256
-	python3 eco/metal_patch.py cone --base $(FINAL_DEF) --revised $(METAL_SYNTH) --liberty $(PNR_LIBS) \
-	    --exclude-port scan_out --out-dir $(METAL_PATCH_DIR) > $(METAL_PATCH_DIR)/cone.log 2>&1 \
+	python3 eco/metal_patch.py cone --base $(METAL_START_DEF) --revised $(METAL_SYNTH) --liberty $(PNR_LIBS) \
+	    --exclude-port scan_out --redrive-depth $(METAL_REDRIVE_DEPTH) --out-dir $(METAL_PATCH_DIR) > $(METAL_PATCH_DIR)/cone.log 2>&1 \
 	    || { tail -20 $(METAL_PATCH_DIR)/cone.log; exit 1; }
 	@cat $(METAL_PATCH_DIR)/cone.log
 	$(call map_spares,$(METAL_PATCH_DIR)/cone.v,$(METAL_PATCH_DIR),$(METAL_PATCH_DIR)/map.log)
-	python3 eco/metal_patch.py assign --base $(FINAL_DEF) --liberty $(PNR_LIBS) --out-dir $(METAL_PATCH_DIR) \
+	python3 eco/metal_patch.py assign --base $(METAL_START_DEF) --liberty $(PNR_LIBS) --out-dir $(METAL_PATCH_DIR) \
 	    --mapped $(METAL_PATCH_DIR)/mapped.v --out $@ --report $(METAL_PATCH_DIR)/spares.txt > $(METAL_PATCH_DIR)/assign.log 2>&1 \
 	    || { tail -20 $(METAL_PATCH_DIR)/assign.log; exit 1; }
 	@cat $(METAL_PATCH_DIR)/assign.log
@@ -98,14 +160,14 @@ METAL_GDS := $(METAL_FINAL)/$(TOP).gds
 METAL_KEEP_WIRES ?= 1
 METAL_LAYERS ?= M2-M5
 METAL_SCRIPTS := flow/metal_edit.tcl flow/metal_route.tcl flow/splice_def.py flow/metal_final.tcl
-$(eval $(call stamp_rule,metal/layout,$(FINAL_DB) $(METAL_PATCH) $(METAL_SCRIPTS) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
+$(eval $(call stamp_rule,$(METAL_NAME)/layout,$(METAL_START_DB) $(METAL_PATCH) $(METAL_SCRIPTS) $(FLOW_COMMON) $(FLOW_SDC) constraints/common.sdc,\
     $(PNR_VT) $(DONT_USE) $(TOOL_VERSIONS) $(METAL_KEEP_WIRES) $(METAL_LAYERS)))
 metal: $(METAL_DB) $(METAL_GDS)
 $(METAL_DB) $(METAL_DEF) $(METAL_NETLIST) $(METAL_SPEF) &: $(METAL)/layout/inputs.sha256
-	$(call check_start,$(FINAL_DEF),$(FINAL_DEF))
-	$(call check_start,$(FINAL_GDS),$(FINAL_GDS))
+	$(call check_start,$(FINAL_DEF),$(FINAL_DEF),$(METAL_START_SUMS),$(METAL_START_RELEASE))
+	$(call check_start,$(FINAL_GDS),$(FINAL_GDS),$(METAL_START_SUMS),$(METAL_START_RELEASE))
 	@rm -f $(METAL_DB)
-	env FLOW_INPUT=$(FINAL_DB) FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_KEEP_WIRES=$(METAL_KEEP_WIRES) \
+	env FLOW_INPUT=$(METAL_START_DB) FLOW_METAL_PATCH=$(METAL_PATCH) FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_KEEP_WIRES=$(METAL_KEEP_WIRES) \
 	    $(call layout,flow/metal_edit.tcl,$(METAL_OUT)/edit.log)
 	@grep "^metal:" $(METAL_OUT)/edit.log
 	env FLOW_METAL_OUT=$(METAL_OUT) FLOW_METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/metal_route.tcl,$(METAL_OUT)/route.log)
@@ -169,11 +231,9 @@ metal_hold_census: $(METAL_DB) scripts/hold_census.tcl $(FLOW_COMMON)
 	@sed -n '/^hold census/,$$p' $(METAL)/hold_census.log
 
 # Sign-off of the changed layout
-METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
-METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
 signoff_metal_run: $(METAL_GDS) $(METAL_DEF) $(METAL_SYNTH) $(METAL_SOURCES) $(METAL_BENCH) \
     $(addprefix $(HANDOFF)/$(METAL_REVISION)/,$(COMMITTED_VIEWS))
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/metal
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(METAL_NAME)
 
 METAL_CHECKS := metal_start metal_xor metal_nets metal_equivalence metal_fourstate metal_scan_shift metal_targets metal_floorplan \
     metal_spare_map metal_hold_census
@@ -181,7 +241,17 @@ METAL_CHECKS := metal_start metal_xor metal_nets metal_equivalence metal_foursta
     metal_hold_census signoff_metal_run signoff_metal signoff_metal_950
 signoff_metal: signoff_metal_run $(METAL_CHECKS)
 signoff_metal_950:
-	$(MAKE) --no-print-directory GRADE=950 signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+	$(MAKE) --no-print-directory GRADE=950 METAL_CHANGE=lowrel signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+
+# The mend alone on each grade's release 1.2 layout and on the derivative's
+# release 1.6 layout
+.PHONY: signoff_fix signoff_fix_950 signoff_m8_fix
+signoff_fix:
+	$(MAKE) --no-print-directory GRADE=850 SURVIVORS=6 METAL_CHANGE=fix signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+signoff_fix_950:
+	$(MAKE) --no-print-directory GRADE=950 SURVIVORS=6 METAL_CHANGE=fix signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+signoff_m8_fix:
+	$(MAKE) --no-print-directory GRADE=850 SURVIVORS=8 METAL_CHANGE=fix signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The threshold ECO's layout adds cells to the same start, so its XOR must
 # fail on the base layers.
@@ -196,8 +266,9 @@ metal_xor_bad: $(ECO_GDS) $(FINAL_GDS) scripts/layer_xor.py
 
 # Nets against the start: only the changed nets may differ, wire for wire.
 # The threshold ECO's layout, which reroutes other nets, must fail.
-metal_nets: $(METAL_DEF) $(FINAL_DEF) scripts/rerouted_nets.py
-	python3 scripts/rerouted_nets.py --start $(FINAL_DEF) --changed $(METAL_DEF) --allowed $(METAL_OUT)/changed_nets.txt
+metal_nets: $(METAL_DEF) $(FINAL_DEF) $(METAL_START_NETS) scripts/rerouted_nets.py
+	cat $(METAL_START_NETS) $(METAL_OUT)/changed_nets.txt > $(METAL)/allowed_nets.txt
+	python3 scripts/rerouted_nets.py --start $(FINAL_DEF) --changed $(METAL_DEF) --allowed $(METAL)/allowed_nets.txt
 
 metal_nets_bad: $(ECO_DEF) $(FINAL_DEF) $(METAL_DEF) scripts/rerouted_nets.py
 	@if python3 scripts/rerouted_nets.py --start $(FINAL_DEF) --changed $(ECO_DEF) --allowed $(METAL_OUT)/changed_nets.txt \

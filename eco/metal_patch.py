@@ -133,15 +133,20 @@ def write_cone(options):
             lines.append(f"  assign {wire} = {verilog_function(function, arguments)};")
 
     # Ends
+    # Pins that take the same new net share one output, so that the net has
+    # one driver.
     rewire = []
+    end_ports = {}
     for end_instance, end_pin, (kind, target), (name, pin) in patch.rewire:
         if kind == "base":
             rewire.append({"instance": end_instance, "pin": end_pin, "port": None, "net": target, "end": f"{name}/{pin}"})
             continue
-        port = f"o_{len(outputs)}"
-        outputs.append(port)
-        ports[port] = {"kind": "end", "net": target}
-        lines.append(f"  assign {port} = {verilog_name(target)};")
+        port = end_ports.get(target)
+        if port is None:
+            port = end_ports[target] = f"o_{len(outputs)}"
+            outputs.append(port)
+            ports[port] = {"kind": "end", "net": target}
+            lines.append(f"  assign {port} = {verilog_name(target)};")
         rewire.append({"instance": end_instance, "pin": end_pin, "port": port, "net": target, "end": f"{name}/{pin}"})
 
     os.makedirs(options.out_dir, exist_ok=True)
@@ -396,6 +401,8 @@ def main():
     parser.add_argument("--exclude-port", nargs="*", default=[])
     parser.add_argument("--zero-port", nargs="*", default=["scan_en"])
     parser.add_argument("--layout-only", nargs="*", default=["spare_*"])
+    parser.add_argument("--redrive-depth", type=int, default=0,
+                        help="gates back from a changed end within which a base net may be driven anew (0: none)")
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--mapped", help="the cone mapped onto spare masters")
     parser.add_argument("--flop", default="SDFHx1_ASAP7_75t_L")

@@ -2,7 +2,7 @@
 # eight-survivor derivative with its threshold ECO; the Makefile includes this file.
 
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := base eco 950 metal 950_metal m8 m8_eco
+REVISIONS := base eco 950 metal 950_metal m8 m8_eco fix 950_fix m8_fix
 
 .PHONY: metal_abstract handoff handoff_views handoff_summary handoff_summary_bad handoff_checks views check_abstract check_abstract_bad check_sdc check_sdc_bad \
     compare_views compare_views_bad $(foreach revision,$(REVISIONS),handoff_$(revision) compare_views_$(revision))
@@ -37,6 +37,18 @@ m8_eco_FINAL := build/m8/eco/final
 m8_eco_REPORTS := build/m8/signoff/eco
 m8_eco_ENV := FLOW_CONFIG=flow/config_m8.tcl FLOW_REVISION=m8_eco FLOW_REVISION_LABEL='eight-survivor derivative, threshold ECO'
 m8_eco_FUNC_SDC := constraints/func.sdc
+fix_FINAL := build/fix/final
+fix_REPORTS := build/signoff/fix
+fix_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=fix FLOW_REVISION_LABEL='skip-count mend'
+fix_FUNC_SDC := constraints/func.sdc
+950_fix_FINAL := build/950/fix/final
+950_fix_REPORTS := build/950/signoff/fix
+950_fix_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950_fix FLOW_REVISION_LABEL='950 MHz grade, skip-count mend'
+950_fix_FUNC_SDC := constraints/func_950.sdc
+m8_fix_FINAL := build/m8/fix/final
+m8_fix_REPORTS := build/m8/signoff/fix
+m8_fix_ENV := FLOW_CONFIG=flow/config_m8.tcl FLOW_REVISION=m8_fix FLOW_REVISION_LABEL='eight-survivor derivative, skip-count mend'
+m8_fix_FUNC_SDC := constraints/func.sdc
 
 HANDOFF_FILES := $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
     $(COMMITTED_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc
@@ -133,11 +145,13 @@ handoff_checks: check_abstract check_abstract_bad check_sdc check_sdc_bad compar
 # pins and every obstruction but those of the layers that its new wires use.
 # The abstract of the other grade, whose base layers differ, must fail.
 METAL_ROUTED_LAYERS := M2 M3 M4 M5 M6
-metal_abstract: $(HANDOFF)/metal/$(TOP).lef $(HANDOFF)/950_metal/$(TOP).lef scripts/compare_abstract.py
-	python3 scripts/compare_abstract.py --start views/base/$(TOP).lef --changed $(HANDOFF)/metal/$(TOP).lef \
-	    --layers $(METAL_ROUTED_LAYERS) | tee $(HANDOFF_WORK)/metal_abstract.log
-	python3 scripts/compare_abstract.py --start views/950/$(TOP).lef --changed $(HANDOFF)/950_metal/$(TOP).lef \
-	    --layers $(METAL_ROUTED_LAYERS) | tee $(HANDOFF_WORK)/950_metal_abstract.log
+METAL_ABSTRACT_STARTS := metal:base 950_metal:950 fix:base 950_fix:950 m8_fix:m8
+metal_abstract: $(foreach pair,$(METAL_ABSTRACT_STARTS),$(HANDOFF)/$(firstword $(subst :, ,$(pair)))/$(TOP).lef) \
+    scripts/compare_abstract.py
+	@set -e; for pair in $(METAL_ABSTRACT_STARTS); do revision=$${pair%%:*}; start=$${pair##*:}; \
+	    echo "$$revision against views/$$start"; \
+	    python3 scripts/compare_abstract.py --start views/$$start/$(TOP).lef --changed $(HANDOFF)/$$revision/$(TOP).lef \
+	    --layers $(METAL_ROUTED_LAYERS) | tee $(HANDOFF_WORK)/$${revision}_abstract.log; done
 	@if python3 scripts/compare_abstract.py --start views/base/$(TOP).lef --changed views/950/$(TOP).lef \
 	    --layers $(METAL_ROUTED_LAYERS) > $(HANDOFF_WORK)/metal_abstract_bad.log; then \
 	    echo "metal_abstract passed the other grade's abstract"; exit 1; fi

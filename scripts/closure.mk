@@ -2,7 +2,7 @@
 
 CLOSURE := $(BUILD)/closure
 CLOSURE_THREADS ?= 4
-CLOSURE_REVISIONS := base eco 950 metal 950_metal m8 m8_eco
+CLOSURE_REVISIONS := base eco 950 metal 950_metal m8 m8_eco fix 950_fix m8_fix
 CLOSURE_CORNERS := ss ff
 CLOSURE_MODES := func shift
 
@@ -18,6 +18,9 @@ closure_db_metal := build/metal/final/$(TOP).odb
 closure_db_950_metal := build/950/metal/final/$(TOP).odb
 closure_db_m8 := build/m8/flow/final/$(TOP).odb
 closure_db_m8_eco := build/m8/eco/final/$(TOP).odb
+closure_db_fix := build/fix/final/$(TOP).odb
+closure_db_950_fix := build/950/fix/final/$(TOP).odb
+closure_db_m8_fix := build/m8/fix/final/$(TOP).odb
 closure_spef_base := build/signoff/$(TOP)/parasitics
 closure_spef_eco := build/signoff/eco/parasitics
 closure_spef_950 := build/950/signoff/$(TOP)/parasitics
@@ -25,6 +28,9 @@ closure_spef_metal := build/signoff/metal/parasitics
 closure_spef_950_metal := build/950/signoff/metal/parasitics
 closure_spef_m8 := build/m8/signoff/$(TOP)/parasitics
 closure_spef_m8_eco := build/m8/signoff/eco/parasitics
+closure_spef_fix := build/signoff/fix/parasitics
+closure_spef_950_fix := build/950/signoff/fix/parasitics
+closure_spef_m8_fix := build/m8/signoff/fix/parasitics
 
 # Constraints and settings of each revision's grade
 closure_env_base := FLOW_CONFIG=flow/config.tcl
@@ -34,6 +40,9 @@ closure_env_metal := FLOW_CONFIG=flow/config.tcl
 closure_env_950_metal := FLOW_CONFIG=flow/config_950.tcl
 closure_env_m8 := FLOW_CONFIG=flow/config_m8.tcl
 closure_env_m8_eco := FLOW_CONFIG=flow/config_m8.tcl
+closure_env_fix := FLOW_CONFIG=flow/config.tcl
+closure_env_950_fix := FLOW_CONFIG=flow/config_950.tcl
+closure_env_m8_fix := FLOW_CONFIG=flow/config_m8.tcl
 closure_func_base := constraints/func.sdc
 closure_func_eco := constraints/func.sdc
 closure_func_950 := constraints/func_950.sdc
@@ -41,6 +50,9 @@ closure_func_metal := constraints/func.sdc
 closure_func_950_metal := constraints/func_950.sdc
 closure_func_m8 := constraints/func.sdc
 closure_func_m8_eco := constraints/func.sdc
+closure_func_fix := constraints/func.sdc
+closure_func_950_fix := constraints/func_950.sdc
+closure_func_m8_fix := constraints/func.sdc
 closure_sdc = $(if $(filter func,$(2)),$(closure_func_$(1)),constraints/$(2).sdc)
 closure_side_ss := slow
 closure_side_ff := fast

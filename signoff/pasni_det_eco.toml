@@ -10,13 +10,14 @@ synth = "build/eco/synth/pasni_det.v"
 def = "build/eco/final/pasni_det.def"
 gds = "build/eco/final/pasni_det.gds"
 
-# The ECO changes the logic of the table write enables and of CTRL, and
-# nothing else: ports, pins, outline, the place of every base cell and the
-# clock tree stay as routed in the base revision.
+# The ECO changes the logic of the table port (write enables, adaptation
+# read, address select), of the skip count and of CTRL, and nothing else:
+# ports, pins, outline, the place of every base cell and the clock tree stay
+# as routed in the base revision.
 [frozen]
 start = "build/flow/final/pasni_det.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the four THRESHOLD registers join a clock leaf of the table port; the other excepted cells are gates of the old write-enable, read-back and skip-count cones, which the patch leaves without a load and removes"
+reason = "the four THRESHOLD registers join a clock leaf of the table port; the other excepted cells are gates of the old write-enable, read-back, skip-count, adaptation-read and table-address cones, which the patch leaves without a load and removes"
 
 [[mode]]
 name = "func"

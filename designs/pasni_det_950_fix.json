@@ -1,0 +1,101 @@
+{
+  "top": "pasni_det",
+  "files": [
+    "build/950/fix/src/rtl/clock_gate.sv",
+    "build/950/fix/src/rtl/ram_256x32.sv",
+    "build/950/fix/src/rtl/ram_32x46.sv",
+    "build/950/fix/src/rtl/regfile_64x64.sv",
+    "build/950/fix/src/rtl/ram_64x28.sv",
+    "build/950/fix/src/rtl/west_capture.sv",
+    "build/950/fix/src/rtl/branch_metric_array.sv",
+    "build/950/fix/src/rtl/interpolator.sv",
+    "build/950/fix/src/rtl/working_set.sv",
+    "build/950/fix/src/rtl/candidate_network.sv",
+    "build/950/fix/src/rtl/survivor_select.sv",
+    "build/950/fix/src/rtl/reliability.sv",
+    "build/950/fix/src/rtl/history_row.sv",
+    "build/950/fix/src/rtl/west_output.sv",
+    "build/950/fix/src/rtl/detector_front.sv",
+    "build/950/fix/src/rtl/history_banks.sv",
+    "build/950/fix/src/rtl/traceback.sv",
+    "build/950/fix/src/rtl/reversal_buffers.sv",
+    "build/950/fix/src/rtl/delay_buffer.sv",
+    "build/950/fix/src/rtl/lms_update.sv",
+    "build/950/fix/src/rtl/adaptation.sv",
+    "build/950/fix/src/rtl/output_stage.sv",
+    "build/950/fix/src/rtl/detector_back.sv",
+    "build/950/fix/src/rtl/slot_control.sv",
+    "build/950/fix/src/rtl/axi_slave.sv",
+    "build/950/fix/src/rtl/core_registers.sv",
+    "build/950/fix/src/rtl/pasni_det.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0526,
+      "target_ns": 1.0526
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pasni_det_tb",
+    "files": [
+      "build/950/fix/src/tb/pasni_det_model.sv",
+      "build/950/fix/src/tb/pasni_det_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=sectors +seed=3",
+      "+test=sectors +seed=12",
+      "+test=east +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=fourstate +seed=10",
+      "+test=replaced_reset +seed=14"
+    ]
+  },
+  "spec": "build/950/fix/src/doc/plan.rst",
+  "model": "build/950/fix/src/tb/pasni_det_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_32x46",
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config_950.tcl",
+    "sdc": [
+      "constraints/func_950.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_cycles_per_bit",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Initialization of Synchronous Hardware Systems, J.-H. Jiang, section Initializing retimed circuits"
+    ]
+  }
+}

@@ -1,0 +1,122 @@
+# Pasni-DET sign-off configuration, the skip-count mend alone as a metal-only
+# change on the routed release 1.2 layout of the 850 MHz block (ID 0x50440001)
+include = "signoff/pasni_det.limits.toml"
+design = "designs/pasni_det_fix.json"
+
+[files]
+synth = "build/fix/synth/pasni_det.v"
+def = "build/fix/final/pasni_det.def"
+gds = "build/fix/final/pasni_det.gds"
+
+# As for the LOWREL_LEVEL change, the mend cuts spare inputs from their tie nets and routes the changed nets
+# on M2 to M5, where a new branch may join a kept wire on M6 by a V5 via. So
+# every cell, the fill, the pins, the outline, the clock tree and the masks
+# from V6 up stay as in release 1.2.
+[frozen]
+start = "build/flow/final/pasni_det.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the spare cells: the base layers and the upper masks are those of release 1.2"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload,seed=1"
+
+# Drivers and loads at the ports, and the budgets of the ports that the
+# specification leaves to the block: the south controls take half a core cycle
+# from the channel top's clock controller, axi_rst_n comes from an AXI-domain
+# register one AXI cycle away, and in shift every port has half the scan period.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "axi_clk_en"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1764]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5882]
+output_ns = [0.0, 0.5882]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, and every write writes the whole word, so the byte strobes are ignored (doc/interface.rst)"
+
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["end else if (to_core) begin"]
+reason = "EXECUTE waits only for an acknowledge left high by an earlier request, but the core drops its acknowledge one core cycle after the request falls, and the slave needs at least its response, idle and accept edges, or the two AXI cycles of its reset, before the next EXECUTE"
+
+[[coverage.exclude]]
+module = "lms_update"
+text = ["assign updated = overflow ?"]
+reason = "an LMS step moves the word from its old value toward 16 times the sample, which lies inside the 12-bit range of the expected sample, so the 48-bit sum stays in the 46-bit range for any STEP and the saturation never acts"
+
+# The committed hand-off views must equal the ones that make handoff builds
+# from the routed database.
+[[rebuilt]]
+committed = "views/fix/pasni_det.lef"
+built = "build/handoff/fix/pasni_det.lef"
+
+[[rebuilt]]
+committed = "views/fix/pasni_det_*.lib"
+built = "build/handoff/fix/pasni_det_*.lib"
+
+[[rebuilt]]
+committed = "views/fix/spares.csv"
+built = "build/handoff/fix/spares.csv"
