@@ -305,10 +305,6 @@ Resets at the ports
    * - during an AXI reset
      - every AXI ready and valid is low from the first AXI edge of the reset; a handshake at that edge is lost with the reset, so the AXI master must be reset by the same edge; the detector runs on with its configuration
    * - AXI reset with a request in the core
-     - the request falls at the first AXI edge of the reset; a table access that has not taken its port by the core cycle that ends at that edge is dropped, one that has is done but not answered (with the one exception below)
+     - the request falls at the first AXI edge of the reset; a table access that has not taken its port by the core cycle that ends at that edge is dropped, one that has is done but not answered
    * - first AXI cycle after an AXI reset
      - the slave is in IDLE and can accept a transaction at that edge
-
-One case departs from the table in every revision.
-If the core takes a table access at a padding slot's go cycle that ends at the first AXI edge of an AXI reset, and a start sample in that cycle replaces the padding slot, the access is dropped, and that table's adaptation for the slot is skipped as well and counted in SKIP_COUNT.
-The reference model adapts the table in this case and counts nothing.

@@ -149,7 +149,7 @@ A sample with ``fe_sector_start`` in cycle 0 of a slot starts the new sector in 
 Slot control decides from the registered pins, so the padding slot's go cycle has already come when the start sample is seen.
 The new slot then has its go cycle one cycle later, with the same slot index.
 Every unit drops what the padding slot's go scheduled, and the new slot's history row, record and table port replace the padding slot's.
-At the ports the padding slot leaves no trace, and a waiting AXI table request takes the port at the new slot's go cycle (with one exception at an AXI reset, given in ``doc/interface.rst``, Resets at the ports).
+At the ports the padding slot leaves no trace, and a waiting AXI table request takes the port at the new slot's go cycle.
 This is the only case in which two go cycles follow each other.
 
 After 256 padding slots in a row, counted at their go cycles, no further slot starts.
@@ -452,7 +452,7 @@ The units and the signals between them are below, with the cycle in which each i
    * - ``low_reliability``, ``adaptation_skipped``, ``word_dropped``
      - back
      - registers
-     - one cycle per event
+     - one cycle per event (a skipped adaptation in the cycle after the go cycle whose table access made it skip)
    * - ``init_offset[2:0]``, ``rel_shift[3:0]``, ``step[3:0]``, ``adapt_a``, ``adapt_b``
      - registers
      - front, back
@@ -1029,6 +1029,46 @@ Our own proof shows each routed changed netlist equal to the patched RTL, and th
 Both proofs and LVS read the netlist and GDS written from the final database.
 ``make signoff`` also runs, on each changed layout, the XOR, the scan shift through every chain, the four-state run of the patched RTL and bench, the targets, the floorplan and edge-row checks, the spare map and the hold census.
 The abstract must equal release 1.2's but for the obstructions on M2 to M6 (``make metal_abstract``, which fails on the other grade's abstract), and the timing views, netlist and parasitics are renewed.
+
+Skip-count mend
+---------------
+
+The table port of every revision up to release 1.6 broke the rule of the bit slots in one alignment.
+The core takes an AXI table access at a padding slot's go cycle, the first AXI edge of an AXI reset ends that cycle, and a start sample in it replaces the padding slot.
+The request then falls before the new slot's go, so the access is dropped, and the adaptation that was due at the new go must be done and not counted.
+The old RTL counted the skip at the first go and kept the port busy for the cancelled access, so it lost that LMS step and counted one in SKIP_COUNT.
+
+The mend is in ``adaptation.sv`` and has three parts:
+
+* a skipped adaptation is counted in the cycle after the go that gave the port to AXI, and only when that cycle is no go, so a replaced slot's take is never counted and the replacing go's take is counted once
+* at a replacing go the port left busy by the cancelled take no longer blocks the adaptation read
+* the table address follows the AXI word for a write only when the cycle is no replacing go, so the adaptation reads its own word there
+
+The count moves one cycle later than before, which no register read can see, since the access that caused it is still outstanding and no other request can reach the core in that cycle.
+The IDs stay as they were, because the register map does not change and the model, which already followed the rule, gives the same values.
+
+Each revision takes the mend as one more patch on its patched copy: ``eco/skip_rtl.patch`` on the frozen RTL, ``eco/lowrel_skip_rtl.patch`` after the LOWREL_LEVEL patches (also in the derivative), and ``eco/threshold_skip_rtl.patch`` and ``m8/threshold_skip_rtl.patch`` after the threshold patches.
+The frozen RTL and the released patches stay, so make still rebuilds every released layout as the start of its mended one.
+The bench of each revision gains the run ``test=replaced_reset`` (``eco/skip_bench.patch`` and its siblings), written from the specification alone.
+It places a high-half read, a low-half read and a staged high-half write on each table so that the core takes each in cycle 0 of a padding slot that a start sample then replaces, once with an AXI reset whose first edge ends the padding slot's go and once without.
+The bench checks the alignment of every case cycle by cycle, then reads SKIP_COUNT and the table words concerned, and both tables whole at the end.
+The run fails on the RTL of every released revision and passes on the mended one.
+
+How each layout takes it
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base layers of the 850 MHz block and its grade are in the channel top, so their mend is a metal-only change on the spares of their release 1.2 layouts, as in release 1.3.
+The revision that keeps ID 0x50440001 becomes the mended layout (``fix``, ``950_fix``), and release 1.2's routed layout stays only as its start.
+LOWREL_LEVEL is then made again as a second metal change on the mended layout (``metal``, ``950_metal``), so that the mend's gates keep the spares next to the tables.
+Made together in one pass, the two changes drew spares of the adaptation's clusters for the register logic, and the address select missed setup at SS by 64 ps in the 850 MHz block and 152 ps in the grade.
+The derivative's base layers could still change, but its mend is small and its spares are placed, so it takes the same metal-only change on its release 1.6 layout (``m8_fix``).
+The two threshold ECO revisions are made again by the ECO script from their starts, with both patches applied.
+
+Copied end by end, the change would rebuild every table address multiplexer from spare gates, since its select changes, and the spares lie tens of microns from the tables, so the address missed setup by 600 ps.
+The patch therefore first looks for base nets that can take a new driver instead (``eco/cone_patch.py``, ``--redrive-depth``).
+Within six gates of the changed ends it tries every pair of a base net and a net of the new netlist, drives the base net with the new value in the random simulation, and keeps the pair that makes the most changed ends equal while leaving every other end as it was.
+For the mend it finds the two address selects, each feeding the five multiplexers and the refresh address of its table, the two adaptation read terms and the skip count's event, so the base multiplexers stay next to their memories and only the new select logic goes onto spares.
+Pins that take the same new net share one driver.
 
 Eight-survivor derivative
 -------------------------

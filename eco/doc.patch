@@ -68,7 +68,7 @@
 @@ -453,7 +467,7 @@
       - back
       - registers
-      - one cycle per event
+      - one cycle per event (a skipped adaptation in the cycle after the go cycle whose table access made it skip)
 -   * - ``init_offset[2:0]``, ``rel_shift[3:0]``, ``step[3:0]``, ``adapt_a``, ``adapt_b``
 +   * - ``init_offset[2:0]``, ``rel_shift[3:0]``, ``step[3:0]``, ``adapt_a``, ``adapt_b``, ``threshold[3:0]``
       - registers
