@@ -1,33 +1,33 @@
 {
   "top": "pasni_det",
   "files": [
-    "build/metal/src/rtl/clock_gate.sv",
-    "build/metal/src/rtl/ram_256x32.sv",
-    "build/metal/src/rtl/ram_32x46.sv",
-    "build/metal/src/rtl/regfile_64x64.sv",
-    "build/metal/src/rtl/ram_64x28.sv",
-    "build/metal/src/rtl/west_capture.sv",
-    "build/metal/src/rtl/branch_metric_array.sv",
-    "build/metal/src/rtl/interpolator.sv",
-    "build/metal/src/rtl/working_set.sv",
-    "build/metal/src/rtl/candidate_network.sv",
-    "build/metal/src/rtl/survivor_select.sv",
-    "build/metal/src/rtl/reliability.sv",
-    "build/metal/src/rtl/history_row.sv",
-    "build/metal/src/rtl/west_output.sv",
-    "build/metal/src/rtl/detector_front.sv",
-    "build/metal/src/rtl/history_banks.sv",
-    "build/metal/src/rtl/traceback.sv",
-    "build/metal/src/rtl/reversal_buffers.sv",
-    "build/metal/src/rtl/delay_buffer.sv",
-    "build/metal/src/rtl/lms_update.sv",
-    "build/metal/src/rtl/adaptation.sv",
-    "build/metal/src/rtl/output_stage.sv",
-    "build/metal/src/rtl/detector_back.sv",
-    "build/metal/src/rtl/slot_control.sv",
-    "build/metal/src/rtl/axi_slave.sv",
-    "build/metal/src/rtl/core_registers.sv",
-    "build/metal/src/rtl/pasni_det.sv"
+    "build/metal_fix/src/rtl/clock_gate.sv",
+    "build/metal_fix/src/rtl/ram_256x32.sv",
+    "build/metal_fix/src/rtl/ram_32x46.sv",
+    "build/metal_fix/src/rtl/regfile_64x64.sv",
+    "build/metal_fix/src/rtl/ram_64x28.sv",
+    "build/metal_fix/src/rtl/west_capture.sv",
+    "build/metal_fix/src/rtl/branch_metric_array.sv",
+    "build/metal_fix/src/rtl/interpolator.sv",
+    "build/metal_fix/src/rtl/working_set.sv",
+    "build/metal_fix/src/rtl/candidate_network.sv",
+    "build/metal_fix/src/rtl/survivor_select.sv",
+    "build/metal_fix/src/rtl/reliability.sv",
+    "build/metal_fix/src/rtl/history_row.sv",
+    "build/metal_fix/src/rtl/west_output.sv",
+    "build/metal_fix/src/rtl/detector_front.sv",
+    "build/metal_fix/src/rtl/history_banks.sv",
+    "build/metal_fix/src/rtl/traceback.sv",
+    "build/metal_fix/src/rtl/reversal_buffers.sv",
+    "build/metal_fix/src/rtl/delay_buffer.sv",
+    "build/metal_fix/src/rtl/lms_update.sv",
+    "build/metal_fix/src/rtl/adaptation.sv",
+    "build/metal_fix/src/rtl/output_stage.sv",
+    "build/metal_fix/src/rtl/detector_back.sv",
+    "build/metal_fix/src/rtl/slot_control.sv",
+    "build/metal_fix/src/rtl/axi_slave.sv",
+    "build/metal_fix/src/rtl/core_registers.sv",
+    "build/metal_fix/src/rtl/pasni_det.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,8 +52,8 @@
   "bench": {
     "top": "pasni_det_tb",
     "files": [
-      "build/metal/src/tb/pasni_det_model.sv",
-      "build/metal/src/tb/pasni_det_tb.sv"
+      "build/metal_fix/src/tb/pasni_det_model.sv",
+      "build/metal_fix/src/tb/pasni_det_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,8 +74,8 @@
       "+test=replaced_reset +seed=14"
     ]
   },
-  "spec": "build/metal/src/doc/plan.rst",
-  "model": "build/metal/src/tb/pasni_det_model.sv",
+  "spec": "build/metal_fix/src/doc/plan.rst",
+  "model": "build/metal_fix/src/tb/pasni_det_model.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram_32x46",

@@ -3,20 +3,24 @@
 #
 # METAL_CHANGE=fix is the mend of the skip count at a replaced padding slot
 # (eco/skip_rtl.patch, with its bench case) on the routed release 1.2 layout
-# of each grade, for the revision that keeps ID 0x50440001, in
-# $(BUILD)/fix; with SURVIVORS=8 the same mend goes onto the eight-survivor
-# derivative's routed layout of release 1.6. METAL_CHANGE=lowrel, the
-# default, is release 1.3's LOWREL_LEVEL change made again on the mended
-# layout of its grade, in $(BUILD)/metal, so that the mend's cells keep the
-# spares next to the tables, which its timing needs.
+# of each grade, for the revision that keeps ID 0x50440001, in $(BUILD)/fix;
+# with SURVIVORS=8 the same mend goes onto the eight-survivor derivative's
+# routed layout of release 1.6. METAL_CHANGE=lowrel_fix, the default, makes
+# release 1.3's LOWREL_LEVEL change again on the mended layout of its grade,
+# in $(BUILD)/metal_fix, for the revision with ID 0x50440002, so that the
+# mend's gates keep the spares next to the tables. METAL_CHANGE=lowrel
+# rebuilds release 1.3's change as released, in $(BUILD)/metal.
 ifeq ($(SURVIVORS),8)
 METAL_CHANGE ?= fix
 else
-METAL_CHANGE ?= lowrel
+METAL_CHANGE ?= lowrel_fix
 endif
+METAL_LOWREL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch
+METAL_START := $(FINAL)
+METAL_START_NETS :=
+METAL_REDRIVE_DEPTH := 6
 ifeq ($(SURVIVORS)-$(METAL_CHANGE),8-fix)
-METAL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch m8/rtl.patch m8/bench.patch m8/doc.patch \
-    eco/lowrel_skip_rtl.patch m8/skip_bench.patch
+METAL_PATCHES := $(METAL_LOWREL_PATCHES) m8/rtl.patch m8/bench.patch m8/doc.patch eco/lowrel_skip_rtl.patch m8/skip_bench.patch
 METAL_FROZEN_SOURCES := $(patsubst build/m8/src/%,%,$(SOURCES))
 METAL_START_SUMS := eco/release16_m8.sha256
 METAL_START_RELEASE := 1.6
@@ -24,13 +28,6 @@ METAL_SIGNOFF_CONFIG := signoff/pasni_det_m8_fix.toml
 METAL_REVISION := m8_fix
 else ifeq ($(SURVIVORS),8)
 $(error the eight-survivor derivative takes METAL_CHANGE=fix alone)
-else ifeq ($(METAL_CHANGE),lowrel)
-METAL_PATCHES := eco/lowrel_rtl.patch eco/lowrel_bench.patch eco/lowrel_doc.patch eco/lowrel_skip_rtl.patch eco/lowrel_skip_bench.patch
-METAL_FROZEN_SOURCES := $(SOURCES)
-METAL_START_SUMS := eco/release12.sha256
-METAL_START_RELEASE := 1.2
-METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
-METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
 else ifeq ($(METAL_CHANGE),fix)
 METAL_PATCHES := eco/skip_rtl.patch eco/skip_bench.patch
 METAL_FROZEN_SOURCES := $(SOURCES)
@@ -38,32 +35,38 @@ METAL_START_SUMS := eco/release12.sha256
 METAL_START_RELEASE := 1.2
 METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_fix.toml,signoff/pasni_det_fix.toml)
 METAL_REVISION := $(if $(filter 950,$(GRADE)),950_fix,fix)
-else
-$(error METAL_CHANGE is lowrel or fix, not $(METAL_CHANGE))
-endif
-METAL_NAME := $(if $(filter lowrel,$(METAL_CHANGE)),metal,fix)
-METAL := $(BUILD)/$(METAL_NAME)
-
-# Layout that the change starts from: release 1.2's (the derivative's release
-# 1.6) for the mend, the mended one for LOWREL_LEVEL
-ifeq ($(METAL_CHANGE),lowrel)
+else ifeq ($(METAL_CHANGE),lowrel)
+# Release 1.3's change as it was made, so that it rebuilds byte for byte
+METAL_PATCHES := $(METAL_LOWREL_PATCHES)
+METAL_FROZEN_SOURCES := $(SOURCES)
+METAL_START_SUMS := eco/release12.sha256
+METAL_START_RELEASE := 1.2
+METAL_REDRIVE_DEPTH := 0
+else ifeq ($(METAL_CHANGE),lowrel_fix)
+METAL_PATCHES := $(METAL_LOWREL_PATCHES) eco/lowrel_skip_rtl.patch eco/lowrel_skip_bench.patch
+METAL_FROZEN_SOURCES := $(SOURCES)
+METAL_START_SUMS := eco/release12.sha256
+METAL_START_RELEASE := 1.2
+METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
+METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
 METAL_START := $(BUILD)/fix/final
 METAL_START_NETS := $(BUILD)/fix/layout/changed_nets.txt
 .PHONY: metal_start_layout
 metal_start_layout:
-	$(MAKE) --no-print-directory METAL_CHANGE=fix metal
+	$(MAKE) --no-print-directory METAL_CHANGE=fix metal metal_gds
 $(METAL_START)/$(TOP).odb $(METAL_START)/$(TOP).def $(METAL_START_NETS): metal_start_layout
 	@test -s $@
 else
-METAL_START := $(FINAL)
-METAL_START_NETS :=
+$(error METAL_CHANGE is fix, lowrel or lowrel_fix, not $(METAL_CHANGE))
 endif
-METAL_START_DB := $(METAL_START)/$(TOP).odb
-METAL_START_DEF := $(METAL_START)/$(TOP).def
+METAL_NAME := $(if $(filter lowrel,$(METAL_CHANGE)),metal,$(if $(filter lowrel_fix,$(METAL_CHANGE)),metal_fix,fix))
+METAL := $(BUILD)/$(METAL_NAME)
 METAL_SRC := $(METAL)/src
 METAL_SOURCES := $(addprefix $(METAL_SRC)/,$(METAL_FROZEN_SOURCES))
 METAL_BENCH := $(METAL_SRC)/tb/pasni_det_model.sv $(METAL_SRC)/tb/pasni_det_tb.sv
 METAL_DOCS := $(METAL_SRC)/doc/plan.rst $(METAL_SRC)/doc/interface.rst
+METAL_START_DB := $(METAL_START)/$(TOP).odb
+METAL_START_DEF := $(METAL_START)/$(TOP).def
 METAL_SYNTH := $(METAL)/synth/$(TOP).v
 
 .PHONY: metal_rtl metal_synth
@@ -132,7 +135,6 @@ SPARE_GATES := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_
 # A base net within METAL_REDRIVE_DEPTH gates of a changed end may take a
 # revised driver instead, such as the table address select, whose base
 # multiplexers then stay in place next to their memory.
-METAL_REDRIVE_DEPTH := 6
 $(eval $(call stamp_rule,$(METAL_NAME)/patch,$(METAL_START_DEF) $(METAL_SYNTH) eco/metal_patch.py eco/cone_patch.py tools/map_spares.tcl \
     tools/tools.mk $(PNR_LIBS),$(SPARE_GATES) $(METAL_REDRIVE_DEPTH)))
 metal_patch: $(METAL_PATCH)
@@ -241,7 +243,7 @@ METAL_CHECKS := metal_start metal_xor metal_nets metal_equivalence metal_foursta
     metal_hold_census signoff_metal_run signoff_metal signoff_metal_950
 signoff_metal: signoff_metal_run $(METAL_CHECKS)
 signoff_metal_950:
-	$(MAKE) --no-print-directory GRADE=950 METAL_CHANGE=lowrel signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
+	$(MAKE) --no-print-directory GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)'
 
 # The mend alone on each grade's release 1.2 layout and on the derivative's
 # release 1.6 layout

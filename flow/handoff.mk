@@ -21,12 +21,12 @@ eco_FUNC_SDC := constraints/func.sdc
 950_REPORTS := build/950/signoff/$(TOP)
 950_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950 FLOW_REVISION_LABEL='950 MHz grade'
 950_FUNC_SDC := constraints/func_950.sdc
-metal_FINAL := build/metal/final
-metal_REPORTS := build/signoff/metal
+metal_FINAL := build/metal_fix/final
+metal_REPORTS := build/signoff/metal_fix
 metal_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=metal FLOW_REVISION_LABEL='metal-only change'
 metal_FUNC_SDC := constraints/func.sdc
-950_metal_FINAL := build/950/metal/final
-950_metal_REPORTS := build/950/signoff/metal
+950_metal_FINAL := build/950/metal_fix/final
+950_metal_REPORTS := build/950/signoff/metal_fix
 950_metal_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950_metal FLOW_REVISION_LABEL='950 MHz grade, metal-only change'
 950_metal_FUNC_SDC := constraints/func_950.sdc
 m8_FINAL := build/m8/flow/final

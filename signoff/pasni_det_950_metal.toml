@@ -1,12 +1,12 @@
-# Pasni-DET sign-off configuration, metal-only change (LOWREL_LEVEL) on the
-# routed release 1.2 layout of the 950 MHz grade
+# Pasni-DET sign-off configuration, metal-only change (LOWREL_LEVEL, then the
+# skip-count mend) on the routed release 1.2 layout of the 950 MHz grade
 include = "signoff/pasni_det_950.limits.toml"
 design = "designs/pasni_det_950_metal.json"
 
 [files]
-synth = "build/950/metal/synth/pasni_det.v"
-def = "build/950/metal/final/pasni_det.def"
-gds = "build/950/metal/final/pasni_det.gds"
+synth = "build/950/metal_fix/synth/pasni_det.v"
+def = "build/950/metal_fix/final/pasni_det.def"
+gds = "build/950/metal_fix/final/pasni_det.gds"
 
 # As for the 850 MHz block, against the grade's own release 1.2 layout
 [frozen]

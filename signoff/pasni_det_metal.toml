@@ -1,12 +1,12 @@
-# Pasni-DET sign-off configuration, metal-only change (LOWREL_LEVEL) on the
-# routed release 1.2 layout of the 850 MHz block
+# Pasni-DET sign-off configuration, metal-only change (LOWREL_LEVEL, then the
+# skip-count mend) on the routed release 1.2 layout of the 850 MHz block
 include = "signoff/pasni_det.limits.toml"
 design = "designs/pasni_det_metal.json"
 
 [files]
-synth = "build/metal/synth/pasni_det.v"
-def = "build/metal/final/pasni_det.def"
-gds = "build/metal/final/pasni_det.gds"
+synth = "build/metal_fix/synth/pasni_det.v"
+def = "build/metal_fix/final/pasni_det.def"
+gds = "build/metal_fix/final/pasni_det.gds"
 
 # The change cuts spare inputs from their tie nets and routes the changed nets
 # on M2 to M5, where a new branch may join a kept wire on M6 by a V5 via. So
