@@ -70,8 +70,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=fourstate +seed=10",
-      "+test=threshold +seed=11",
-      "+test=replaced_reset +seed=14"
+      "+test=threshold +seed=11"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

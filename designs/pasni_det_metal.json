@@ -70,8 +70,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=fourstate +seed=10",
-      "+test=lowrel +seed=13",
-      "+test=replaced_reset +seed=14"
+      "+test=lowrel +seed=13"
     ]
   },
   "spec": "build/metal_fix/src/doc/plan.rst",

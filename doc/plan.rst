@@ -1049,10 +1049,12 @@ The IDs stay as they were, because the register map does not change and the mode
 
 Each revision takes the mend as one more patch on its patched copy: ``eco/skip_rtl.patch`` on the frozen RTL, ``eco/lowrel_skip_rtl.patch`` after the LOWREL_LEVEL patches (also in the derivative), and ``eco/threshold_skip_rtl.patch`` and ``m8/threshold_skip_rtl.patch`` after the threshold patches.
 The frozen RTL and the released patches stay, so make still rebuilds every released layout as the start of its mended one.
-The bench of each revision gains the run ``test=replaced_reset`` (``eco/skip_bench.patch`` and its siblings), written from the specification alone.
-It places a high-half read, a low-half read and a staged high-half write on each table so that the core takes each in cycle 0 of a padding slot that a start sample then replaces, once with an AXI reset whose first edge ends the padding slot's go and once without.
+The bench of each revision gains twelve cases (``eco/skip_bench.patch`` and its siblings), written from the specification alone.
+They place a high-half read, a low-half read and a staged high-half write on each table so that the core takes each in cycle 0 of a padding slot that a start sample then replaces, once with an AXI reset whose first edge ends the padding slot's go and once without.
 The bench checks the alignment of every case cycle by cycle, then reads SKIP_COUNT and the table words concerned, and both tables whole at the end.
-The run fails on the RTL of every released revision and passes on the mended one.
+The frozen bench has eleven runs, so the cases are a run of their own there, ``test=replaced_reset`` (seed 14).
+The sign-off allows twelve runs, and the threshold, LOWREL_LEVEL and derivative benches already have twelve, so there the cases open ``test=axi_reset``, ahead of its reset sweeps, in the same simulation.
+Either run fails on the RTL of every released revision and passes on the mended one.
 
 How each layout takes it
 ^^^^^^^^^^^^^^^^^^^^^^^^

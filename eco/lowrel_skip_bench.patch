@@ -1,6 +1,17 @@
 --- a/tb/pasni_det_tb.sv
 +++ b/tb/pasni_det_tb.sv
-@@ -1806,6 +1806,144 @@
+@@ -1592,6 +1592,10 @@
+ 
+   task automatic run_axi_reset();
+     start_run(120000);
++    // The replaced-slot cases run first, since they rely on the state
++    // that a fresh start leaves.
++    replaced_slot_cases();
++
+     resets_expected = 1'b1;
+     reset_sweep(1);
+     resets_in_traffic(1'b0);
+@@ -1806,6 +1810,149 @@
      finish_run();
    endtask
  
@@ -110,8 +121,8 @@
 +    wait_reads();
 +  endtask
 +
-+  task automatic run_replaced_reset();
-+    start_run(20000);
++  // Twelve cases, then both tables whole
++  task automatic replaced_slot_cases();
 +    load_tables(16);
 +    write_ctrl(1'b1, 1'b1, 3'd4, 4'd8, 4'd6);
 +    start_level = 3'd4;
@@ -139,13 +150,18 @@
 +    wait_reads();
 +    $display("%0d table accesses placed against a replaced padding slot", replaced_cases);
 +    if (replaced_cases != 12) fail("a case of the replaced padding slot did not run");
++  endtask
++
++  task automatic run_replaced_reset();
++    start_run(20000);
++    replaced_slot_cases();
 +    finish_run();
 +  endtask
 +
    // Test selection
  
    initial begin
-@@ -1888,6 +2026,7 @@
+@@ -1888,6 +2035,7 @@
        "axi_reset": run_axi_reset();
        "random": run_random();
        "fourstate": run_fourstate();

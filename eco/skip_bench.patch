@@ -1,6 +1,6 @@
 --- a/tb/pasni_det_tb.sv
 +++ b/tb/pasni_det_tb.sv
-@@ -1601,6 +1601,144 @@
+@@ -1601,6 +1601,149 @@
      finish_run();
    endtask
  
@@ -110,8 +110,8 @@
 +    wait_reads();
 +  endtask
 +
-+  task automatic run_replaced_reset();
-+    start_run(20000);
++  // Twelve cases, then both tables whole
++  task automatic replaced_slot_cases();
 +    load_tables(16);
 +    write_ctrl(1'b1, 1'b1, 3'd4, 4'd8, 4'd6);
 +    start_level = 3'd4;
@@ -139,13 +139,18 @@
 +    wait_reads();
 +    $display("%0d table accesses placed against a replaced padding slot", replaced_cases);
 +    if (replaced_cases != 12) fail("a case of the replaced padding slot did not run");
++  endtask
++
++  task automatic run_replaced_reset();
++    start_run(20000);
++    replaced_slot_cases();
 +    finish_run();
 +  endtask
 +
    // Test selection
  
    initial begin
-@@ -1676,6 +1814,7 @@
+@@ -1676,6 +1819,7 @@
        "axi_reset": run_axi_reset();
        "random": run_random();
        "fourstate": run_fourstate();

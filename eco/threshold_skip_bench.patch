@@ -1,6 +1,17 @@
 --- a/tb/pasni_det_tb.sv
 +++ b/tb/pasni_det_tb.sv
-@@ -1689,6 +1689,144 @@
+@@ -1553,6 +1553,10 @@
+ 
+   task automatic run_axi_reset();
+     start_run(120000);
++    // The replaced-slot cases run first, since they rely on the state
++    // that a fresh start leaves.
++    replaced_slot_cases();
++
+     resets_expected = 1'b1;
+     reset_sweep(1);
+     resets_in_traffic(1'b0);
+@@ -1689,6 +1693,149 @@
      finish_run();
    endtask
  
@@ -110,8 +121,8 @@
 +    wait_reads();
 +  endtask
 +
-+  task automatic run_replaced_reset();
-+    start_run(20000);
++  // Twelve cases, then both tables whole
++  task automatic replaced_slot_cases();
 +    load_tables(16);
 +    write_ctrl(1'b1, 1'b1, 3'd4, 4'd8, 4'd6);
 +    start_level = 3'd4;
@@ -139,13 +150,18 @@
 +    wait_reads();
 +    $display("%0d table accesses placed against a replaced padding slot", replaced_cases);
 +    if (replaced_cases != 12) fail("a case of the replaced padding slot did not run");
++  endtask
++
++  task automatic run_replaced_reset();
++    start_run(20000);
++    replaced_slot_cases();
 +    finish_run();
 +  endtask
 +
    // Test selection
  
    initial begin
-@@ -1768,6 +1906,7 @@
+@@ -1768,6 +1915,7 @@
        "axi_reset": run_axi_reset();
        "random": run_random();
        "fourstate": run_fourstate();
