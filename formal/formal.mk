@@ -76,6 +76,21 @@ mutant_proof_short_reset: $(FORMAL)/short_reset/miter.aig
 mutant_proof_eco: $(FORMAL_ECO)/proof/miter.aig
 	$(call formal_check,$(FORMAL_ECO)/proof,4,$(FORMAL_DEPTH),$(ECO_SRC)/rtl,$(FORMAL_ECO)/mutated/rtl)
 
+# The same proof on the RTL of a metal-only change (METAL_CHANGE and
+# SURVIVORS as for eco/metal.mk), whose adaptation the skip-count mend changed
+FORMAL_METAL := $(FORMAL)/$(METAL_NAME)
+FORMAL_METAL_MUTATED := $(FORMAL_METAL)/mutated/rtl/adaptation.sv
+$(FORMAL_METAL_MUTATED): $(METAL_SOURCES) $(FORMAL_PATCH)
+	rm -rf $(FORMAL_METAL)/mutated
+	mkdir -p $(FORMAL_METAL)/mutated
+	cp -r $(METAL_SRC)/rtl $(FORMAL_METAL)/mutated/
+	patch -p1 -d $(FORMAL_METAL)/mutated --no-backup-if-mismatch -s < $(FORMAL_PATCH)
+$(eval $(call formal_miter,$(FORMAL_METAL)/proof,4,u_dut.u_back.u_adaptation.go_next,$(METAL_SRC)/rtl,$(FORMAL_METAL)/mutated/rtl))
+
+.PHONY: mutant_proof_metal
+mutant_proof_metal: $(FORMAL_METAL)/proof/miter.aig
+	$(call formal_check,$(FORMAL_METAL)/proof,4,$(FORMAL_DEPTH),$(METAL_SRC)/rtl,$(FORMAL_METAL)/mutated/rtl)
+
 # The short-reset check must find a difference, and only as a counterexample
 # of the bounded check, not through a crash.
 .PHONY: mutant_proof_bad
