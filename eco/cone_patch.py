@@ -701,6 +701,8 @@ def main():
     parser.add_argument("--exclude-port", nargs="*", default=[], help="outputs that the layout drives differently")
     parser.add_argument("--zero-port", nargs="*", default=["scan_en"], help="inputs held at 0")
     parser.add_argument("--layout-only", nargs="*", default=[], help="base instances that only the layout has (glob)")
+    parser.add_argument("--reach-new", action="store_true",
+                        help="count every end whose cone reaches a new register as changed, and add the biased runs")
     parser.add_argument("--redrive-depth", type=int, default=0,
                         help="gates back from a changed end within which a base net may be driven anew (0: none)")
     parser.add_argument("--out", required=True)

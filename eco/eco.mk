@@ -62,7 +62,7 @@ $(eval $(call stamp_rule,eco/patch,$(FINAL_DEF) $(ECO_SYNTH) eco/cone_patch.py $
 eco_patch: $(ECO_PATCH)
 $(ECO_PATCH): $(ECO)/patch/inputs.sha256
 	python3 eco/cone_patch.py --base $(FINAL_DEF) --revised $(ECO_SYNTH) --liberty $(PNR_LIBS) \
-	    --exclude-port scan_out --layout-only 'spare_*' --out $@ --report $(ECO)/patch/cones.txt > $(ECO)/patch/patch.log 2>&1 \
+	    --exclude-port scan_out --layout-only 'spare_*' --reach-new --out $@ --report $(ECO)/patch/cones.txt > $(ECO)/patch/patch.log 2>&1 \
 	    || { tail -20 $(ECO)/patch/patch.log; exit 1; }
 	@grep "^eco:" $(ECO)/patch/patch.log
 
