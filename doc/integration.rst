@@ -748,6 +748,42 @@ The top's tree must now reach the derivative's ``clk`` pin about 268 ps at SS (1
 The drop leaves the top the same 0.74 points (4.6 mV) at the VDD pins.
 The threshold ECO of release 1.6 is made by the same script on the second revision (``runs/eco_m8.rst``), and everything said above about telling the two revisions apart still holds.
 
+Skip-count mend for the channel top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The skip-count mend (``doc/plan.rst``, Skip-count mend) changes the table port's logic in every revision and nothing else a top can see but the rare case that it mends, so no register, field or ID changes.
+The base layers stay those of release 1.2 in the 850 MHz block and its grade, and those of release 1.6 in the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout to use
+     - masks that change
+   * - ``pasni_det_fix`` (ID 0x50440001, 850 MHz)
+     - release 1.2's with the mend on 34 spares
+     - V1 to V4 and M2 to M5 against release 1.2
+   * - ``pasni_det_950_fix`` (ID 0x50440001, 950 MHz)
+     - release 1.2's, without the mend, until the mend keeps V6 and M7 (the change built now also alters those two masks, which ``make GRADE=950 METAL_CHANGE=fix metal_xor`` rejects)
+     - none
+   * - ``pasni_det_metal`` (ID 0x50440002, 850 MHz)
+     - the mended layout with LOWREL_LEVEL on 52 more spares
+     - V1 to V5 and M2 to M6 against release 1.2
+   * - ``pasni_det_950_metal`` (ID 0x50440002, 950 MHz)
+     - release 1.3's, without the mend, until the mend fits
+     - none
+   * - ``pasni_det-eco`` (threshold ECO, 850 MHz)
+     - made again with the mend, 64 cells added and 41 removed
+     - base layers and metal, as for release 1.2's ECO
+   * - ``pasni_det_m8_fix`` (ID 0x50440003)
+     - release 1.6's with the mend on 36 spares
+     - V1 to V5 and M2 to M6 against release 1.6
+   * - ``pasni_det_m8-eco`` (ID 0x50440003)
+     - made again with the mend, 61 cells added and 38 removed
+     - base layers and metal, as for release 1.6's ECO
+
+The abstracts keep their outline, pins and supply pins, and each mended configuration has its own timing views and spare map in ``views/``, which the top must take along with new test patterns from its hand-off netlist.
+
 Hand-off views
 ^^^^^^^^^^^^^^
 

@@ -1061,6 +1061,7 @@ How each layout takes it
 
 The base layers of the 850 MHz block and its grade are in the channel top, so their mend is a metal-only change on the spares of their release 1.2 layouts, as in release 1.3.
 The revision that keeps ID 0x50440001 becomes the mended layout (``fix``, ``950_fix``), and release 1.2's routed layout stays only as its start.
+In the grade the mend still alters V6 and M7, because a net that loses every load to a new driver loses its wires, and one of them ran on M7, so ``make metal_xor`` rejects that layout and the grade keeps release 1.2's until the change keeps such wires.
 LOWREL_LEVEL is then made again as a second metal change on the mended layout (``metal``, ``950_metal``), so that the mend's gates keep the spares next to the tables.
 Made together in one pass, the two changes drew spares of the adaptation's clusters for the register logic, and the address select missed setup at SS by 64 ps in the 850 MHz block and 152 ps in the grade.
 In the grade the spares near the AXI registers do not hold both changes in any order: LOWREL_LEVEL made after the mend misses by 979 ps, and the mend made after LOWREL_LEVEL by 2,986 ps, so that revision is not closed yet and its release 1.3 layout stays in use without the mend.
