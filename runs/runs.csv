@@ -44,3 +44,20 @@ m8r2_i,2b4e92b,derivative revision 2 layout i: shared buffer for the loop's cloc
 release16_base,ec65ed6,release run second clone: signoff --release base: SIGNOFF PASS,51.4,0,14.2,,0,9834.7,56806,release.rst
 release16_eco,ec65ed6,release run second clone: signoff --release ECO: SIGNOFF PASS,51.4,0,14.2,,0,9837.7,56826,release.rst
 release16_950,ec65ed6,release run second clone: signoff --release 950 MHz grade: SIGNOFF PASS,50.1,0,14.6,,0,9604.7,54709,release.rst
+mend_fix_copy,b2b4edd with the flow uncommitted,850 MHz mend in metal alone with every changed end's cone copied: address multiplexers on far spares (ours),-600.7,,15.0,0,0,,,skip_mend.rst
+mend_fix,10aaa59,850 MHz mend in metal alone with nets driven anew: 34 spare gates (ours),47.7,0,15.0,0,0,,,skip_mend.rst
+mend_fix_signoff,10aaa59,850 MHz mend: signoff --record: SIGNOFF FAIL (equiv undecided; frozen M1 tool row not yet pending),51.4,0,14.2,,0,,56806,skip_mend.rst
+mend_950_fix,10aaa59,950 MHz mend in metal alone: 36 spare gates; layer XOR fails on V6 and M7 (ours),40.8,0,15.0,0,0,,,skip_mend.rst
+mend_m8_fix,10aaa59,derivative mend in metal alone: 36 spare gates (ours),25.1,0,15.0,0,0,,,skip_mend.rst
+mend_metal_onepass,b2b4edd with the flow uncommitted,850 MHz LOWREL_LEVEL and mend in one metal pass (ours),-63.7,-135.1,15.0,0,0,,,skip_mend.rst
+mend_950_metal_onepass,b2b4edd with the flow uncommitted,950 MHz LOWREL_LEVEL and mend in one metal pass (ours),-151.9,-297.5,15.0,0,0,,,skip_mend.rst
+mend_metal_on_lowrel,f3de93e with the flow uncommitted,850 MHz mend on release 1.3's layout (ours),-2211.9,-27625.1,15.0,0,0,,,skip_mend.rst
+mend_950_metal_on_lowrel,f3de93e with the flow uncommitted,950 MHz mend on release 1.3's layout (ours),-2985.9,-79438.7,15.0,0,0,,,skip_mend.rst
+mend_metal,6397fbb,850 MHz LOWREL_LEVEL on the mended layout: 52 spare gates and 2 flops (ours),47.8,0,15.0,0,0,,,skip_mend.rst
+mend_metal_signoff,6397fbb,850 MHz LOWREL_LEVEL on the mended layout: signoff --record: SIGNOFF FAIL (design: 13 bench runs; equiv),50.9,0,14.2,,0,,56806,skip_mend.rst
+mend_950_metal,6397fbb,950 MHz LOWREL_LEVEL on the mended layout (ours; signoff slack -533 ps),-978.8,-15355.4,15.0,0,0,,,skip_mend.rst
+mend_eco,bd374eb,850 MHz threshold ECO with the mend: 64 added 41 removed (ours),47.7,0,15.0,,0,,,skip_mend.rst
+mend_m8_eco,bd374eb,derivative threshold ECO with the mend: 61 added 38 removed (ours),25.4,0,15.0,,0,,,skip_mend.rst
+mend_eco_signoff,bd374eb,850 MHz threshold ECO with the mend: signoff --record: SIGNOFF FAIL (equiv: 91 survivor-select registers undecided),50.8,0,14.2,,0,,56829,skip_mend.rst
+mend_m8_eco_signoff1,bd374eb,derivative threshold ECO with the mend: signoff --record: SIGNOFF FAIL (coverage build timed out at 60 min beside another sign-off; all else passed),45.0,0,14.0,,0,,78886,skip_mend.rst
+mend_m8_eco_signoff2,bd374eb,derivative threshold ECO with the mend: signoff --record killed by the memory limit beside two mutant proofs (no verdict),,,,,,,,skip_mend.rst

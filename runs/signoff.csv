@@ -15,19 +15,19 @@ pasni_det,timed_endpoints,28216
 pasni_det,wire_length_um,435811
 pasni_det-eco,bench_cycles_per_bit,2
 pasni_det-eco,bench_tentative_latency,6
-pasni_det-eco,cell_area_um2,7887.36
+pasni_det-eco,cell_area_um2,7887.28
 pasni_det-eco,core_area_um2,18642.7
 pasni_det-eco,die_area_um2,19562.8
-pasni_det-eco,eco_cells,29
+pasni_det-eco,eco_cells,64
 pasni_det-eco,excepted_endpoints,0
 pasni_det-eco,exceptions,1
-pasni_det-eco,hold_slack_ns,0.014221
+pasni_det-eco,hold_slack_ns,0.01422
 pasni_det-eco,period_ns,1.1764
-pasni_det-eco,power_mw,55.6592
-pasni_det-eco,setup_slack_ns,0.051378
-pasni_det-eco,synth_cells,52525
+pasni_det-eco,power_mw,55.6589
+pasni_det-eco,setup_slack_ns,0.050842
+pasni_det-eco,synth_cells,52098
 pasni_det-eco,timed_endpoints,28236
-pasni_det-eco,wire_length_um,437029
+pasni_det-eco,wire_length_um,436948
 pasni_det_950,bench_cycles_per_bit,2
 pasni_det_950,bench_tentative_latency,6
 pasni_det_950,cell_area_um2,7654.43
@@ -56,6 +56,20 @@ pasni_det_950_metal,setup_slack_ns,0.04959
 pasni_det_950_metal,synth_cells,49492
 pasni_det_950_metal,timed_endpoints,28220
 pasni_det_950_metal,wire_length_um,444545
+pasni_det_fix,bench_cycles_per_bit,2
+pasni_det_fix,bench_tentative_latency,6
+pasni_det_fix,cell_area_um2,7884.35
+pasni_det_fix,core_area_um2,18642.7
+pasni_det_fix,die_area_um2,19562.8
+pasni_det_fix,excepted_endpoints,0
+pasni_det_fix,exceptions,1
+pasni_det_fix,hold_slack_ns,0.014221
+pasni_det_fix,period_ns,1.1764
+pasni_det_fix,power_mw,55.6563
+pasni_det_fix,setup_slack_ns,0.051376
+pasni_det_fix,synth_cells,52648
+pasni_det_fix,timed_endpoints,28216
+pasni_det_fix,wire_length_um,436764
 pasni_det_m8,bench_cycles_per_bit,2
 pasni_det_m8,bench_tentative_latency,6
 pasni_det_m8,cell_area_um2,10512.2
@@ -72,19 +86,19 @@ pasni_det_m8,timed_endpoints,32565
 pasni_det_m8,wire_length_um,717515
 pasni_det_m8-eco,bench_cycles_per_bit,2
 pasni_det_m8-eco,bench_tentative_latency,6
-pasni_det_m8-eco,cell_area_um2,10515.5
+pasni_det_m8-eco,cell_area_um2,10515.1
 pasni_det_m8-eco,core_area_um2,23831
 pasni_det_m8-eco,die_area_um2,24869.9
-pasni_det_m8-eco,eco_cells,34
+pasni_det_m8-eco,eco_cells,61
 pasni_det_m8-eco,excepted_endpoints,0
 pasni_det_m8-eco,exceptions,1
-pasni_det_m8-eco,hold_slack_ns,0.013515
+pasni_det_m8-eco,hold_slack_ns,0.014015
 pasni_det_m8-eco,period_ns,1.1764
-pasni_det_m8-eco,power_mw,60.5813
-pasni_det_m8-eco,setup_slack_ns,0.044669
-pasni_det_m8-eco,synth_cells,71114
+pasni_det_m8-eco,power_mw,60.582
+pasni_det_m8-eco,setup_slack_ns,0.045025
+pasni_det_m8-eco,synth_cells,71572
 pasni_det_m8-eco,timed_endpoints,32585
-pasni_det_m8-eco,wire_length_um,719084
+pasni_det_m8-eco,wire_length_um,718780
 pasni_det_metal,bench_cycles_per_bit,2
 pasni_det_metal,bench_tentative_latency,6
 pasni_det_metal,cell_area_um2,7884.35
@@ -94,8 +108,8 @@ pasni_det_metal,excepted_endpoints,0
 pasni_det_metal,exceptions,1
 pasni_det_metal,hold_slack_ns,0.014221
 pasni_det_metal,period_ns,1.1764
-pasni_det_metal,power_mw,55.6538
-pasni_det_metal,setup_slack_ns,0.051404
-pasni_det_metal,synth_cells,52782
+pasni_det_metal,power_mw,55.6664
+pasni_det_metal,setup_slack_ns,0.050853
+pasni_det_metal,synth_cells,51969
 pasni_det_metal,timed_endpoints,28220
-pasni_det_metal,wire_length_um,437990
+pasni_det_metal,wire_length_um,439763

@@ -1,0 +1,195 @@
+Skip-count mend on every revision
+=================================
+
+Every revision up to release 1.6 departed from the specification in one alignment of an AXI reset with a replaced padding slot (``doc/plan.rst``, Skip-count mend).
+This record covers the mend's RTL and bench patches, the seven layouts that take it, and their checks.
+The layouts were built in the working build at 8 threads; figures marked "ours" come from the flow's own extraction and timing, the others from the sign-off runs named in ``runs/runs.csv``.
+
+The fault
+---------
+
+The core takes an AXI table access at a padding slot's go cycle, the first AXI edge of an AXI reset ends that cycle, and a start sample replaces the padding slot.
+The access is dropped, as the specification says, but the old RTL counted the skip at the cancelled go and kept the port busy for the cancelled access at the replacing go.
+So the adaptation due there was lost and SKIP_COUNT read 1 where the model reads 0.
+A directed simulation outside the bench showed it on the frozen RTL (SKIP_COUNT 1 against 0, one word of table A differing), and the same simulation on the mended RTL agrees with the model (0 and no word differing), while the case without the reset still counts 1 in both.
+
+The mend and its test
+---------------------
+
+The RTL change is one patch per revision (``eco/skip_rtl.patch`` and its three siblings), each applying without offset to its revision's patched copy.
+All eleven runs of the frozen bench pass on the mended frozen RTL, and each revision's existing runs pass on its mended RTL with the new bench patch.
+
+The twelve cases were written from the specification by an engineer who had no part in the RTL, as one patch per revision whose added task is the same in all five: a high-half read, a low-half read and a staged high-half write on each table, each with and without the AXI reset, with every case's alignment checked cycle by cycle from n-1 to n+4 against the model's state.
+Moving the access by one cycle trips the check at n-1, which was tried once by hand.
+They first ran as a thirteenth bench run, ``test=replaced_reset``, and the sign-off's design check failed the threshold, LOWREL_LEVEL and derivative configurations on it, since the limits allow twelve runs.
+So in those four revisions the cases now open ``test=axi_reset`` (seed 6), and only the frozen bench, which had eleven runs, keeps ``test=replaced_reset`` (seed 14).
+Put at the end of ``test=axi_reset`` instead, one case in two revisions met a sample that the LMS step left unchanged, so the alignment check could not tell the adaptation from a skip; at the start the cases begin from the same state as the standalone run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - run with the cases
+     - released RTL
+     - mended RTL
+     - other runs, mended RTL
+   * - frozen RTL (base and 950 MHz grade)
+     - ``test=replaced_reset``
+     - fails (SKIP_COUNT 1, model 0)
+     - passes
+     - 11 of 11 pass
+   * - threshold ECO
+     - ``test=axi_reset``
+     - fails
+     - passes
+     - 11 of 11 pass
+   * - LOWREL_LEVEL
+     - ``test=axi_reset``
+     - fails
+     - passes
+     - 11 of 11 pass
+   * - eight-survivor derivative
+     - ``test=axi_reset``
+     - fails
+     - passes
+     - 11 of 11 pass
+   * - derivative, threshold ECO
+     - ``test=axi_reset``
+     - fails
+     - passes
+     - 11 of 11 pass
+
+With the SKIP_COUNT reads taken out, each of the six reset cases still fails alone on the released RTL, on the table word, so a lost adaptation is caught without the count.
+The cases take about 5,100 core cycles, and ``test=axi_reset`` with them stays at 2 to 3 s, inside the sign-off's 20 s per run.
+
+The layouts
+-----------
+
+First attempts
+^^^^^^^^^^^^^^
+
+The first metal-only mend of the 850 MHz block copied each changed end's cone, as release 1.3's change did.
+Its select changes, so all ten table address multiplexers and their refresh registers became ends, and their cones went onto spares tens of microns from the tables: setup -600.7 ps at SS (ours), on a NAND2 driving seven spare multiplexers over 49.6 fF.
+The cone patch now tries base nets that could take a new driver (``--redrive-depth``, ``doc/plan.rst``, How each layout takes it), and finds the two address selects, the adaptation read terms and the skip event, so the base multiplexers stay where they are.
+
+The first layout with nets driven anew gave four nets with two drivers and four loops through spare buffers, which the sign-off's structure check caught: every load of a redriven net had its own output in the mapped module, and synthesis gave each a buffer onto the same net.
+Loads of one new net now share one output, and the spare buffers went away (46 spares before, 34 after).
+
+LOWREL_LEVEL and the mend made in one pass drew the spares of the adaptation's clusters for register logic and missed setup at SS by 63.7 ps in the 850 MHz block and 151.9 ps in the grade (ours).
+Made after the mend, LOWREL_LEVEL missed by 978.8 ps in the grade, on a chain of nine spare gates across six clusters.
+So the LOWREL_LEVEL revision now takes the mend as a second metal change on release 1.3's layout, which make rebuilds and checks against the checksums of release 1.4's release run (DEF and GDS of both grades equal), with the earlier change's spare flops paired to their registers by name (``--register-map``).
+
+The threshold ECO of the 850 MHz block first failed in the layout script, because a constant input of a new gate was joined to a spare cluster's tie net, which the layout holds fixed; the cone patch no longer takes a spare's tie net as a cut.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - start
+     - change
+     - setup at SS, ours
+     - hold at FF, ours
+   * - 850 MHz block, ID 0x50440001 (``fix``)
+     - release 1.2
+     - 34 spare gates, 18 base pins rewired, 70 nets routed
+     - +47.7 ps
+     - +15.0 ps
+   * - 950 MHz grade, ID 0x50440001 (``950_fix``)
+     - release 1.2
+     - 36 spare gates, 18 base pins rewired, 71 nets routed
+     - +40.8 ps
+     - +15.0 ps
+   * - eight-survivor derivative (``m8_fix``)
+     - release 1.6
+     - 36 spare gates, 18 base pins rewired, 78 nets routed
+     - +25.1 ps (the survivor loop; the changed ends keep 67.2 ps)
+     - +15.0 ps
+   * - 850 MHz LOWREL_LEVEL (``metal``)
+     - the mended 850 MHz layout
+     - 50 spare gates and 2 spare flops, 111 nets routed
+     - +47.8 ps
+     - +15.0 ps
+   * - 950 MHz LOWREL_LEVEL (``950_metal``)
+     - the mended 950 MHz layout
+     - 38 spare gates and 2 spare flops, 99 nets routed
+     - -978.8 ps
+     - +15.0 ps
+   * - threshold ECO, 850 MHz
+     - release 1.2
+     - 64 cells added, 41 removed, none moved, 136 nets rerouted
+     - +47.7 ps
+     - +15.0 ps
+   * - derivative, threshold ECO
+     - release 1.6
+     - 61 cells added, 38 removed, none moved, 137 nets rerouted
+     - +25.4 ps (the survivor loop)
+     - +15.0 ps
+
+The threshold ECOs first ran with the cone patch's even random runs alone, as in release 1.2.
+The derivative's then failed the sign-off's register proof on SKIP_COUNT bit 0, whose next state differed from the synthesized netlist when a clearing write meets a skip, a case the even runs never draw.
+With the biased runs of the metal-only flow (``--reach-new``) the ECO adds one more cell and the proof passes (``signoff --only equiv``, 6 of 6), so both ECOs were made again that way (bd374eb).
+
+Layer XOR
+^^^^^^^^^
+
+``make metal_xor`` compares every GDS layer of a metal-only layout with its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - layers that differ
+     - verdict
+   * - ``fix``
+     - M2 to M5, V1 to V4
+     - passes
+   * - ``950_fix``
+     - M2 to M7, V1 to V6
+     - fails: V6 and M7 must not change
+   * - ``m8_fix``
+     - M2 to M6, V1 to V5
+     - passes
+   * - ``metal``
+     - M2 to M6, V1 to V5
+     - passes
+
+In the grade, a net whose every load moved to a new driver lost its wires, as the change removes the wires of a net that loses a pin, and one of them ran on M7.
+The change would have to keep such wires on the layers that must stay; that was not done, so the grade keeps its release 1.2 layout for now.
+
+Sign-off
+--------
+
+Whole sign-offs ran one after another with ``--record`` in the working build, with the pending rows of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit
+     - verdict
+     - failed or open
+   * - ``pasni_det_fix``
+     - 10aaa59
+     - SIGNOFF FAIL, 28 passed
+     - equiv (78 survivor-select registers undecided at the proof's conflict limit) and frozen (the M1 tool row, whose pending row was added during the run)
+   * - ``pasni_det_metal``
+     - 6397fbb
+     - SIGNOFF FAIL, 27 passed
+     - design (a thirteenth bench run, since folded into ``test=axi_reset``), equiv (acknowledge_data[20] differs, read_data[21] has no partner, 88 registers undecided); frozen open on the M1 row
+   * - ``pasni_det_m8_eco``
+     - bd374eb
+     - SIGNOFF FAIL, 29 passed
+     - coverage only: its build had not finished after 60 minutes while the 850 MHz ECO's sign-off ran beside it; a second run alone was killed by the machine's memory limit while two mutant proofs ran
+   * - ``pasni_det_eco``
+     - bd374eb
+     - SIGNOFF FAIL, 29 passed
+     - equiv (91 survivor-select registers undecided), with every other check passing; the project's own checks of this layout were not run
+
+``pasni_det_m8_fix`` and ``pasni_det_950_fix`` had no sign-off run, and ``pasni_det_950_metal`` only its slack check (-533 ps at SS, rst_n to a table's chip enable).
+
+The project's own proof of the mended 850 MHz layout (``make METAL_CHANGE=fix metal_equivalence``) ended inconclusive: it paired the registers badly and found no relation, with either synthesis's stages as hints, while the same proof of release 1.3's layout took 67 s.
+The sign-off's rtl check and its gate-level bench passed on that layout. The patch drives six nets anew (``build/fix/patch/cone.json``): the two address selects, the two adaptation read terms, and the skip count's clock-gate enable and bit 0; their cones were not checked by hand.
+The proof of the go_next reset mutant passes on the mended RTL of the 850 MHz block, of its LOWREL_LEVEL revision, of the threshold ECO and of the derivative's threshold ECO; the derivative's equal-state validity proof on its mended threshold RTL was stopped unfinished, and ``m8_fix``'s RTL was not proved.

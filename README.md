@@ -13,6 +13,30 @@ The 32 spare clusters are too small to tell apart at this scale; their places ar
 The same block with its wiring is in [doc/figures/routed.png](doc/figures/routed.png), and the 950 MHz grade of the same release in [doc/figures/floorplan_950.png](doc/figures/floorplan_950.png).
 The eight-survivor derivative's second revision, drawn the same way at the same width, is in [doc/figures/floorplan_m8.png](doc/figures/floorplan_m8.png) (commit 5e4fe57, layout 2i of `runs/m8.rst`, Second revision); its die is 27% larger.
 
+## Skip-count mend (after release 1.6)
+
+Every revision up to release 1.6 broke one rule of the specification: when the core takes an AXI table access at a padding slot's go cycle, the first AXI edge of an AXI reset ends that cycle, and a start sample replaces the padding slot, the access is dropped, and the adaptation due at the new slot's go must be done and not counted.
+The RTL skipped that adaptation and counted it in SKIP_COUNT.
+The mend (`doc/plan.rst`, Skip-count mend; `runs/skip_mend.rst`) changes three lines of `adaptation.sv` in every revision, as one more patch on each revision's patched copy, with the frozen RTL and the released patches kept, so make still rebuilds every released layout as the start of its mended one.
+
+* twelve bench cases place reads, low-half reads and staged writes on both tables against a replaced padding slot, with and without the AXI reset, and check each case's alignment cycle by cycle; they are the run `test=replaced_reset` in the frozen bench and open `test=axi_reset` in the four others (the sign-off allows twelve runs), fail on the RTL of every released revision and pass on the mended RTL of all five, beside every other run
+* the 850 MHz block with ID 0x50440001 (`fix`) and the derivative (`m8_fix`) take the mend in metal alone on their release 1.2 and release 1.6 layouts (34 and 36 spare gates), the 850 MHz LOWREL_LEVEL revision (`metal`) is release 1.3's change made again on the mended layout (52 more spares), and the two threshold ECO revisions are made again by their script with both patches (64 and 61 cells added)
+* the cone patch can now give a base net a new driver in place of copying every end's cone, which keeps the table address multiplexers next to their memories (setup -600.7 ps at SS without it, +47.7 ps with it, our timing), and the threshold ECOs take its biased runs, without which the derivative's ECO failed the sign-off's register proof on SKIP_COUNT bit 0
+
+| configuration | layout | sign-off (`--record`, working build) | setup at SS, hold at FF | open |
+| --- | --- | --- | --- | --- |
+| `pasni_det_m8_eco` | derivative's threshold ECO made again, 61 cells added, 38 removed | SIGNOFF FAIL, 29 passed (first run); coverage failed only because its build had not finished after 60 minutes beside another sign-off | +45.0 ps, +14.0 ps (sign-off) | a whole run alone: a second run was killed by the machine's memory limit beside two proofs; equiv and every other check passed in the first run |
+| `pasni_det_eco` | threshold ECO made again, 64 cells added, 41 removed | SIGNOFF FAIL, 29 passed; equiv undecided | +50.8 ps, +14.2 ps (sign-off) | equiv: 91 survivor-select registers undecided against the synthesized mended netlist, as in the metal-only layouts, so the fresh synthesis of the untouched select, not the ECO, is what the proof cannot match; the project's own proof was not run; the rest passed |
+| `pasni_det_fix` | mend on release 1.2's layout, 34 spare gates | SIGNOFF FAIL, 28 passed; frozen failed on the M1 tool row (its `signoff/pending` row was added after the run started), equiv undecided | +51.4 ps, +14.2 ps (sign-off) | equiv: 78 survivor-select registers undecided against the synthesized mended netlist, and the project's own proof of the routed netlist inconclusive; the rtl check, the gate-level bench and the project's layout checks pass |
+| `pasni_det_metal` | LOWREL_LEVEL on the mended layout, 52 spare gates and 2 spare flops more | SIGNOFF FAIL, 27 passed; design failed on a thirteenth bench run (since folded into `test=axi_reset`), equiv failed | +50.9 ps, +14.2 ps (sign-off) | equiv: acknowledge_data[20] differs and read_data[21] has no partner in the synthesized netlist, not traced; no sign-off run since the bench change |
+| `pasni_det_m8_fix` | mend on release 1.6's layout, 36 spare gates | not run | +25.1 ps (the survivor loop; changed ends +67.2 ps), +15.0 ps (ours) | whole sign-off |
+| `pasni_det_950_fix` | mend on release 1.2's layout, 36 spare gates | not run | +40.8 ps, +15.0 ps (ours) | the change alters V6 and M7 (`make metal_xor` fails), so the grade keeps release 1.2's layout |
+| `pasni_det_950_metal` | LOWREL_LEVEL on the mended layout | not run beyond slack (-533 ps at SS) | misses | does not fit in metal alone in any order tried; release 1.3's layout stays |
+
+The proof of the go_next reset mutant passes on the mended RTL of the 850 MHz block, its LOWREL_LEVEL revision and the threshold ECO (`make mutant_proof_metal`, also with `METAL_CHANGE=fix`, and `make mutant_proof_eco`). On the derivative's mended threshold RTL the go_next proof passes too (`make SURVIVORS=8 mutant_proof_eco`); its equal-state validity proof was stopped unfinished to free memory for a sign-off, and the mended derivative without the threshold change (`m8_fix`) was not proved.
+CI on a clean clone of edefb4c passed in 53 min 33 s on a loaded machine (the function checks now also run on the mended 850 MHz revision); the later commits change only the ECO flow, documents, views and the pending list.
+The mended layouts, their sign-offs and checks come from the working build at the commits named in `runs/skip_mend.rst`; no release run has been made of them.
+
 ## Release 1.6
 
 Release 1.6 is the eight-survivor derivative's second base-layer revision, with its threshold ECO made again on it (`doc/plan.rst`, Eight-survivor derivative, Second revision; `runs/m8.rst`; `runs/eco_m8.rst`).
@@ -147,6 +171,7 @@ The size row counts placed cells as the sign-off does in every column: every sta
 
 ## Open and unchecked
 
+* The skip-count mend is not signed off in every revision: the table of the section Skip-count mend above lists, per configuration, what passed and what stays open (the register proof of the metal-only layouts, the 950 MHz grade's two metal-only revisions, and the sign-offs not yet run), and `signoff/pending` holds a row for each open item. The tables below describe the layouts of releases 1.2 to 1.6 without the mend.
 * The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the table update, which is the grade's worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
   The delay buffer also needs SRAM read data to hold until the next access, which the models do and a real macro must be checked for (`doc/plan.rst`, Memories).
 * The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
@@ -167,7 +192,6 @@ The size row counts placed cells as the sign-off does in every column: every sta
   The sign-off's own `rtl` check of the routed netlist leaves the branch-metric squares to random cycles, and its `equiv` check proves the routed netlist equal to the synthesized one.
   All of these compare with `scan_en` held at 0 and leave `scan_out` out.
   Every proof holds from any power-up state: the ECO's again since its copy of the synthesis stages takes the netlist's flip-flop names (`runs/release12_traced.rst`), and the metal-only layouts' with their new registers mapped to their spare flops (`make metal_equivalence`). The proof does not fail when the checker gives up the stages; it prints whether it followed them.
-* One case of an AXI reset departs from the specification in the RTL of every revision: when the core takes a table access at a padding slot's go cycle that ends at the reset's first AXI edge, and a start sample replaces that padding slot, the access is dropped and that table's adaptation for the slot is skipped too and counted in SKIP_COUNT, where the reference model adapts and counts nothing (`doc/interface.rst`, Resets at the ports). It was found by reading the RTL and shown by a one-off directed simulation outside the testbench (SKIP_COUNT 1 against the model's 0, and one table word differing); the testbench's random AXI-reset run has not hit it, and no test in the bench shows it. The RTL is frozen in every delivered layout, so the documents state the case and the design is left as it is.
 * Both resets are synchronous, so BVALID, RVALID and the AXI readies fall at the first AXI edge of an AXI reset and not when `axi_rst_n` falls, and `dec_valid` and `fe_tent_valid` at the first core edge of a core reset. The AXI protocol asks a slave to hold BVALID and RVALID low during reset; that holds here only for a reset asserted at an AXI edge and an AXI master reset by the same edge, as `doc/integration.rst` (Resets) asks.
 * `axi_clk_en` may change its phase while `axi_rst_n` is low (`doc/plan.rst`, Clocks and phases), but the testbench asserts that it alternates in every cycle, resets included, so no bench run changes the phase. The rule rests on the RTL, where `axi_clk_en` only enables the AXI clock gate and every AXI register holds its reset value from the reset's first AXI edge, on one directed simulation outside the bench (a phase change in an AXI reset, then 80 accesses equal to the model), and on a one-off timing query of the AXI clock's register-to-register paths at SS with the flow's parasitics: over two core cycles the worst keeps 1,737.7 ps of slack in the base, 1,448.0 ps in the 950 MHz grade and 1,752.9 ps in the derivative, so it also fits in one (+561, +395 and +576 ps). The base and the grade were queried in a clean clone of release 1.6 (ec65ed6), the derivative in a new build of its layout whose DEF equals release 1.6's (`eco/release16_m8.sha256`); the ECO and metal-only layouts were not queried.
 * ASAP7 has no antenna rules, so antenna repair has never acted and no antenna check stands behind the GDS.
