@@ -61,3 +61,4 @@ mend_m8_eco,bd374eb,derivative threshold ECO with the mend: 61 added 38 removed 
 mend_eco_signoff,bd374eb,850 MHz threshold ECO with the mend: signoff --record: SIGNOFF FAIL (equiv: 91 survivor-select registers undecided),50.8,0,14.2,,0,,56829,skip_mend.rst
 mend_m8_eco_signoff1,bd374eb,derivative threshold ECO with the mend: signoff --record: SIGNOFF FAIL (coverage build timed out at 60 min beside another sign-off; all else passed),45.0,0,14.0,,0,,78886,skip_mend.rst
 mend_m8_eco_signoff2,bd374eb,derivative threshold ECO with the mend: signoff --record killed by the memory limit beside two mutant proofs (no verdict),,,,,,,,skip_mend.rst
+mend_m8_eco_signoff3,bd374eb,derivative threshold ECO with the mend: signoff --record alone: SIGNOFF PASS (30 passed) and every own check,45.0,0,14.0,,0,,78886,skip_mend.rst

@@ -181,8 +181,8 @@ Whole sign-offs ran one after another with ``--record`` in the working build, wi
      - design (a thirteenth bench run, since folded into ``test=axi_reset``), equiv (acknowledge_data[20] differs, read_data[21] has no partner, 88 registers undecided); frozen open on the M1 row
    * - ``pasni_det_m8_eco``
      - bd374eb
-     - SIGNOFF FAIL, 29 passed
-     - coverage only: its build had not finished after 60 minutes while the 850 MHz ECO's sign-off ran beside it; a second run alone was killed by the machine's memory limit while two mutant proofs ran
+     - SIGNOFF PASS, 30 passed (third run)
+     - none; the first run failed only on coverage, whose build had not finished after 60 minutes while the 850 MHz ECO's sign-off ran beside it, and a second run was killed by the machine's memory limit while two mutant proofs ran. With the third run ``make SURVIVORS=8 signoff_eco`` ran every own check (proof of the routed netlist against the mended RTL, start and its failing case, write-enable slack, nets, spare map, hold census, outline), all passing
    * - ``pasni_det_eco``
      - bd374eb
      - SIGNOFF FAIL, 29 passed

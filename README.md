@@ -25,7 +25,7 @@ The mend (`doc/plan.rst`, Skip-count mend; `runs/skip_mend.rst`) changes three l
 
 | configuration | layout | sign-off (`--record`, working build) | setup at SS, hold at FF | open |
 | --- | --- | --- | --- | --- |
-| `pasni_det_m8_eco` | derivative's threshold ECO made again, 61 cells added, 38 removed | SIGNOFF FAIL, 29 passed (first run); coverage failed only because its build had not finished after 60 minutes beside another sign-off | +45.0 ps, +14.0 ps (sign-off) | a whole run alone: a second run was killed by the machine's memory limit beside two proofs; equiv and every other check passed in the first run |
+| `pasni_det_m8_eco` | derivative's threshold ECO made again, 61 cells added, 38 removed | SIGNOFF PASS, 30 passed (third run, at bd374eb; the first failed only on a coverage build that timed out beside another sign-off, the second was killed by the memory limit), with every own check of `make SURVIVORS=8 signoff_eco` passing, the routed netlist proved equal to the mended RTL | +45.0 ps, +14.0 ps (sign-off) | none |
 | `pasni_det_eco` | threshold ECO made again, 64 cells added, 41 removed | SIGNOFF FAIL, 29 passed; equiv undecided | +50.8 ps, +14.2 ps (sign-off) | equiv: 91 survivor-select registers undecided against the synthesized mended netlist, as in the metal-only layouts, so the fresh synthesis of the untouched select, not the ECO, is what the proof cannot match; the project's own proof was not run; the rest passed |
 | `pasni_det_fix` | mend on release 1.2's layout, 34 spare gates | SIGNOFF FAIL, 28 passed; frozen failed on the M1 tool row (its `signoff/pending` row was added after the run started), equiv undecided | +51.4 ps, +14.2 ps (sign-off) | equiv: 78 survivor-select registers undecided against the synthesized mended netlist, and the project's own proof of the routed netlist inconclusive; the rtl check, the gate-level bench and the project's layout checks pass |
 | `pasni_det_metal` | LOWREL_LEVEL on the mended layout, 52 spare gates and 2 spare flops more | SIGNOFF FAIL, 27 passed; design failed on a thirteenth bench run (since folded into `test=axi_reset`), equiv failed | +50.9 ps, +14.2 ps (sign-off) | equiv: acknowledge_data[20] differs and read_data[21] has no partner in the synthesized netlist, not traced; no sign-off run since the bench change |
