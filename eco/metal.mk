@@ -54,12 +54,15 @@ METAL_START_RELEASE := 1.2
 METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.toml,signoff/pasni_det_metal.toml)
 METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
 METAL_TOP_LAYER := $(if $(filter 950,$(GRADE)),M6)
+# In the grade the mend holds the near spares, so the choice of spares is
+# refined (eco/metal_patch.py, Refinement of the spare choice).
+METAL_REFINE := $(if $(filter 950,$(GRADE)),40000)
 METAL_START := $(BUILD)/fix/final
 METAL_START_NETS := $(BUILD)/fix/layout/changed_nets.txt
 .PHONY: metal_start_layout
 metal_start_layout:
 	$(MAKE) --no-print-directory METAL_CHANGE=fix metal metal_gds
-$(METAL_START)/$(TOP).odb $(METAL_START)/$(TOP).def $(METAL_START_NETS): metal_start_layout
+$(METAL_START)/$(TOP).odb $(METAL_START)/$(TOP).def $(METAL_START)/$(TOP).spef $(METAL_START_NETS): metal_start_layout
 	@test -s $@
 else
 $(error METAL_CHANGE is fix, lowrel or lowrel_fix, not $(METAL_CHANGE))
@@ -161,8 +164,16 @@ SPARE_GATES := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_
 # A base net within METAL_REDRIVE_DEPTH gates of a changed end may take a
 # revised driver instead, such as the table address select, whose base
 # multiplexers then stay in place next to their memory.
+# Moves of the refinement of the spare choice; empty keeps the nearest spare
+# of each cell's own master, as the released changes have it.
+METAL_REFINE ?=
+# The refinement weighs its estimate of the new paths with the start's
+# timing at the cuts (flow/metal_timing.tcl).
+METAL_START_SPEF := $(METAL_START)/$(TOP).spef
+METAL_TIMING_INPUTS := $(if $(METAL_REFINE),$(METAL_START_DB) $(METAL_START_SPEF) flow/metal_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+    constraints/common.sdc)
 $(eval $(call stamp_rule,$(METAL_NAME)/patch,$(METAL_START_DEF) $(METAL_SYNTH) eco/metal_patch.py eco/cone_patch.py tools/map_spares.tcl \
-    tools/tools.mk $(PNR_LIBS),$(SPARE_GATES) $(METAL_REDRIVE_DEPTH)))
+    tools/tools.mk $(PNR_LIBS) $(METAL_TIMING_INPUTS),$(SPARE_GATES) $(METAL_REDRIVE_DEPTH) $(METAL_REFINE)))
 metal_patch: $(METAL_PATCH)
 $(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256
 	python3 eco/metal_patch.py cone --base $(METAL_START_DEF) --revised $(METAL_SYNTH) --liberty $(PNR_LIBS) \
@@ -170,8 +181,12 @@ $(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256
 	    || { tail -20 $(METAL_PATCH_DIR)/cone.log; exit 1; }
 	@cat $(METAL_PATCH_DIR)/cone.log
 	$(call map_spares,$(METAL_PATCH_DIR)/cone.v,$(METAL_PATCH_DIR),$(METAL_PATCH_DIR)/map.log)
+	$(if $(METAL_REFINE),env FLOW_INPUT=$(METAL_START_DB) FLOW_SPEF=$(METAL_START_SPEF) FLOW_METAL_QUERY=$(METAL_PATCH_DIR)/query.txt \
+	    FLOW_METAL_TIMING=$(METAL_PATCH_DIR)/timing.tsv FLOW_CORNERS=slow FLOW_CLOCK_TREE=1 \
+	    $(call layout,flow/metal_timing.tcl,$(METAL_PATCH_DIR)/timing.log))
 	python3 eco/metal_patch.py assign --base $(METAL_START_DEF) --liberty $(PNR_LIBS) --out-dir $(METAL_PATCH_DIR) \
-	    --mapped $(METAL_PATCH_DIR)/mapped.v --out $@ --report $(METAL_PATCH_DIR)/spares.txt > $(METAL_PATCH_DIR)/assign.log 2>&1 \
+	    --mapped $(METAL_PATCH_DIR)/mapped.v $(if $(METAL_REFINE),--refine $(METAL_REFINE) --timing $(METAL_PATCH_DIR)/timing.tsv) \
+	    --out $@ --report $(METAL_PATCH_DIR)/spares.txt > $(METAL_PATCH_DIR)/assign.log 2>&1 \
 	    || { tail -20 $(METAL_PATCH_DIR)/assign.log; exit 1; }
 	@cat $(METAL_PATCH_DIR)/assign.log
 

@@ -25,11 +25,8 @@ metal_FINAL := build/metal_fix/final
 metal_REPORTS := build/signoff/metal_fix
 metal_ENV := FLOW_CONFIG=flow/config.tcl FLOW_REVISION=metal FLOW_REVISION_LABEL='metal-only change'
 metal_FUNC_SDC := constraints/func.sdc
-# The grade's LOWREL_LEVEL revision keeps release 1.3's layout, without the
-# skip-count mend, until its mended layout closes (doc/integration.rst), so
-# its views are those of release 1.3's layout.
-950_metal_FINAL := build/950/metal/final
-950_metal_REPORTS := build/950/signoff/metal
+950_metal_FINAL := build/950/metal_fix/final
+950_metal_REPORTS := build/950/signoff/metal_fix
 950_metal_ENV := FLOW_CONFIG=flow/config_950.tcl FLOW_REVISION=950_metal FLOW_REVISION_LABEL='950 MHz grade, metal-only change'
 950_metal_FUNC_SDC := constraints/func_950.sdc
 m8_FINAL := build/m8/flow/final

@@ -56,7 +56,12 @@ proc cell_table {} {
 }
 set cells_before [cell_table]
 
-foreach name $metal_new_nets { odb::dbNet_create $block $name }
+# A new net must not take the name of a net that the layout has: the pins
+# would join that net.
+foreach name $metal_new_nets {
+    if {[$block findNet $name] ne "NULL"} { flow_fail "new net $name exists in the layout" }
+    if {[odb::dbNet_create $block $name] eq "NULL"} { flow_fail "cannot create net $name" }
+}
 
 # Spare gates
 # Each pin leaves its cluster's tie net for the cone's net. A spare must be
