@@ -55,8 +55,13 @@ METAL_SIGNOFF_CONFIG := $(if $(filter 950,$(GRADE)),signoff/pasni_det_950_metal.
 METAL_REVISION := $(if $(filter 950,$(GRADE)),950_metal,metal)
 METAL_TOP_LAYER := $(if $(filter 950,$(GRADE)),M6)
 # In the grade the mend holds the near spares, so the choice of spares is
-# refined (eco/metal_patch.py, Refinement of the spare choice).
+# refined (eco/metal_patch.py, Refinement of the spare choice). There the
+# random runs took u_axi.request_address[2] for the record-valid input of
+# LOWREL_COUNT's event, a base net given a new driver that the sign-off's
+# register proof rejects, so the grade copies each changed end's cone, as
+# release 1.3's change did.
 METAL_REFINE := $(if $(filter 950,$(GRADE)),40000)
+METAL_REDRIVE_DEPTH := $(if $(filter 950,$(GRADE)),0,6)
 METAL_START := $(BUILD)/fix/final
 METAL_START_NETS := $(BUILD)/fix/layout/changed_nets.txt
 .PHONY: metal_start_layout
