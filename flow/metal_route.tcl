@@ -54,8 +54,10 @@ global_route -congestion_report_file $reports/congestion.rpt
 # lower layers are full. Its own top layer would route anew every changed
 # net that keeps a wire up there, and a blockage over a held wire counts as
 # a short. So with FLOW_METAL_TOP_LAYER set, the cut layer just above it is
-# blocked in tiles over the changed nets' reach, but for the tiles that hold
-# a via already, so that no new wire can climb above the top layer.
+# blocked over the changed nets' reach, but for a hole round each cut that
+# stands there already, of any net. A hole reaches the cut spacing beyond
+# its cut (0.04 um) and not a track pitch, so no new cut fits in it and no
+# new wire can climb above the top layer.
 if {[info exists env(FLOW_METAL_TOP_LAYER)] && $env(FLOW_METAL_TOP_LAYER) ne ""} {
     set tech [[ord::get_db] getTech]
     set top [$tech findLayer $env(FLOW_METAL_TOP_LAYER)]
@@ -63,8 +65,7 @@ if {[info exists env(FLOW_METAL_TOP_LAYER)] && $env(FLOW_METAL_TOP_LAYER) ne ""}
     set cut [$top getUpperLayer]
     if {$cut eq "NULL" || [$cut getType] ne "CUT"} { flow_fail "no cut layer above $env(FLOW_METAL_TOP_LAYER)" }
     set cut_name [$cut getName]
-    set tile [flow_dbu 0.5]
-    set margin [flow_dbu 0.1]
+    set margin [flow_dbu 0.04]
     set reach [flow_dbu 5.0]
 
     # Reach: the pins of the changed nets and a margin
@@ -91,37 +92,27 @@ if {[info exists env(FLOW_METAL_TOP_LAYER)] && $env(FLOW_METAL_TOP_LAYER) ne ""}
     set y0 [expr {max([$die yMin], $y0 - $reach)}]
     set x1 [expr {min([$die xMax], $x1 + $reach)}]
     set y1 [expr {min([$die yMax], $y1 + $reach)}]
-    set columns [expr {($x1 - $x0 + $tile - 1) / $tile}]
-    set rows [expr {($y1 - $y0 + $tile - 1) / $tile}]
 
-    # Tiles that hold a via on the cut layer, of any net
-    set free [dict create]
-    proc free_tiles {xmin ymin xmax ymax} {
-        upvar 1 free free x0 x0 y0 y0 x1 x1 y1 y1 tile tile margin margin columns columns rows rows
-        if {$xmax + $margin < $x0 || $xmin - $margin > $x1 || $ymax + $margin < $y0 || $ymin - $margin > $y1} return
-        set c0 [expr {max(0, ($xmin - $margin - $x0) / $tile)}]
-        set c1 [expr {min($columns - 1, ($xmax + $margin - $x0) / $tile)}]
-        set r0 [expr {max(0, ($ymin - $margin - $y0) / $tile)}]
-        set r1 [expr {min($rows - 1, ($ymax + $margin - $y0) / $tile)}]
-        for {set r $r0} {$r <= $r1} {incr r} {
-            for {set c $c0} {$c <= $c1} {incr c} { dict set free "$c,$r" 1 }
+    # Holes: each cut on the cut layer, of any net, grown by the margin
+    set holes {}
+    proc add_holes {via x y} {
+        upvar 1 holes holes cut_name cut_name margin margin x0 x0 y0 y0 x1 x1 y1 y1
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] ne $cut_name} continue
+            set hx0 [expr {max($x0, $x + [$box xMin] - $margin)}]
+            set hy0 [expr {max($y0, $y + [$box yMin] - $margin)}]
+            set hx1 [expr {min($x1, $x + [$box xMax] + $margin)}]
+            set hy1 [expr {min($y1, $y + [$box yMax] + $margin)}]
+            if {$hx0 < $hx1 && $hy0 < $hy1} { lappend holes [list $hx0 $hy0 $hx1 $hy1] }
         }
     }
-    proc via_layers {via} {
-        set names {}
-        foreach box [$via getBoxes] { lappend names [[$box getTechLayer] getName] }
-        return $names
-    }
-    set vias 0
     foreach net [$block getNets] {
         foreach special [$net getSWires] {
             foreach sbox [$special getWires] {
                 if {![$sbox isVia]} continue
                 set via [$sbox getTechVia]
                 if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-                if {$cut_name ni [via_layers $via]} continue
-                free_tiles [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-                incr vias
+                add_holes $via {*}[$sbox getViaXY]
             }
         }
         set wire [$net getWire]
@@ -131,28 +122,52 @@ if {[info exists env(FLOW_METAL_TOP_LAYER)] && $env(FLOW_METAL_TOP_LAYER) ne ""}
             if {![$shape isVia]} continue
             set via [$shape getTechVia]
             if {$via eq "NULL"} { set via [$shape getVia] }
-            if {$cut_name ni [via_layers $via]} continue
-            free_tiles [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            incr vias
+            add_holes $via {*}[$shape getViaXY]
         }
     }
 
-    # Blockages: each row's runs of tiles without a via
+    # Blockages: the reach without the holes, band by band between the
+    # holes' edges, each band's runs joined with the same runs of the band
+    # below
+    set edges [list $y0 $y1]
+    foreach hole $holes { lappend edges [lindex $hole 1] [lindex $hole 3] }
+    set edges [lsort -integer -unique $edges]
+    set by_bottom [dict create]
+    foreach hole $holes { dict lappend by_bottom [lindex $hole 1] $hole }
+    set active {}
+    set open [dict create]
     set blocked 0
-    for {set r 0} {$r < $rows} {incr r} {
-        set start -1
-        for {set c 0} {$c <= $columns} {incr c} {
-            set open [expr {$c < $columns && ![dict exists $free "$c,$r"]}]
-            if {$open && $start < 0} { set start $c }
-            if {!$open && $start >= 0} {
-                odb::dbObstruction_create $block $cut [expr {$x0 + $start * $tile}] [expr {$y0 + $r * $tile}] \
-                    [expr {min($x1, $x0 + $c * $tile)}] [expr {min($y1, $y0 + ($r + 1) * $tile)}]
-                incr blocked
-                set start -1
-            }
+    proc close_runs {keep} {
+        upvar 1 open open block block cut cut blocked blocked ya ya
+        foreach key [dict keys $open] {
+            if {[dict exists $keep $key]} continue
+            lassign $key rx0 rx1
+            odb::dbObstruction_create $block $cut $rx0 [dict get $open $key] $rx1 $ya
+            incr blocked
+            dict unset open $key
         }
     }
-    puts "metal: $cut_name blocked in $blocked runs over [flow_microns [expr {$x1 - $x0}]] x [flow_microns [expr {$y1 - $y0}]] um, $vias vias kept free"
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set ya [lindex $edges $index]
+        set yb [lindex $edges [expr {$index + 1}]]
+        if {[dict exists $by_bottom $ya]} { lappend active {*}[dict get $by_bottom $ya] }
+        set still {}
+        foreach hole $active { if {[lindex $hole 3] > $ya} { lappend still $hole } }
+        set active $still
+        set runs [dict create]
+        set x $x0
+        foreach hole [lsort -integer -index 0 $active] {
+            lassign $hole hx0 _ hx1
+            if {$hx0 > $x} { dict set runs [list $x $hx0] 1 }
+            set x [expr {max($x, $hx1)}]
+        }
+        if {$x < $x1} { dict set runs [list $x $x1] 1 }
+        close_runs $runs
+        foreach key [dict keys $runs] { if {![dict exists $open $key]} { dict set open $key $ya } }
+    }
+    set ya $y1
+    close_runs [dict create]
+    puts "metal: $cut_name blocked in $blocked rectangles over [flow_microns [expr {$x1 - $x0}]] x [flow_microns [expr {$y1 - $y0}]] um, [llength $holes] cuts left free"
 }
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
