@@ -774,9 +774,9 @@ The base layers stay those of release 1.2 in the 850 MHz block and its grade, an
      - V1 to V5 and M2 to M6 against release 1.2
      - ``views/metal/``
    * - ``pasni_det_950_metal`` (ID 0x50440002, 950 MHz)
-     - release 1.3's, without the mend, until the mend fits
-     - none against release 1.3
-     - ``views/950_metal/``, release 1.3's
+     - the mended layout with LOWREL_LEVEL on 38 more spares
+     - V1 to V5 and M2 to M6 against release 1.2
+     - ``views/950_metal/``
    * - ``pasni_det-eco`` (threshold ECO, 850 MHz)
      - made again with the mend, 64 cells added and 41 removed
      - base layers and metal, as for release 1.2's ECO
@@ -796,7 +796,7 @@ The folder in the last column holds the abstract, both timing views and the spar
 Hand-off views
 ^^^^^^^^^^^^^^
 
-``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/950/`` for the 950 MHz grade, ``build/handoff/metal/`` and ``build/handoff/950_metal/`` for the LOWREL_LEVEL revision of each grade (the grade's from release 1.3's layout, which it keeps), ``build/handoff/fix/``, ``build/handoff/950_fix/`` and ``build/handoff/m8_fix/`` for the skip-count mend in metal alone, and ``build/handoff/m8/`` and ``build/handoff/m8_eco/`` for the eight-survivor derivative and its threshold ECO.
+``make handoff`` writes each revision's views from its own routed database into a folder of its own, ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/950/`` for the 950 MHz grade, ``build/handoff/metal/`` and ``build/handoff/950_metal/`` for the LOWREL_LEVEL revision of each grade, ``build/handoff/fix/``, ``build/handoff/950_fix/`` and ``build/handoff/m8_fix/`` for the skip-count mend in metal alone, and ``build/handoff/m8/`` and ``build/handoff/m8_eco/`` for the eight-survivor derivative and its threshold ECO.
 The abstract, both Liberty views and the spare-cell map of each are committed in ``views/`` under the same names.
 
 .. list-table::

@@ -1073,6 +1073,8 @@ Pins that take the same new net share one driver.
 
 In the grade the router, left free, takes M6 and M7 for a long branch, so there new wiring stays at M6 and below: the cut layer above M6 is blocked in 0.5 um tiles over the changed nets' reach, but for the tiles that already hold a via (``flow/metal_route.tcl``, ``METAL_TOP_LAYER`` in ``eco/metal.mk``).
 The 850 MHz block and the derivative route below V6 without that limit.
+In the grade the mend takes the NAND2 and NOR2 spares near the AXI registers, so there LOWREL_LEVEL's choice of spares is refined: its cells move and swap among the free spares of their own master and of others that give the same function with their unused inputs on the tie-low net, by annealing with a fixed seed, against an estimate of wire length and of each changed end's slack from the start's timing at the cuts (``eco/metal_patch.py``, ``flow/metal_timing.tcl``, ``METAL_REFINE`` in ``eco/metal.mk``).
+A second change names its new nets with a prefix of its own where the names of the first change's nets are taken, and the layout script stops on a new net whose name the layout has.
 
 The sign-off compares each changed layout, and the 850 MHz threshold ECO, with a sign-off netlist: the start's synthesized netlist into which the same cone patch copies the changed cones of the fresh synthesis (``eco/netlist_patch.py``).
 A fresh synthesis of the whole RTL restructures the unchanged survivor select, which the register proof does not decide against the start's gates.
