@@ -281,8 +281,11 @@ metal_signoff_equivalence_run:
 	$(call prove_equivalence,$(SIGNOFF_EQUIVALENCE_NETLIST),$(SIGNOFF_EQUIVALENCE_DIR),$(METAL_EQUIVALENCE_START),$(METAL_PATCH_DIR)/registers.tsv)
 
 # The project's own checks on the changed layout
+# The sub-make keeps this make's list of frozen sources, so that it finds the
+# patched copy up to date and does not copy it again under a running check.
 metal_fourstate: $(METAL_SOURCES) $(METAL_BENCH)
-	$(MAKE) --no-print-directory fourstate SOURCES='$(METAL_SOURCES)' BENCH_FILES='$(METAL_BENCH)' SIM_DIR=$(METAL)/verif
+	$(MAKE) --no-print-directory fourstate SOURCES='$(METAL_SOURCES)' METAL_FROZEN_SOURCES='$(METAL_FROZEN_SOURCES)' \
+	    BENCH_FILES='$(METAL_BENCH)' SIM_DIR=$(METAL)/verif
 
 metal_scan_shift: $(METAL_DEF)
 	$(MAKE) --no-print-directory scan_shift SCAN_LAYOUT=$(METAL_DEF) SCAN_DEF=$(METAL_DEF) SCAN_DIR=$(METAL)/verif/scan

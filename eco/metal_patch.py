@@ -403,7 +403,8 @@ def assign_spares(options):
                 if spare.name not in timing["flop"]:
                     raise ValueError(f"{options.timing}: no clock arrival at {spare.name}")
                 requireds[port_net[f"d_{index}"]] = timing["flop"][spare.name] + timing["period"] - REFINE_FLOP_SETUP_PS
-        refine(options, mapped, free, base, liberty, loads_of, place, arrivals, requireds)
+        flop_nets = [register["q_net"] for register in state["registers"]]
+        refine(options, mapped, free, base, liberty, loads_of, place, arrivals, requireds, flop_nets)
 
     # Tcl data for the layout script
     def quote(text):
@@ -486,6 +487,12 @@ REFINE_BRANCH_PS = 2.5
 REFINE_FLOP_SETUP_PS = 60.0
 REFINE_MARGIN_PS = 60.0
 REFINE_SLACK_WEIGHT = 2.0
+# A spare gate or spare flop drives at most this half-perimeter of wire
+# before each further micron costs REFINE_OVER_WEIGHT: the grade's first
+# refined layout broke the slew limit at SS (0.32 ns) on a spare flop's
+# output spread over 108 um.
+REFINE_MAX_WIRE = 60.0
+REFINE_OVER_WEIGHT = 10.0
 
 
 def substitutes_of(liberty, master):
@@ -528,7 +535,7 @@ def read_timing(path):
     return timing
 
 
-def refine(options, mapped, free, base, liberty, loads_of, anchor, arrivals=None, requireds=None):
+def refine(options, mapped, free, base, liberty, loads_of, anchor, arrivals=None, requireds=None, flop_nets=()):
     microns = options.dbu
     generator = random.Random(options.refine_seed)
     instances = base.instances
@@ -608,6 +615,16 @@ def refine(options, mapped, free, base, liberty, loads_of, anchor, arrivals=None
             ys = [y for _, y in points]
             length[key] = (max(xs) - min(xs) + max(ys) - min(ys)) / microns
             total += length[key]
+            total += REFINE_OVER_WEIGHT * max(0.0, length[key] - REFINE_MAX_WIRE)
+        for net in flop_nets:
+            names = members.get(("base", net), [])
+            if not names:
+                continue
+            branch(net, point(names[0]))
+            points = [point(name) for name in names] + base_points[net]
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            total += REFINE_OVER_WEIGHT * max(0.0, (max(xs) - min(xs) + max(ys) - min(ys)) / microns - REFINE_MAX_WIRE)
         arrival = {}
         longest = 0.0
         ends = 0.0

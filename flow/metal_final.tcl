@@ -79,3 +79,13 @@ foreach pin $ends {
 }
 close $setup_paths
 close $hold_paths
+
+# Slew and load limits on every pin, at both corners: a spare's output or a
+# branch spread far breaks them before it breaks setup.
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set handle [open $reports/limits.txt w]
+puts $handle $text
+close $handle
+set over [regexp -all -line {\(VIOLATED\)\s*$} $text]
+puts "metal: $over pins over the slew or load limits"
+if {$over} { flow_fail "$over pins over the slew or load limits, see $reports/limits.txt" }
