@@ -774,7 +774,7 @@ The base layers stay those of release 1.2 in the 850 MHz block and its grade, an
      - V1 to V5 and M2 to M6 against release 1.2
      - ``views/metal/``
    * - ``pasni_det_950_metal`` (ID 0x50440002, 950 MHz)
-     - the mended layout with LOWREL_LEVEL on 38 more spares
+     - the mended layout with LOWREL_LEVEL on 55 more spares
      - V1 to V5 and M2 to M6 against release 1.2
      - ``views/950_metal/``
    * - ``pasni_det-eco`` (threshold ECO, 850 MHz)

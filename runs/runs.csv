@@ -71,3 +71,10 @@ mend_metal_signoff2,70c3c9d,850 MHz LOWREL_LEVEL on the mend with the sign-off n
 mend_950_fix_signoff,70c3c9d,950 MHz mend with the sign-off netlist: signoff --record: SIGNOFF OPEN (M1 tool row),49.8,0,14.6,,0,,,skip_mend.rst
 mend_eco_signoff2,70c3c9d,850 MHz threshold ECO with the mend and the sign-off netlist: signoff --record: SIGNOFF PASS (30 passed),50.8,0,14.2,,0,,,skip_mend.rst
 mend_m8_fix_signoff,0759871,derivative mend with the sign-off netlist: signoff --record alone: SIGNOFF OPEN (M1 tool row),44.7,0,14.2,,0,,,skip_mend.rst
+mend_950_metal_names,4369114 (working tree),950 MHz LOWREL_LEVEL on the mend with new nets named apart: nearest spares (ours),-22.2,-22.9,15.0,,0,,,skip_mend.rst
+mend_950_metal_chain,4369114 (working tree),950 MHz LOWREL_LEVEL: spare choice refined on a chain estimate in microns (ours),-38.3,-38.3,15.0,,0,,,skip_mend.rst
+mend_950_metal_timed,4369114,950 MHz LOWREL_LEVEL: spare choice refined with the start's timing (ours); signoff equiv fails on g_counter[2].value[0],27.5,0,15.0,,0,,,skip_mend.rst
+mend_950_metal_noredrive,3601b36,950 MHz LOWREL_LEVEL without redrives (ours); signoff equiv passes; metal_xor fails (V6 M7),28.0,0,15.0,,0,,,skip_mend.rst
+mend_950_metal_holes,f35b660,950 MHz LOWREL_LEVEL with V6 holes round standing cuts (ours); metal_xor passes; signoff electrical fails (7 pins over slew at SS),28.0,0,15.0,,0,,,skip_mend.rst
+mend_950_metal_slew,fbfb9ab,950 MHz LOWREL_LEVEL with spare-driven nets held to 60 um (ours); 0 pins over the limits; metal_xor passes,24.1,0,15.0,,0,,,skip_mend.rst
+mend_950_metal_signoff,c9e4080,950 MHz LOWREL_LEVEL: signoff --record: SIGNOFF OPEN (M1 tool row),48.5,0,14.6,,0,,,skip_mend.rst

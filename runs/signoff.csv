@@ -63,13 +63,13 @@ pasni_det_950_metal,core_area_um2,18642.7
 pasni_det_950_metal,die_area_um2,19562.8
 pasni_det_950_metal,excepted_endpoints,0
 pasni_det_950_metal,exceptions,1
-pasni_det_950_metal,hold_slack_ns,0.014623
+pasni_det_950_metal,hold_slack_ns,0.014611
 pasni_det_950_metal,period_ns,1.0526
-pasni_det_950_metal,power_mw,60.9827
-pasni_det_950_metal,setup_slack_ns,0.04959
-pasni_det_950_metal,synth_cells,49492
+pasni_det_950_metal,power_mw,60.994
+pasni_det_950_metal,setup_slack_ns,0.048518
+pasni_det_950_metal,synth_cells,50314
 pasni_det_950_metal,timed_endpoints,28220
-pasni_det_950_metal,wire_length_um,444545
+pasni_det_950_metal,wire_length_um,445683
 pasni_det_fix,bench_cycles_per_bit,2
 pasni_det_fix,bench_tentative_latency,6
 pasni_det_fix,cell_area_um2,7884.35

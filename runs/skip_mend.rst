@@ -76,8 +76,9 @@ The first layout with nets driven anew gave four nets with two drivers and four 
 Loads of one new net now share one output, and the spare buffers went away (46 spares before, 34 after).
 
 LOWREL_LEVEL and the mend made in one pass drew the spares of the adaptation's clusters for register logic and missed setup at SS by 63.7 ps in the 850 MHz block and 151.9 ps in the grade (ours).
-Made after the mend, LOWREL_LEVEL missed by 978.8 ps in the grade, on a chain of nine spare gates across six clusters.
-So the LOWREL_LEVEL revision now takes the mend as a second metal change on release 1.3's layout, which make rebuilds and checks against the checksums of release 1.4's release run (DEF and GDS of both grades equal), with the earlier change's spare flops paired to their registers by name (``--register-map``).
+The other order, the mend as a second metal change on release 1.3's layout with that change's spare flops paired to their registers by name, left the mend on spares far from the tables: setup -2,211.9 ps at SS in the 850 MHz block and -2,985.9 ps in the grade (ours), and the pairing code was taken out again.
+So LOWREL_LEVEL is made as a second metal change on the mended layout of its grade, and release 1.3's change still rebuilds as released (``METAL_CHANGE=lowrel``, DEF and GDS of both grades equal to the checksums of release 1.4's release run).
+Made after the mend, LOWREL_LEVEL missed by 978.8 ps in the grade, on a chain of nine spare gates across six clusters; the third pass below found that layout's nets merged with the mend's.
 
 The threshold ECO of the 850 MHz block first failed in the layout script, because a constant input of a new gate was joined to a spare cluster's tie net, which the layout holds fixed; the cone patch no longer takes a spare's tie net as a cut.
 
@@ -115,7 +116,7 @@ Results
    * - 950 MHz LOWREL_LEVEL (``950_metal``)
      - the mended 950 MHz layout
      - 38 spare gates and 2 spare flops, 99 nets routed
-     - -978.8 ps
+     - -978.8 ps, with 30 new nets merged into the mend's (third pass)
      - +15.0 ps
    * - threshold ECO, 850 MHz
      - release 1.2
@@ -305,5 +306,79 @@ In their place the project now proves each sign-off netlist equal to the mended 
      - under 6 min
 
 A first form of the sign-off netlist declared its new nets after their first use, which the sign-off's tools read but the project's proof rejects as unparsable; the nets are now declared with the netlist's own, and the netlist's lines are otherwise the same as in the sign-offs above.
-The grade's LOWREL_LEVEL revision has no mended layout that closes, so it was not signed off.
+In this pass the grade's LOWREL_LEVEL revision had no mended layout that closed, so it was not signed off; the third pass below signs it off.
 The proof of the go_next reset mutant passes on ``m8_fix``'s mended RTL too (15,528 of 15,528 points, 20 min); its equal-state validity proof was not run.
+
+Third pass
+----------
+
+The third pass closed the grade's LOWREL_LEVEL revision (``950_metal``) on the grade's mended layout.
+
+Merged nets
+^^^^^^^^^^^
+
+The layout script creates the change's new nets by name.
+The grade's mend had named its nets ``metal_001`` and on, and the grade's LOWREL_LEVEL, made on that layout, named 30 of its 38 new nets the same way; the net creation made no net for a taken name, so their pins joined the mend's nets.
+Every try of that revision after the mend had routed such merged cones: the 978.8 ps setup miss and the 52 router violations above, and the 533 ps miss of the slack check, are readings of merged netlists: the patches of both passes named their nets alike, and the same slack check had read 533 ps on the layout whose own timing read 978.8 ps.
+The 850 MHz mend had named its nets ``metal_01`` and on, so the 850 MHz LOWREL_LEVEL had no name in common with it; the other changed layouts start from layouts without ``metal_`` nets.
+
+Now a change whose names are taken in its start names all its new nets with the first free prefix (``metal2_`` in the grade), and the layout script stops on a new net whose name the layout has.
+On the patch of the earlier try it stops with ``new net metal_001 exists in the layout``.
+
+The tries
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result (ours)
+   * - names fixed, nearest spare of each cell's own master, six-gate redrives
+     - 0 router violations; setup -22.2 ps at SS into the two LOWREL_LEVEL spare flops, through a NAND2 32 um away at y = 71 um, since the mend holds the NAND2 spares near the AXI registers
+   * - refined spare choice, chain estimate in microns
+     - setup -38.3 ps: the estimate knew nothing of the late reset-derived input (``_018107_``, 989 ps at SS) and took an OAI22 far from its flop
+   * - refined with the start's timing at the cuts
+     - setup +27.5 ps at SS, changed ends +95.5 ps or more; ``signoff --only equiv`` failed: ``u_registers.g_counter[2].value[0]`` differs from the sign-off netlist
+   * - no redrives, as release 1.3's change (8 changed ends, 26 revised gates, 53 spare gates and 2 spare flops)
+     - setup +28.0 ps, ``signoff --only equiv`` passes (6 of 6, 54 s), but ``make metal_xor`` failed on V6 and M7: a 9.7 um M7 branch of ``net8`` over two new V6 cuts in tiles kept free round standing vias
+   * - V6 blocked but for a hole round each standing cut (cut size and 0.04 um)
+     - 0 router violations, setup +28.0 ps at SS, changed ends +96.7 ps or more; ``make metal_xor`` passes, but the sign-off's electrical check failed on slew at SS: the output nets of the two spare flops reached clusters c27 and c28, 47 um away, and 7 pins went over 0.32 ns (325.7 ps at worst)
+   * - spare-driven nets held to 60 um of half-perimeter in the refinement, and the layout's own check of slew and load limits
+     - 0 router violations, 0 pins over the limits, setup +24.1 ps at SS, hold +15.0 ps at FF, changed ends +93.7 ps or more; ``make metal_xor`` passes with M2 to M6 and V1 to V5 changed; ``signoff --only equiv,electrical`` passes
+
+The refinement (``eco/metal_patch.py``, ``--refine``) moves and swaps the cone's cells among the free spares of their own master and of substitutes whose unused inputs stay on the tie-low net (an OAI22 or AOI22 as a NAND2 or NOR2, a NOR2 or NAND2 as an inverter, an XOR2 as a buffer), each checked against the Liberty functions, by annealing with seed 1 over 40,000 moves.
+With ``--timing`` it weighs an estimate of each changed end's slack, from the start's slow-corner arrivals at the cut nets and required times at the rewired pins (``flow/metal_timing.tcl``, 3 s), against the wire length.
+The estimate is rough (30 ps a gate, 2.5 ps a micron); on the last layout it gave a worst end of +67.2 ps where the extracted timing gives +93.7 ps.
+Each new net and each spare flop's output net may span 60 um of half-perimeter before each further micron costs ten.
+The layout now fails on any pin over its slew or load limit at either corner (``flow/metal_final.tcl``, ``reports/limits.txt``); on the layout that the sign-off failed it reports 10 pins (342.8 ps at worst, our extraction).
+
+With six-gate redrives the random runs had given the AND5 of LOWREL_COUNT's event (``_066052_``) the net of ``u_axi.request_address[2]`` for its record-valid input; the biased runs with wider ands and ors (8 and 12) picked the same pair, and the sign-off's register proof rejected it.
+So the grade's LOWREL_LEVEL takes no redrives; the 850 MHz one keeps them, and its register proof passes.
+The blockage of the cut layer above M6 changed from 0.5 um tiles to holes round each standing cut; the grade's mend rebuilds with it byte for byte (DEF 7aa75cf2, GDS 16dadb4d), and its views equal ``views/950_fix``.
+The 850 MHz block and the derivative set no top layer; their mended layouts rebuild byte for byte with the new scripts (``fix`` DEF 1bcd888d and GDS e227f603, ``metal`` DEF d56ec595, ``m8_fix`` DEF 5a42412b).
+Each of them reports 0 pins over the slew and load limits in the layout's new check.
+
+Sign-off of the grade's LOWREL_LEVEL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Four whole sign-offs of the earlier layouts of this pass were stopped: after the register proof failed, after ``make metal_xor`` failed beside it, when a check of ours copied the patched sources again beside it (the four-state run's sub-make no longer does), and after the electrical check failed.
+The last ran alone with ``--record`` in the working build, on the layout and views of c9e4080, with ``signoff/pending`` as at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit
+     - verdict
+     - setup at SS, hold at FF
+     - open
+   * - ``pasni_det_950_metal``
+     - c9e4080
+     - SIGNOFF OPEN, 29 passed (1,718 s at 8 cores)
+     - +48.5 ps, +14.6 ps
+     - frozen: the M1 tool row alone (173 enclosures counted)
+
+Own checks of ``make GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal`` on that layout: start and its checksums, layer XOR (M2 to M6 and V1 to V5), changed nets, four-state run, scan shift (0 of 1,280 bits wrong), targets (write-enable slack 382 and 390 ps at SS), floorplan, spare map (91 of 416 spare cells in use) and hold census pass.
+The project's proof of its sign-off netlist against the mended RTL gives EQUIVALENT (``make metal_signoff_equivalence``, 25 min 49 s at 4 threads).
+The project's direct proof of the routed netlist against the mended RTL (``make GRADE=950 METAL_CHANGE=lowrel_fix metal_equivalence``, 27 min at 6 threads) ends INCONCLUSIVE at its 1,800 s budget, as on ``fix`` and the 850 MHz threshold ECO: no relation found between the registers, with the suggestion to name the reset; it stays in ``make signoff`` as a listed miss.
+

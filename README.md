@@ -20,22 +20,24 @@ The RTL skipped that adaptation and counted it in SKIP_COUNT.
 The mend (`doc/plan.rst`, Skip-count mend; `runs/skip_mend.rst`) changes three lines of `adaptation.sv` in every revision, as one more patch on each revision's patched copy, with the frozen RTL and the released patches kept, so make still rebuilds every released layout as the start of its mended one.
 
 * twelve bench cases place reads, low-half reads and staged writes on both tables against a replaced padding slot, with and without the AXI reset, and check each case's alignment cycle by cycle; they are the run `test=replaced_reset` in the frozen bench and open `test=axi_reset` in the four others (the sign-off allows twelve runs), fail on the RTL of every released revision and pass on the mended RTL of all five, beside every other run
-* the 850 MHz block with ID 0x50440001 (`fix`), its 950 MHz grade (`950_fix`) and the derivative (`m8_fix`) take the mend in metal alone on their release 1.2 and release 1.6 layouts (34, 36 and 36 spare gates), the 850 MHz LOWREL_LEVEL revision (`metal`) is release 1.3's change made again on the mended layout (52 more spares), and the two threshold ECO revisions are made again by their script with both patches (64 and 61 cells added)
+* the 850 MHz block with ID 0x50440001 (`fix`), its 950 MHz grade (`950_fix`) and the derivative (`m8_fix`) take the mend in metal alone on their release 1.2 and release 1.6 layouts (34, 36 and 36 spare gates), the LOWREL_LEVEL revisions of both grades (`metal`, `950_metal`) are release 1.3's change made again on the mended layout of their grade (52 and 55 more spares: 50 and 53 spare gates and 2 spare flops), and the two threshold ECO revisions are made again by their script with both patches (64 and 61 cells added)
 * the cone patch can give a base net a new driver in place of copying every end's cone, which keeps the table address multiplexers next to their memories (setup -600.7 ps at SS without it, +47.7 ps with it, our timing), and the threshold ECOs take its biased runs, without which the derivative's ECO failed the sign-off's register proof on SKIP_COUNT bit 0
-* in the grade the router's new wiring stays at M6 and below (V6 blocked in tiles over the changed nets' reach, but where a via stands), since left free it took V6 and M7 for one branch, which `make metal_xor` rejected
+* in the grade the router's new wiring stays at M6 and below (V6 blocked over the changed nets' reach but for a hole round each standing cut), since left free it took V6 and M7 for one branch, which `make metal_xor` rejected
+* in the grade the mend holds the NAND2 and NOR2 spares near the AXI registers, so LOWREL_LEVEL's spares there are chosen by a refinement that may take an AOI22, OAI22, NOR2 or XOR2 spare for a simpler gate and weighs each changed end's estimated slack from the start's timing; its new nets take names of their own (`metal2_`), since with the mend's names the layout script had joined them to the mend's nets, which every earlier layout of that revision had suffered; and each changed layout now fails on any pin over its slew or load limits
 * the sign-off judges each changed layout, and the 850 MHz threshold ECO, against the start's synthesized netlist with the changed cones copied in (`eco/netlist_patch.py`), since against a fresh synthesis its register proof left 78 to 91 survivor-select registers undecided; against it the proof passes in 4 minutes, the rtl check and gate-level bench tie the layouts to the mended RTL as before, and the project's own proof shows the sign-off netlist equal to the mended RTL (`make metal_signoff_equivalence`, `make eco_signoff_equivalence`, with the start's netlist without the mend failing it)
 
 | configuration | layout | sign-off (`--record`, working build) | setup at SS, hold at FF (sign-off) | open |
 | --- | --- | --- | --- | --- |
 | `pasni_det_fix` | mend on release 1.2's layout, 34 spare gates | SIGNOFF OPEN, 29 passed, at 70c3c9d | +51.4 ps, +14.2 ps | frozen: the M1 tool row alone; the sign-off netlist is proved equal to the mended RTL, while the project's direct proof of the routed netlist was inconclusive (first pass) |
 | `pasni_det_950_fix` | mend on release 1.2's layout, 36 spare gates, new wiring below V6 | SIGNOFF OPEN, 29 passed, at 70c3c9d with the views committed in 39f9dfa | +49.8 ps, +14.6 ps | frozen: the M1 tool row alone; every own check passes, with the sign-off netlist proved equal to the mended RTL, but the direct proof of the routed netlist, which was not run |
-| `pasni_det_metal` | LOWREL_LEVEL on the mended layout, 52 spare gates and 2 spare flops more | SIGNOFF OPEN, 29 passed, at 70c3c9d | +50.9 ps, +14.2 ps | frozen: the M1 tool row alone; the sign-off netlist is proved equal to the mended RTL; the direct proof of the routed netlist and the other own checks were not run in this pass |
+| `pasni_det_metal` | LOWREL_LEVEL on the mended layout, 50 spare gates and 2 spare flops more | SIGNOFF OPEN, 29 passed, at 70c3c9d | +50.9 ps, +14.2 ps | frozen: the M1 tool row alone; the sign-off netlist is proved equal to the mended RTL; the direct proof of the routed netlist and the other own checks were not run in this pass |
 | `pasni_det_eco` | threshold ECO made again, 64 cells added, 41 removed | SIGNOFF PASS, 30 passed, at 70c3c9d | +50.8 ps, +14.2 ps | none in the sign-off; of `make signoff_eco` the targets, floorplan, four-state and scan-shift checks pass, the sign-off netlist is proved equal to the mended RTL, and the project's direct proof of the routed netlist against the mended RTL ends inconclusive (no relation found between the registers, 1,800 s), as the first pass's proof of `fix` did; not traced |
 | `pasni_det_m8_eco` | derivative's threshold ECO made again, 61 cells added, 38 removed | SIGNOFF PASS, 30 passed, at bd374eb (first pass), with every own check of `make SURVIVORS=8 signoff_eco` passing and the routed netlist proved equal to the mended RTL | +45.0 ps, +14.0 ps | none |
 | `pasni_det_m8_fix` | mend on release 1.6's layout, 36 spare gates | SIGNOFF OPEN, 29 passed, at 0759871, alone on the machine | +44.7 ps, +14.2 ps | frozen: the M1 tool row alone; every own check of `make SURVIVORS=8 METAL_CHANGE=fix signoff_metal` passes, with the sign-off netlist proved equal to the mended RTL, but the direct proof of the routed netlist, which was not run |
-| `pasni_det_950_metal` | release 1.3's layout, without the mend | not signed off | | LOWREL_LEVEL made again on the grade's mended layout does not close in metal alone (-533 ps at SS on the first mended layout; 52 router violations on the current one); release 1.3's layout and views stay in use |
+| `pasni_det_950_metal` | LOWREL_LEVEL on the grade's mended layout, 53 spare gates and 2 spare flops more, each changed end's cone copied, new wiring below V6 | SIGNOFF OPEN, 29 passed, at c9e4080 | +48.5 ps, +14.6 ps | frozen: the M1 tool row alone (173 enclosures counted); every own check of `make GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal` passes, with the sign-off netlist proved equal to the mended RTL, but the project's direct proof of the routed netlist, which ends inconclusive (no relation found between the registers, 1,800 s), as on `fix` and the threshold ECO |
 
-The proof of the go_next reset mutant passes on the mended RTL of the 850 MHz block, its LOWREL_LEVEL revision and the threshold ECO (`make mutant_proof_metal`, also with `METAL_CHANGE=fix`, and `make mutant_proof_eco`). On the derivative's mended threshold RTL the go_next proof passes too (`make SURVIVORS=8 mutant_proof_eco`); its equal-state validity proof was stopped unfinished to free memory for a sign-off. On the mended derivative without the threshold change (`m8_fix`) the go_next proof passes (`make SURVIVORS=8 METAL_CHANGE=fix mutant_proof_metal`, 15,528 of 15,528 points, 20 min), and its equal-state proof was not run.
+The layouts of `fix`, `950_fix`, `metal` and `m8_fix` rebuild byte for byte with the scripts of this pass, so their sign-offs above stand for them (`runs/skip_mend.rst`, Third pass).
+The proof of the go_next reset mutant passes on the mended RTL of the 850 MHz block, its LOWREL_LEVEL revision (whose patched RTL the grade's LOWREL_LEVEL revision shares) and the threshold ECO (`make mutant_proof_metal`, also with `METAL_CHANGE=fix`, and `make mutant_proof_eco`). On the derivative's mended threshold RTL the go_next proof passes too (`make SURVIVORS=8 mutant_proof_eco`); its equal-state validity proof was stopped unfinished to free memory for a sign-off. On the mended derivative without the threshold change (`m8_fix`) the go_next proof passes (`make SURVIVORS=8 METAL_CHANGE=fix mutant_proof_metal`, 15,528 of 15,528 points, 20 min), and its equal-state proof was not run.
 CI passed on clean clones with an empty HOME (`.ci/run`): of 72e08a7 in 24 min 26 s, beside the project's own proof of the threshold ECO, and of 8eae4d8 in 13 min 26 s; the commit after it changes this README alone.
 The mended layouts, their sign-offs and checks come from the working build at the commits named in `runs/skip_mend.rst`; no release run has been made of them.
 
@@ -173,17 +175,17 @@ The size row counts placed cells as the sign-off does in every column: every sta
 
 ## Open and unchecked
 
-* The skip-count mend is not in every layout: the 950 MHz grade's LOWREL_LEVEL revision keeps release 1.3's layout without it, since LOWREL_LEVEL made again on the grade's mended layout does not close in metal alone. The table of the section Skip-count mend above lists, per configuration, what passed and what stays open, and `signoff/pending` holds a row for each open item. The tables below describe the layouts of releases 1.2 to 1.6 without the mend.
+* The skip-count mend is in every layout, but no release run has been made of the mended layouts. The table of the section Skip-count mend above lists, per configuration, what passed and what stays open, and `signoff/pending` holds a row for each open item. The tables below describe the layouts of releases 1.2 to 1.6 without the mend.
 * The SRAMs are the kit's fake views with typical-only Liberty, derated by 10% at SS and FF, so every figure through an SRAM (the table update, which is the grade's worst setup path, the write-enable slack, SRAM hold, SRAM power and so the IR drop) is an estimate.
   The delay buffer also needs SRAM read data to hold until the next access, which the models do and a real macro must be checked for (`doc/plan.rst`, Memories).
 * The sign-off's DRC deck samples the die in windows (44 of its 216 in the last run) rather than checking all of it.
   It does not judge 13 rules that stock blocks break too: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, M1.S.2, LIG.S.4-5, LIG.LISD.S.7 and V0.S.1.
   Their markers are counted per rule, with where they lie, in `runs/release.rst` (DRC markers).
   Release 1.1's grade also had 22 markers of GATE.S.1 in its core's top row; release 1.2 keeps cells out of the edge rows, and its windows show no GATE.S.1 marker in any layout, which the sampling cannot make a proof (`runs/release12.rst`, Edge rows).
-* The metal-only change used 57 spares in the 850 MHz block and 54 in the grade. Near the AXI registers and the slot control a second change finds no free NAND2 or AOI22 and only three or four free flops within 30 um, so it would draw on clusters farther out (`runs/metal_eco.rst`). No second change was tried.
+* Release 1.3's metal-only change used 57 spares in the 850 MHz block and 54 in the grade. The mended LOWREL_LEVEL layouts use 86 (`metal`) and 91 (`950_metal`) of the 416 spare cells; near the AXI registers the grade's has drawn on clusters up to 47 um from its cones, and a third change there would find fewer free gates still (`make metal_spare_map`).
 * A net that lost a pin in the change is routed again in whole, and a new branch may join a kept M6 wire, so ten masks change (V1 to V5, M2 to M6); a change routed only at the cut pins could keep more masks. The abstracts differ from release 1.2's in their M2 to M5 obstructions, under the routing blockage that the channel top puts over the block.
 * The bench of the two metal-only configurations does not saturate LOWREL_COUNT at a level above 0, and checks an AXI reset that leaves LOWREL_LEVEL alone only within the random AXI-reset run; the eight-survivor derivative's bench closes both gaps in directed cases (`runs/m8.rst`), and the released metal-only bench was left as it was signed off.
-* The metal-only configurations are open on one row each of `signoff/pending`: their sign-off's frozen check counts the M1 enclosure of each new V1 via as an M1 change (114 and 111 in release 1.3's layouts, 67 in `fix`, 69 in `950_fix`, 160 in `metal`), while the layer XOR (`make metal_xor`) finds the M1 mask unchanged and stands in for that item. The check was tried again on `fix` with the same version of the sign-off (1.6d) and counts the same 67.
+* The metal-only configurations are open on one row each of `signoff/pending`: their sign-off's frozen check counts the M1 enclosure of each new V1 via as an M1 change (114 and 111 in release 1.3's layouts, 67 in `fix`, 69 in `950_fix`, 160 in `metal`, 173 in `950_metal`), while the layer XOR (`make metal_xor`) finds the M1 mask unchanged and stands in for that item. The check was tried again on `fix` with the same version of the sign-off (1.6d) and counts the same 67.
 * The derivative's mutant draw leaves a second survivor beside the `go_next` one: the validity terms of the equal-state flags stuck at 1 in the candidate network. `make mutant_proof_m8` and `make mutant_proof_m8_eco` prove, from power-up and with the assumptions of the `go_next` proof, that no input sequence tells it from the original at any output or SRAM pin of the derivative or its ECO, and `make mutant_proof_m8_bad` fails as it must on a mutant that merges candidates (`runs/mutant_proof.rst`). The mutant was identified by tracing the draw's netlist, and the sign-off still counts it as surviving.
 * Target missed: in the derivative's second revision the candidate half of the survivor loop loses 31.8 ps to clock skew on its worst path (the select half 29.1 ps), against the 850 MHz block's worst of 30.6 ps. Together the halves lose 60.9 ps, as the 850 MHz block's do (60.6 ps), because the 5% derates act on the tree below the point where the loop's two clock gates part; three attempts (a balanced tree, larger tree buffers, a shared buffer for the two gates) came no closer than this split (`runs/m8.rst`, Second revision). The sign-off has no figure for it, so it is read from `make closure` and is not a row of `signoff/pending`.
 * In the derivative's second revision the loop's paths read 20 to 30 ps worse routed than on the global routes, because the clocks of the two loop groups route later than the tree builder and our estimate expect; the 55 ps recovery margin allows for it (`doc/plan.rst`, Second revision), and the cause stays.
