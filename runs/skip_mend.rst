@@ -382,3 +382,5 @@ Own checks of ``make GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal`` on that l
 The project's proof of its sign-off netlist against the mended RTL gives EQUIVALENT (``make metal_signoff_equivalence``, 25 min 49 s at 4 threads).
 The project's direct proof of the routed netlist against the mended RTL (``make GRADE=950 METAL_CHANGE=lowrel_fix metal_equivalence``, 27 min at 6 threads) ends INCONCLUSIVE at its 1,800 s budget, as on ``fix`` and the 850 MHz threshold ECO: no relation found between the registers, with the suggestion to name the reset; it stays in ``make signoff`` as a listed miss.
 
+The equal-state validity proof on the derivative's mended threshold RTL, stopped unfinished in the first pass, ran to its end: ``make SURVIVORS=8 mutant_proof_m8_eco`` passes (no difference in 4 frames, then 14,982 of 14,982 points proved by induction, 43 min 31 s). On ``m8_fix``'s RTL it was not run.
+
