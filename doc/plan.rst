@@ -1024,7 +1024,7 @@ Timing and equivalence
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The changed nets are about 120 of 60,000, so the block's worst setup and hold should stay within a picosecond of release 1.2's.
-Each changed layout is extracted and timed with the block's constraints, every changed end is listed at SS and FF, the worst path of every class is compared with release 1.2's (``make closure``), and the whole sign-off runs at its grade's limits (``signoff/pasni_det_metal.toml``, ``signoff/pasni_det_950_metal.toml``).
+Each changed layout is extracted and timed with the block's constraints, fails on any pin over its slew or load limits at either corner, every changed end is listed at SS and FF, the worst path of every class is compared with release 1.2's (``make closure``), and the whole sign-off runs at its grade's limits (``signoff/pasni_det_metal.toml``, ``signoff/pasni_det_950_metal.toml``).
 Our own proof shows each routed changed netlist equal to the patched RTL, and the sign-off's register proof compares it with the sign-off netlist (Skip-count mend, How each layout takes it) and its rtl check with the patched RTL; an unmatched or undecided register fails both.
 Both proofs and LVS read the netlist and GDS written from the final database.
 ``make signoff`` also runs, on each changed layout, the XOR, the scan shift through every chain, the four-state run of the patched RTL and bench, the targets, the floorplan and edge-row checks, the spare map and the hold census.
@@ -1071,9 +1071,10 @@ Within six gates of the changed ends it tries every pair of a base net and a net
 For the mend it finds the two address selects, each feeding the five multiplexers and the refresh address of its table, the two adaptation read terms and the skip count's event, so the base multiplexers stay next to their memories and only the new select logic goes onto spares.
 Pins that take the same new net share one driver.
 
-In the grade the router, left free, takes M6 and M7 for a long branch, so there new wiring stays at M6 and below: the cut layer above M6 is blocked in 0.5 um tiles over the changed nets' reach, but for the tiles that already hold a via (``flow/metal_route.tcl``, ``METAL_TOP_LAYER`` in ``eco/metal.mk``).
+In the grade the router, left free, takes M6 and M7 for a long branch, so there new wiring stays at M6 and below: the cut layer above M6 is blocked over the changed nets' reach, but for a hole round each cut that stands there, of the cut's size and 0.04 um more, in which no new cut fits (``flow/metal_route.tcl``, ``METAL_TOP_LAYER`` in ``eco/metal.mk``).
 The 850 MHz block and the derivative route below V6 without that limit.
-In the grade the mend takes the NAND2 and NOR2 spares near the AXI registers, so there LOWREL_LEVEL's choice of spares is refined: its cells move and swap among the free spares of their own master and of others that give the same function with their unused inputs on the tie-low net, by annealing with a fixed seed, against an estimate of wire length and of each changed end's slack from the start's timing at the cuts (``eco/metal_patch.py``, ``flow/metal_timing.tcl``, ``METAL_REFINE`` in ``eco/metal.mk``).
+In the grade the mend takes the NAND2 and NOR2 spares near the AXI registers, so there LOWREL_LEVEL's choice of spares is refined: its cells move and swap among the free spares of their own master and of others that give the same function with their unused inputs on the tie-low net, by annealing with a fixed seed, against an estimate of wire length and of each changed end's slack from the start's timing at the cuts, with each spare-driven net held to 60 um (``eco/metal_patch.py``, ``flow/metal_timing.tcl``, ``METAL_REFINE`` in ``eco/metal.mk``).
+There LOWREL_LEVEL's cones are copied whole, with no base net given a new driver, since the random runs chose one there that the sign-off's register proof rejects.
 A second change names its new nets with a prefix of its own where the names of the first change's nets are taken, and the layout script stops on a new net whose name the layout has.
 
 The sign-off compares each changed layout, and the 850 MHz threshold ECO, with a sign-off netlist: the start's synthesized netlist into which the same cone patch copies the changed cones of the fresh synthesis (``eco/netlist_patch.py``).
