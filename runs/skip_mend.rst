@@ -381,6 +381,7 @@ The last ran alone with ``--record`` in the working build, on the layout and vie
 Own checks of ``make GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal`` on that layout: start and its checksums, layer XOR (M2 to M6 and V1 to V5), changed nets, four-state run, scan shift (0 of 1,280 bits wrong), targets (write-enable slack 382 and 390 ps at SS), floorplan, spare map (91 of 416 spare cells in use) and hold census pass.
 The project's proof of its sign-off netlist against the mended RTL gives EQUIVALENT (``make metal_signoff_equivalence``, 25 min 49 s at 4 threads).
 The project's direct proof of the routed netlist against the mended RTL (``make GRADE=950 METAL_CHANGE=lowrel_fix metal_equivalence``, 27 min at 6 threads) ends INCONCLUSIVE at its 1,800 s budget, as on ``fix`` and the 850 MHz threshold ECO: no relation found between the registers, with the suggestion to name the reset; it stays in ``make signoff`` as a listed miss.
+Run once outside make with the start's synthesis stages as hints in place of the fresh synthesis's, as the sign-off netlist's proof has them, it ends INCONCLUSIVE too, after 2 min 26 s, with the same diagnosis: the registers ``_25875_[8:9]`` and ``_25888_[8:9]`` of the RTL without a partner, and the 32 spare flops unpaired.
 
 The equal-state validity proof on the derivative's mended threshold RTL, stopped unfinished in the first pass, ran to its end: ``make SURVIVORS=8 mutant_proof_m8_eco`` passes (no difference in 4 frames, then 14,982 of 14,982 points proved by induction, 43 min 31 s). On ``m8_fix``'s RTL it was not run.
 
