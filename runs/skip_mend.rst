@@ -380,6 +380,8 @@ The last ran alone with ``--record`` in the working build, on the layout and vie
 
 Own checks of ``make GRADE=950 METAL_CHANGE=lowrel_fix signoff_metal`` on that layout: start and its checksums, layer XOR (M2 to M6 and V1 to V5), changed nets, four-state run, scan shift (0 of 1,280 bits wrong), targets (write-enable slack 382 and 390 ps at SS), floorplan, spare map (91 of 416 spare cells in use) and hold census pass.
 The project's proof of its sign-off netlist against the mended RTL gives EQUIVALENT (``make metal_signoff_equivalence``, 25 min 49 s at 4 threads).
+Its hand-off views read back as the channel top reads them: ``make GRADE=950 compare_views_950_metal`` finds every port arc within 1.5 ps of the routed block without port drivers and 4.0 ps with them, ``make metal_abstract`` finds its abstract equal to ``views/950`` but for obstructions on M2 to M6, both routers find a way into every pin of it, and both hand-off SDCs read alone.
+The views of ``fix``, ``metal``, ``950_fix`` and ``m8_fix`` built again from their layouts equal the committed ones.
 The project's direct proof of the routed netlist against the mended RTL (``make GRADE=950 METAL_CHANGE=lowrel_fix metal_equivalence``, 27 min at 6 threads) ends INCONCLUSIVE at its 1,800 s budget, as on ``fix`` and the 850 MHz threshold ECO: no relation found between the registers, with the suggestion to name the reset; it stays in ``make signoff`` as a listed miss.
 Run once outside make with the start's synthesis stages as hints in place of the fresh synthesis's, as the sign-off netlist's proof has them, it ends INCONCLUSIVE too, after 2 min 26 s, with the same diagnosis: the registers ``_25875_[8:9]`` and ``_25888_[8:9]`` of the RTL without a partner, and the 32 spare flops unpaired.
 
