@@ -5,9 +5,13 @@
 writes them as one module of plain expressions, for synthesis onto the spare
 masters alone. A new register becomes a spare flop on the ungated clock,
 whose data input holds its value while its clock gate's enable is low.
+It also lists the cuts' nets and rewired pins as timing queries for
+flow/metal_timing.tcl.
 "assign" reads the mapped module back, takes for each cell the free spare of
 its master nearest to the pins that it joins, and writes the connections as
-Tcl data for flow/metal_eco.tcl.
+Tcl data for flow/metal_edit.tcl. With --refine it then moves and swaps the
+cells among the free spares of their own and of substitute masters
+(Refinement of the spare choice below).
 """
 
 import argparse
