@@ -38,7 +38,7 @@ The mend (`doc/plan.rst`, Skip-count mend; `runs/skip_mend.rst`) changes three l
 
 The layouts of `fix`, `950_fix`, `metal` and `m8_fix` rebuild byte for byte with the scripts of this pass, so their sign-offs above stand for them (`runs/skip_mend.rst`, Third pass).
 The proof of the go_next reset mutant passes on the mended RTL of the 850 MHz block, its LOWREL_LEVEL revision (whose patched RTL the grade's LOWREL_LEVEL revision shares) and the threshold ECO (`make mutant_proof_metal`, also with `METAL_CHANGE=fix`, and `make mutant_proof_eco`). On the derivative's mended threshold RTL the go_next proof passes too (`make SURVIVORS=8 mutant_proof_eco`); its equal-state validity proof passes on that RTL as well (`make SURVIVORS=8 mutant_proof_m8_eco`, 14,982 of 14,982 points, 44 min), after a first run had been stopped to free memory for a sign-off. On the mended derivative without the threshold change (`m8_fix`) the go_next proof passes (`make SURVIVORS=8 METAL_CHANGE=fix mutant_proof_metal`, 15,528 of 15,528 points, 20 min), and its equal-state proof was not run.
-CI passed on clean clones with an empty HOME (`.ci/run`): of 8eae4d8 in 13 min 26 s, and of 2c06ba1, which has every layout change of the third pass, in 24 min 1 s beside a mutant proof; the commits after it change documents and run records alone.
+CI passed on clean clones with an empty HOME (`.ci/run`): of 2c06ba1, which has every layout change of the third pass, in 24 min 1 s beside a mutant proof, and of 35673f6 in 21 min 58 s on an otherwise idle machine; the commit after it changes this README alone.
 The mended layouts, their sign-offs and checks come from the working build at the commits named in `runs/skip_mend.rst`; no release run has been made of them.
 
 ## Release 1.6
